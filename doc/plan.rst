@@ -140,3 +140,157 @@ The core side keeps the symbol P that it is writing and its sample index.
 The strobe is crossed to core_clk as a toggle. The core side's copy of the
 toggle is reloaded from the synchronized toggle during either reset and for
 three cycles after it, so a reset never makes a strobe.
+
+3 Cycle budget
+==============
+
+The rotation of section 4 of the interface specification leaves each buffer
+the times below, in core_clk cycles of a short symbol (P = 40,137) measured
+from the strobe of its symbol S. The long symbol (P = 40,723) only lengthens
+the FILL phase.
+
+=============================================  ============  ======================
+Event                                          Cycle         Note
+=============================================  ============  ======================
+cut of S                                       -13,000       P - 13,000 in S-1
+transform start                                -12,984       cut + ``FILL_DRAIN``
+transform end, at most                         -192          12 x (1,024 + 42)
+last sample of S-1 written to the FIFO         about -73     16 entries, 8-edge delay
+first sample of S written                      about -64     must precede the strobe
+strobe of S                                    0
+=============================================  ============  ======================
+
+The transform therefore ends at least 119 cycles before the first sample of
+its symbol is needed. At one butterfly per cycle a transform would take up to
+25,080 cycles and the cut would have to move 12,300 cycles earlier, which
+would leave FILL only 14,800 cycles of a symbol for the on-time sections.
+
+4 Floorplan
+===========
+
+4.1 Partition
+-------------
+
+The partition is a 3:1 rectangle lying east-west, sized for 62% starting
+utilization of its standard-cell area with scan flops. Its north and south long
+edges face its own macros. The pins of each face-to-face macro pair are spread
+on M3 and M5 over the pair's whole 41.4-um width, because a pair brings 532
+signals and its 8-um pin channel holds only 222 M3 and 166 M5 tracks. The
+``fill_`` and ``reg_`` pins lie on the north edge beneath the twiddle column,
+the ``dfe_`` pins on the south edge, and the clock pins at the middle of the
+north edge. The partition routes to M6.
+
+4.2 Top
+-------
+
+The macro sizes fix the tiers. A ``fakeram_256x128`` is 16.72 x 84 um and a
+``fakeram7_256x32`` 8.36 x 42 um.
+
+=====================  ============================================  =========
+Object                 Make-up                                       Width
+=====================  ============================================  =========
+face-to-face pair      2 x 16.72 um + 8-um pin channel               41.4 um
+north tier             3 pairs, twiddle column of 2 stacked macros   about 140 um
+south tier             3 pairs                                       about 130 um
+partition              3:1, 62% utilization                          about 144 um
+channel slice pitch    partition + 6-um channel                      150 um
+=====================  ============================================  =========
+
+The partitions form one row across the middle of the die. The die is about
+640 x 265 um: a south margin of 10 um for the DFE lane pins, the south tier
+(84 um), the partition row (48 um), the north tier (84 um) and a north strip of
+about 20 um for the top's logic, with a few um of spacing between them. The
+ingress FIFO macros and the parser sit under the fronthaul pins at the north
+middle, the register block's crossing at the west end, and the fill-bus
+registers of each channel above that channel. The top routes to M7 and crosses
+the macros and partitions on M5 to M7.
+
+5 Clock plan
+============
+
+5.1 Read-path budget
+--------------------
+
+The read path from a buffer macro to the first partition register is the
+critical one, and it must pass through wire and at most six gates, the buffer
+select included. Each macro clock pin is therefore planned 40 ps ahead of the
+mean arrival at its partition's registers at SS.
+
+===========================================  ========
+Item                                         ps
+===========================================  ========
+period                                       888.9
+setup uncertainty                            -25
+macro clock to output, 218 ps with 10%       -240
+capture flop setup                           about -25
+macro clock ahead of partition registers     +40
+left for wire, six gates and 5% OCV          about 639
+===========================================  ========
+
+The write path into a macro needs 55 ps of hold (the view's 50 ps with the 10%
+derate of a typical-only view). At FF the lead is about 22 ps, so the hold
+need is about 55 + 8 - 17 ps plus about 15 ps of OCV against a clock-to-output
+of about 40 ps. One or two delay cells per macro input pin are budgeted, within
+4% of the partition's standard-cell area.
+
+5.2 Arrival windows
+-------------------
+
+The windows below are relative to the partition's mean register arrival. FF
+figures scale the SS ones by the cell-delay ratio of about 0.55.
+
+======================  ================  ===============
+Sinks                   SS                FF
+======================  ================  ===============
+macro clock pins        -48 to -32 ps     -27 to -17 ps
+top registers           -25 to +5 ps      -14 to +3 ps
+partition registers     -30 to +30 ps     -17 to +17 ps
+partition means         within 10 ps      within 6 ps
+======================  ================  ===============
+
+The top's own spread is then at most 53 ps and the spread across levels at
+most 83 ps, against limits of 80 and 100 ps.
+
+5.3 Trees
+---------
+
+``core_clk`` is built as a planned trunk from its port and test multiplexer
+down the middle channel to the partition row, with a tap for each partition's
+clock pin. The macros of each tier hang on a separate branch whose delay is
+set from the partition's insertion as its abstract gives it, so that they meet
+the lead, and the top's registers hang on a branch balanced to their window.
+The macros' clock pins are disconnected before the tool's tree and connected to
+their branches after it. Insertion at every core_clk sink is planned at about
+320 ps and at most 350 ps.
+
+``scan_clk`` enters at the north middle beside ``core_clk``. It is balanced at
+the sinks, not at the test multiplexers. The core multiplexer is fed directly,
+with no padding, and the ``smp_clk``, ``fh_clk`` and ``cfg_clk`` trees are
+shortened by the delay of their scan legs, so that every sink meets 350 ps of
+insertion and the skew limits in shift mode. ``smp_clk<n>`` enters beneath
+partition n and its insertion into the partition stays within 595 ps.
+
+6 Power grid
+============
+
+Rails are on M1 and M2. The partition has straps on M5 and M6, and its supply
+pins are its M6 straps. The top has M5 and M6 straps over its logic, macro
+grids that reach the macros' M4 pins from M5, M7 straps over everything, and an
+M8 and M9 mesh, fed at bump sites at a 50-um pitch for each rail. Each bump is
+given to the IR analysis as points along the M9 straps under its 16-um pad.
+The 3% static drop limit is shared as 2.0% at the top (12.6 mV of 0.63 V) and
+1.0% in the partition (6.3 mV), because the drops add. The macro power for the
+analysis is 3.0 mW per ``fakeram_256x128``, 1.2 mW per ``fakeram7_256x32`` and
+1.5 mW per ``fakeregfile_64x64``, 156.6 mW in all.
+
+7 Scan
+======
+
+Every flop but the reset synchronizers' is replaced by a scan flop (SDFH) after
+the floorplan, and chains are stitched by location after global placement. A
+chain never leaves its level or its clock domain, so no lockup latches are
+needed. Each partition has three chains on core_clk and one on smp_clk. The top
+has two chains on core_clk, one on fh_clk and one on cfg_clk, and brings each
+partition chain to its own pins. No chain is longer than 2,500 flops, and no
+chain ends on a synchronizer's first stage. Chains are ordered by clock-tree
+leaf, so that consecutive flops share a leaf buffer.

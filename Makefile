@@ -1,0 +1,37 @@
+# ============================================================================
+# Makefile
+# Basswood-FHD build, test and sign-off targets
+# ============================================================================
+
+SHELL    := /bin/bash
+BUILD    ?= build
+SIGNOFF  ?= signoff
+
+.PHONY: all lint bench bench-mutants early ci signoff clean-signoff
+
+all: bench
+
+# Reference model, cases and protocol models
+-include model/model.mk
+
+# Physical flow of both levels
+-include flow/flow.mk
+
+# RTL lint of the top with every unit
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Irtl $(shell python3 -c "import json;print(' '.join(json.load(open('designs/bw_top.json'))['files']))") --top-module bw_top
+
+# Testbench on the RTL through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# Constraints and taps of both levels before routing
+early: channel-place
+	$(SIGNOFF) run signoff/bw_channel.toml --early $(CHANNEL_PLACED) --out $(BUILD)/signoff/bw_channel.early
+	$(SIGNOFF) run signoff/bw_top.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/bw_top.early
+
+# Everything that CI runs
+ci: bench ci-flow early floorplan-check
