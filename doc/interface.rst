@@ -327,7 +327,9 @@ order is free). The table is cleared by ``core_rst_n``.
 Each channel has an air symbol counter A, the symbol now on air on its lane. A
 write to ``AIR<n>`` loads A and restarts the channel: every buffer is freed,
 the lane's symbol in progress is abandoned, the symbol timer starts at position
-0 and is marked unaligned, and bit 0 of ``CH_STATUS<n>`` is set. Until the first
+0 and is marked unaligned, and bit 0 of ``CH_STATUS<n>`` is set. A buffer in
+TRANSFORM at the load is freed when its transform ends, and the sample FIFO is
+flushed before the first sample of the new A+1 is written. Until the first
 load after ``core_rst_n`` the channel admits no section, runs no transform and
 holds ``dfe<n>_valid`` at 0. A is advanced by each strobe and by the symbol
 timer (section 5.4).
@@ -348,8 +350,12 @@ in this order.
 5. The output puts a READY buffer into OUTPUT when it writes its first sample
    to the sample FIFO, and frees it when the symbol's last sample is written,
    when the symbol is abandoned, or when A has passed it.
+6. A strobe that advances A onto a buffer still in FILL cuts it at once. The
+   buffer is transformed and freed when the transform ends, and its symbol is
+   late and abandoned.
 
-Entering FILL clears the buffer's written map and its peak. A symbol with no
+Entering FILL clears the buffer's written map and its peak, and drops every
+write of the fill port that is still pending for that buffer. A symbol with no
 admitted section is still transformed, and gives zeros.
 
 4.3 Admission
@@ -475,7 +481,8 @@ counted.
 
 After ``core_rst_n``, ``smp_rst_n<n>``, a load of ``AIR<n>``, or two misplaced
 strobes in a row, the timer is unaligned (bit 1 of ``CH_STATUS<n>`` is 0), and
-the next strobe realigns it and advances A wherever it falls. Software should
+the next strobe realigns it and advances A wherever it falls. An unaligned
+timer never replaces a strobe. Software should
 reload ``AIR<n>`` after a realignment, because the count of strobes lost in
 between is not known.
 

@@ -71,8 +71,11 @@ sample.
 ``bw_channel`` registers every fill input. ``bw_buffer_ctrl`` answers a section
 header with an admission result (accept and buffer, or drop) two cycles after
 ``fill_sop`` is at the partition pin. The first PRB beat of a section comes at
-least one cycle after ``fill_sop``, beats of one PRB come on three consecutive
-cycles, and PRBs start at least four cycles apart. ``fill_eop`` comes with the
+least two cycles after ``fill_sop``, beats of one PRB come on three consecutive
+cycles, and PRBs of one section start at least four cycles apart, so the first
+PRB of a section starts at least five cycles after the previous PRB. The fill
+pipeline model found a bank conflict with four: a PRB whose two edge words lie
+in one bank, followed at once by a new section that starts at the same PRB. ``fill_eop`` comes with the
 last beat of a section, or alone for a section that ends without a beat.
 ``fill_word`` is the word that holds samples 0 and 1 of the beat in its
 positions 2 and 3; samples 2 and 3 go to positions 0 and 1 of the next word.
@@ -83,7 +86,9 @@ into w0 and w0+3 by a read, a merge and a write. A pending write to a word is
 forwarded to a later read of the same word that is already in the pipeline, so
 the pipeline never stalls. Every write that the fill port accepts for a buffer
 is performed within ``FILL_DRAIN`` - 2 cycles of that buffer's cut, and the
-engine starts ``FILL_DRAIN`` cycles after the cut. The fill port keeps the peak
+engine starts ``FILL_DRAIN`` cycles after the cut. The cut of a buffer ends the
+section open for it, and a buffer entering FILL drops the writes still pending
+for it. The fill port keeps the peak
 magnitude of the samples written into each buffer, cleared when the buffer
 enters FILL, and reports each PRB it completes so that ``bw_buffer_ctrl`` sets
 its bit in the buffer's written map.
