@@ -63,13 +63,16 @@ its own clock, and a two-clock structure resumes within a further 4 cycles of
 each of its clocks. No port accepts a transfer while the logic behind it is in
 reset. The effect of each reset alone is given below.
 
-* ``fh_rst_n``: ``fh_tready`` falls within 2 fh_clk cycles of the assertion and
+* ``fh_rst_n``: ``fh_tready`` falls within 3 fh_clk cycles of the assertion and
   stays low until both sides of the ingress FIFO are out of reset. The ingress
-  FIFO is emptied. The parser then discards its input up to and including the
-  next beat with ``fh_tlast``, and counts the message that was in progress as
-  truncated (``SEC_TRUNC``) if a section was open.
+  FIFO is emptied, and the message that the parser was reading ends there, as
+  truncated (``SEC_TRUNC``) if a section was open. The first beat accepted
+  after the reset starts a new packet.
 * ``core_rst_n``: every core_clk register returns to its reset value, the
-  registers of section 4 included. ``fh_tready`` is low as for ``fh_rst_n``.
+  registers of section 4 included. ``fh_tready`` is low as for ``fh_rst_n``. If
+  a packet was in progress on the port when the reset came, its remaining beats
+  are accepted after the reset and discarded, up to and including the beat
+  with ``fh_tlast``.
   ``cfg_ack`` stays low, and a request that is pending at the port completes
   after the reset. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
   strobes until the channel's air symbol has been loaded again. The twiddle
@@ -106,8 +109,10 @@ Signal           Dir   Width      Meaning
 
 Each packet carries exactly one eCPRI message, starting at its common header.
 Every beat but the last has all 16 bytes valid. The last beat has 1 to 16
-valid bytes in a run from byte 0. A packet that breaks this rule is dropped
-and counted in ``MSG_DROP_FORMAT``. Multi-byte fields are big-endian, and bit 7
+valid bytes in a run from byte 0. The block passes PRBs on as they arrive, so a
+beat that breaks this rule ends its message at that beat: the PRBs completed
+before it are kept, none of its bytes is used, and the message counts in
+``MSG_DROP_FORMAT`` (and in ``MSG_RX`` too if its headers had passed). Multi-byte fields are big-endian, and bit 7
 of a byte is sent first.
 
 2.2 Message format

@@ -487,19 +487,20 @@ def transform_input(prbs):
 # ============================================================================
 
 def packet_bytes(beats):
+    """Bytes of a packet up to its first beat with a framing error, and the error."""
     data = bytearray()
     for index, (last, keep, word) in enumerate(beats):
         chunk = word.to_bytes(16, "little")
         final = index == len(beats) - 1
         if not final:
             if keep != 0xFFFF or last:
-                return None
+                return bytes(data), True
             data += chunk
         else:
             if not last or keep == 0 or keep & (keep + 1):
-                return None
+                return bytes(data), True
             data += chunk[:keep.bit_length()]
-    return bytes(data)
+    return bytes(data), False
 
 
 class Basswood:
@@ -561,8 +562,8 @@ class Basswood:
     # Fronthaul
     def receive(self, beats):
         """Parse one packet of beats and deliver its sections to the channels."""
-        data = packet_bytes(beats)
-        if data is None or len(data) < 12 or not header_valid(data):
+        data, framing_error = packet_bytes(beats)
+        if len(data) < 12 or not header_valid(data):
             self.counters["MSG_DROP_FORMAT"] += 1
             return
 
@@ -579,8 +580,12 @@ class Basswood:
 
         tag = tag_of(data[9], data[10] >> 4, ((data[10] & 0xF) << 2) | (data[11] >> 6),
                      data[11] & 0x3F)
-        end = min(4 + ((data[2] << 8) | data[3]), len(data))
+        area_end = 4 + ((data[2] << 8) | data[3])
+        end = min(area_end, len(data))
+        cut_by_error = framing_error and len(data) < area_end
         position = 12
+        if framing_error:
+            self.counters["MSG_DROP_FORMAT"] += 1
 
         while end - position >= 6:
             header = data[position:position + 6]
@@ -613,7 +618,8 @@ class Basswood:
                 chunk = data[position + index * size:position + (index + 1) * size]
                 prbs.append((start + index, unpack_prb(chunk, method, width, scale)))
             position += size * count
-            if complete < count:
+            # A section cut by a framing error counts only as a dropped message
+            if complete < count and not (cut_by_error and position > end):
                 self.counters["SEC_TRUNC"] += 1
             self.channels[channel].section(tag, prbs)
 
