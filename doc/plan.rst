@@ -141,6 +141,15 @@ The core side keeps the symbol P that it is writing and its sample index.
 * A restart (load of A, ``core_rst_n``) or a lane reset abandons P, and the
   core side starts again with A+1 once the lane is out of reset.
 * P's buffer is freed when its last sample has been written or skipped.
+* A first sample and a flush wait 127 core_clk cycles after A advances, so
+  that the lane's window for A has started before the next symbol's first
+  sample can reach the FIFO head. Without the wait a missing window can carry
+  the wrong symbol.
+* When A passes a symbol whose first sample was written, the FIFO is flushed
+  too, after the same wait, so that its first entry is never sent in a later
+  window.
+* ``fifo_room`` is registered and means that at least two entries are free, so
+  the core side fills the FIFO to 15 entries and sometimes 16.
 
 The strobe is crossed to core_clk as a toggle. The core side's copy of the
 toggle is reloaded from the synchronized toggle during either reset and for
