@@ -540,17 +540,14 @@ registers of the port's clock, each port is driven by a ``BUFx4_ASAP7_75t_R``
 and loaded with 5 fF, and the budgets below hold at the slow and the fast
 corner.
 
-======================================  ===========  ============  =============
-Ports                                   Clock        Mode          Budget
-======================================  ===========  ============  =============
-``fh_t*``                               fh_clk       func          1,150 ps
-``cfg_req``, ``cfg_write``, ``cfg_addr``,
-``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``  cfg_clk      func          2,500 ps
-``dfe<n>_*``                            smp_clk<n>   func          3,250 ps
-``scan_in``, ``scan_en``                scan_clk     func          30% of the
-                                                                   captured
-                                                                   period
-every data port                         scan_clk     scan_shift    3,000 ps
-======================================  ===========  ============  =============
+=====================  ============  ============  ==================================
+Ports                  Clock         Mode          Budget, input and output
+=====================  ============  ============  ==================================
+``fh_t*``              fh_clk        func          1,150 ps
+``cfg_*`` data         cfg_clk       func          2,500 ps
+``dfe<n>_*``           smp_clk<n>    func          3,250 ps
+other data ports       their clock   func          30% of the clock's period
+every data port        scan_clk      scan_shift    3,000 ps
+=====================  ============  ============  ==================================
 
 The reset ports and ``test_mode`` are asynchronous to every clock.
