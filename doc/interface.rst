@@ -25,15 +25,15 @@ model in ``model/`` follows it bit for bit.
 All functional clocks are mutually asynchronous. The nominal frequencies below
 are the ones the design is timed at.
 
-=============  ==============  ======================================
-Port           Frequency       Domain
-=============  ==============  ======================================
-``core_clk``   1,125 MHz       parser, unpacker, buffers, IFFT, output
-``fh_clk``     390.625 MHz     ingress write side
-``smp_clk<n>`` 122.88 MHz      DFE lane n (n = 0 to 3)
-``cfg_clk``    200 MHz         register port
-``scan_clk``   100 MHz         every flop, scan shift only
-=============  ==============  ======================================
+===============  ==============  ========================================
+Port             Frequency       Domain
+===============  ==============  ========================================
+``core_clk``     1,125 MHz       parser, unpacker, buffers, IFFT, output
+``fh_clk``       390.625 MHz     ingress write side
+``smp_clk<n>``   122.88 MHz      DFE lane n (n = 0 to 3)
+``cfg_clk``      200 MHz         register port
+``scan_clk``     100 MHz         every flop, scan shift only
+===============  ==============  ========================================
 
 With ``test_mode`` at 1 every functional clock is replaced by ``scan_clk``.
 ``test_mode`` and ``scan_en`` are 0 in functional operation.
@@ -47,16 +47,16 @@ at least the length in the table below, which covers the reset synchronizer, the
 two retiming flops behind it, and the synchronizers of the other side of every
 two-clock structure that the domain takes part in.
 
-==============  ==================  ==========================================
-Reset           Minimum low time    Also clears
-==============  ==================  ==========================================
-``core_rst_n``  131 ns              every core_clk register, the core side of
-                                    the ingress FIFO, of the four sample FIFOs
-                                    and of the register handshake
-``fh_rst_n``    41 ns               the write side of the ingress FIFO
-``cfg_rst_n``   80 ns               the cfg_clk side of the register handshake
-``smp_rst_n<n>`` 131 ns             the lane side of sample FIFO n
-==============  ==================  ==========================================
+================  ==================  ==========================================
+Reset             Minimum low time    Also clears
+================  ==================  ==========================================
+``core_rst_n``    131 ns              every core_clk register, the core side of
+                                      the ingress FIFO, of the four sample FIFOs
+                                      and of the register handshake
+``fh_rst_n``      41 ns               the write side of the ingress FIFO
+``cfg_rst_n``     80 ns               the cfg_clk side of the register handshake
+``smp_rst_n<n>``  131 ns              the lane side of sample FIFO n
+================  ==================  ==========================================
 
 After a reset is released, the logic behind it leaves reset within 4 cycles of
 its own clock, and a two-clock structure resumes within a further 4 cycles of
@@ -130,7 +130,7 @@ Byte    Bits      Field                        Use
 0       0         ecpriConcatenation (C)       checked, 0
 1       7:0       ecpriMessage                 checked, 0 (IQ data)
 2-3               ecpriPayload                 bytes after byte 3 that belong to
-                                               the message
+                                                 the message
 4-5               ecpriPcid (eAxC ID)          matched against ``EAXC<n>``
 6-7               ecpriSeqid                   ignored
 8       7         dataDirection                checked, 1 (downlink)
@@ -263,44 +263,44 @@ except a twiddle access, which waits for the twiddle macros (section 3.3).
 The registers below are 32 bits wide. Counters are 16 bits, wrap at 65,536,
 are cleared only by ``core_rst_n`` and read as bits 15:0.
 
-=============  ===================  ====  =========================================
-Address        Name                 Type  Fields
-=============  ===================  ====  =========================================
-0x000          ``ID``               RO    0x42570100
-0x001          ``CTRL``             RW    3:0 channel enable (reset 0)
-0x002          ``GAIN``             RW    15:0 gain G, unsigned, 0x8000 is 1.0
-                                          (reset 0x8000); 20:16 shift SH (reset 12)
-0x004 + n      ``EAXC<n>``          RW    15:0 eAxC ID of channel n (reset n)
-0x008          ``MSG_RX``           RO    messages accepted
-0x009          ``MSG_DROP_FORMAT``  RO    messages dropped for a header or
-                                          framing error
-0x00A          ``MSG_DROP_EAXC``    RO    messages for no enabled channel
-0x00B          ``SEC_DROP_FORMAT``  RO    messages cut by an invalid section
-0x00C          ``SEC_DROP_NOSCALE`` RO    modulation-compressed sections without
-                                          a table entry
-0x00D          ``SEC_TRUNC``        RO    sections ended by the end of a message
-0x100 + 16n    ``AIR<n>``           RW    air symbol of channel n: 23:16 frameId,
-                                          15:12 subframeId, 11:6 slotId,
-                                          5:0 symbolId; a write loads it
-0x101 + 16n    ``CH_STATUS<n>``     RO    0 air symbol loaded; 1 timer aligned
-0x102 + 16n    ``SEC_ADMIT<n>``     RO    sections admitted
-0x103 + 16n    ``SEC_DROP<n>``      RO    sections dropped by the admission rule
-0x104 + 16n    ``SEC_CUT<n>``       RO    sections with PRBs dropped at the cut
-0x105 + 16n    ``PRB_WRITTEN<n>``   RO    PRBs written into a buffer
-0x106 + 16n    ``SYM_DONE<n>``      RO    transforms completed
-0x107 + 16n    ``STROBE_MISSING<n>`` RO   strobes replaced by the timer
-0x108 + 16n    ``STROBE_MISPLACED<n>`` RO strobes outside the window
-0x109 + 16n    ``UNDERFLOW<n>``     RO    lane cycles without a sample
-0x10A + 16n    ``SYM_ABANDONED<n>`` RO    symbols abandoned or late
-0x10B + 16n    ``XFORM_MAX<n>``     RO    longest transform since ``core_rst_n``,
-                                          in core_clk cycles from its start at
-                                          the cut to its end
-0x200 + 2e     ``MC_KEY<e>``        RW    entry e = 0 to 31: 31 valid, 13:12
-                                          channel, 11:0 sectionId (reset 0)
-0x201 + 2e     ``MC_SCALE<e>``      RW    15 csf, 14:0 modCompScaler (reset 0)
-0x400 + k      ``TWIDDLE<k>``       RW    k = 0 to 511: 31:16 cosine, 15:0 sine,
-                                          two's complement
-=============  ===================  ====  =========================================
+==============  ========================  ====  ============================================
+Address         Name                      Type  Fields
+==============  ========================  ====  ============================================
+0x000           ``ID``                    RO    0x42570100
+0x001           ``CTRL``                  RW    3:0 channel enable (reset 0)
+0x002           ``GAIN``                  RW    15:0 gain G, unsigned, 0x8000 is 1.0 (reset
+                                                0x8000); 20:16 shift SH (reset 12)
+0x004 + n       ``EAXC<n>``               RW    15:0 eAxC ID of channel n (reset n)
+0x008           ``MSG_RX``                RO    messages accepted
+0x009           ``MSG_DROP_FORMAT``       RO    messages dropped for a header or framing
+                                                error
+0x00A           ``MSG_DROP_EAXC``         RO    messages for no enabled channel
+0x00B           ``SEC_DROP_FORMAT``       RO    messages cut by an invalid section
+0x00C           ``SEC_DROP_NOSCALE``      RO    modulation-compressed sections without a
+                                                table entry
+0x00D           ``SEC_TRUNC``             RO    sections ended by the end of a message
+0x100 + 16n     ``AIR<n>``                RW    air symbol of channel n: 23:16 frameId,
+                                                15:12 subframeId, 11:6 slotId, 5:0 symbolId;
+                                                a write loads it
+0x101 + 16n     ``CH_STATUS<n>``          RO    0 air symbol loaded; 1 timer aligned
+0x102 + 16n     ``SEC_ADMIT<n>``          RO    sections admitted
+0x103 + 16n     ``SEC_DROP<n>``           RO    sections dropped by the admission rule
+0x104 + 16n     ``SEC_CUT<n>``            RO    sections with PRBs dropped at the cut
+0x105 + 16n     ``PRB_WRITTEN<n>``        RO    PRBs written into a buffer
+0x106 + 16n     ``SYM_DONE<n>``           RO    transforms completed
+0x107 + 16n     ``STROBE_MISSING<n>``     RO    strobes replaced by the timer
+0x108 + 16n     ``STROBE_MISPLACED<n>``   RO    strobes outside the window
+0x109 + 16n     ``UNDERFLOW<n>``          RO    lane cycles without a sample
+0x10A + 16n     ``SYM_ABANDONED<n>``      RO    symbols abandoned or late
+0x10B + 16n     ``XFORM_MAX<n>``          RO    longest transform since ``core_rst_n``, in
+                                                core_clk cycles from its start at the cut to
+                                                its end
+0x200 + 2e      ``MC_KEY<e>``             RW    entry e = 0 to 31: 31 valid, 13:12 channel,
+                                                11:0 sectionId (reset 0)
+0x201 + 2e      ``MC_SCALE<e>``           RW    15 csf, 14:0 modCompScaler (reset 0)
+0x400 + k       ``TWIDDLE<k>``            RW    k = 0 to 511: 31:16 cosine, 15:0 sine, two's
+                                                complement
+==============  ========================  ====  ============================================
 
 3.3 Twiddle table
 -----------------
@@ -521,9 +521,9 @@ below.
 Events                                    Outcome
 ========================================  ==================================================
 load of ``AIR<n>`` and a strobe           the load is applied after the strobe, so A
-                                          takes the loaded value
+                                            takes the loaded value
 PRB beat and the cut of its buffer        a beat that reaches the channel in the cut
-                                          cycle or later is dropped
+                                            cycle or later is dropped
 two sections writing one PRB              the one admitted later wins
 section for A+2 and rule 1 in one cycle   rule 1 takes the FREE buffer first
 twiddle write and a running transform     the transform uses the old or new entry (free)

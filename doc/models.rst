@@ -288,5 +288,5 @@ without rule 3                     one owner per buffer fails
 without rule 4                     FILL only for A+1 and A+2 fails
 without rule 7                     two accesses to one bank in a cycle
 without same-cycle forwarding      two accesses to one bank in a cycle
-without forwarding of older writes no error
+without older-write forwarding      no error
 =================================  ==========================================
