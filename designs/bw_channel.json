@@ -4,6 +4,9 @@
     "rtl/bw_pkg.sv",
     "rtl/bw_sync.sv",
     "rtl/bw_clock_gate.sv",
+    "rtl/bw_fft_butterfly.sv",
+    "rtl/bw_fft_product.sv",
+    "rtl/bw_fft_adder.sv",
     "rtl/bw_fft_engine.sv",
     "rtl/bw_buffer_ctrl.sv",
     "rtl/bw_fill_port.sv",
@@ -13,12 +16,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "smp_clk",  "period_ns": 8.138,  "target_ns": 8.138}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": true}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "bw_tb",
@@ -41,16 +60,42 @@
       "tb/bw_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_channel0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bfp",
+      "+test=modcomp",
+      "+test=order",
+      "+test=finding1",
+      "+test=drops",
+      "+test=finding2",
+      "+test=finding3",
+      "+test=finding7",
+      "+test=finding8",
+      "+test=finding10",
+      "+test=review"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bw_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/bw_channel/config.mk", "sdc": ["flow/bw_channel/bw_channel.func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bw_channel/config.mk",
+    "sdc": [
+      "flow/bw_channel/bw_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
