@@ -1,0 +1,1859 @@
+// ============================================================================
+// bw_tb.sv
+// Self-checking top-level testbench of bw_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module bw_tb;
+
+  // ==========================================================================
+  // Constants of the interface
+  // ==========================================================================
+
+  localparam real FH_NS            = 2.56;
+  localparam real SMP_NS           = 8.138;
+  localparam real CFG_NS           = 5.0;
+
+  localparam int  PERIOD_LONG      = 40723;
+  localparam int  PERIOD_SHORT     = 40137;
+  localparam int  CUT_LEAD         = 13000;
+  localparam int  LEN_LONG         = 4448;
+  localparam int  LEN_SHORT        = 4384;
+  localparam int  DFE_DELAY        = 8;
+  localparam int  TAG_MODULUS      = 71680;
+  localparam int  PRBS             = 273;
+
+  localparam real CORE_RESET_NS    = 131.0;
+  localparam real FH_RESET_NS      = 41.0;
+  localparam real CFG_RESET_NS     = 80.0;
+  localparam real SMP_RESET_NS     = 131.0;
+
+  localparam int  ACCESS_LIMIT     = 40;
+  localparam int  TWIDDLE_WAIT     = 2200;
+
+  // Registers
+  localparam logic [11:0] REG_ID               = 12'h000;
+  localparam logic [11:0] REG_CTRL             = 12'h001;
+  localparam logic [11:0] REG_GAIN             = 12'h002;
+  localparam logic [11:0] REG_EAXC             = 12'h004;
+  localparam logic [11:0] REG_MSG_RX           = 12'h008;
+  localparam logic [11:0] REG_MSG_DROP_FORMAT  = 12'h009;
+  localparam logic [11:0] REG_MSG_DROP_EAXC    = 12'h00A;
+  localparam logic [11:0] REG_SEC_DROP_FORMAT  = 12'h00B;
+  localparam logic [11:0] REG_SEC_DROP_NOSCALE = 12'h00C;
+  localparam logic [11:0] REG_SEC_TRUNC        = 12'h00D;
+  localparam logic [11:0] REG_CHANNEL          = 12'h100;
+  localparam logic [11:0] REG_MC               = 12'h200;
+  localparam logic [11:0] REG_TWIDDLE          = 12'h400;
+
+  localparam int CH_AIR              = 'h0;
+  localparam int CH_STATUS           = 'h1;
+  localparam int CH_SEC_ADMIT        = 'h2;
+  localparam int CH_SEC_DROP         = 'h3;
+  localparam int CH_SEC_CUT          = 'h4;
+  localparam int CH_PRB_WRITTEN      = 'h5;
+  localparam int CH_SYM_DONE         = 'h6;
+  localparam int CH_STROBE_MISSING   = 'h7;
+  localparam int CH_STROBE_MISPLACED = 'h8;
+  localparam int CH_UNDERFLOW        = 'h9;
+  localparam int CH_SYM_ABANDONED    = 'hA;
+  localparam int CH_XFORM_MAX        = 'hB;
+
+  localparam logic [31:0] ID_VALUE   = 32'h4257_0100;
+  localparam logic [31:0] GAIN_RESET = 32'h000C_8000;
+
+  // Storage sizes
+  localparam int META_LINES  = 8;
+  localparam int CONFIG_MAX  = 4096;
+  localparam int MSG_MAX     = 8192;
+  localparam int BEAT_MAX    = 98304;
+  localparam int EXP_MAX     = 65536;
+  localparam int COUNTER_MAX = 256;
+  localparam int SYM_MAX     = 64;
+  localparam int REF_LEN     = LEN_LONG;
+
+  // Window checking classes
+  localparam int CHECK_NONE  = 0;
+  localparam int CHECK_FILE  = 1;
+  localparam int CHECK_ZERO  = 2;
+  localparam int CHECK_REF   = 3;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         fh_clk;
+  logic         fh_rst_n;
+  logic [127:0] fh_tdata;
+  logic [15:0]  fh_tkeep;
+  logic         fh_tlast;
+  logic         fh_tvalid;
+  logic         fh_tready;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         smp_clk     [4];
+  logic         smp_rst_n   [4];
+  logic         dfe_strobe  [4];
+  logic         dfe_valid   [4];
+  logic [31:0]  dfe_iq      [4];
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  bw_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fh_clk      (fh_clk),
+    .fh_rst_n    (fh_rst_n),
+    .fh_tdata    (fh_tdata),
+    .fh_tkeep    (fh_tkeep),
+    .fh_tlast    (fh_tlast),
+    .fh_tvalid   (fh_tvalid),
+    .fh_tready   (fh_tready),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .smp_clk0    (smp_clk[0]),
+    .smp_rst_n0  (smp_rst_n[0]),
+    .dfe0_strobe (dfe_strobe[0]),
+    .dfe0_valid  (dfe_valid[0]),
+    .dfe0_iq     (dfe_iq[0]),
+    .smp_clk1    (smp_clk[1]),
+    .smp_rst_n1  (smp_rst_n[1]),
+    .dfe1_strobe (dfe_strobe[1]),
+    .dfe1_valid  (dfe_valid[1]),
+    .dfe1_iq     (dfe_iq[1]),
+    .smp_clk2    (smp_clk[2]),
+    .smp_rst_n2  (smp_rst_n[2]),
+    .dfe2_strobe (dfe_strobe[2]),
+    .dfe2_valid  (dfe_valid[2]),
+    .dfe2_iq     (dfe_iq[2]),
+    .smp_clk3    (smp_clk[3]),
+    .smp_rst_n3  (smp_rst_n[3]),
+    .dfe3_strobe (dfe_strobe[3]),
+    .dfe3_valid  (dfe_valid[3]),
+    .dfe3_iq     (dfe_iq[3]),
+    .scan_clk    (scan_clk),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string test_name;
+  string case_root;
+  real   core_ns;
+  real   watchdog_ns;
+  int    errors;
+  int    error_prints;
+  bit    finished;
+
+  // Case data. The top bit of every entry marks a line that no file wrote.
+  logic [32:0]  meta_mem    [META_LINES];
+  logic [44:0]  config_mem  [CONFIG_MAX];
+  logic [64:0]  message_mem [MSG_MAX];
+  logic [151:0] beat_mem    [BEAT_MAX];
+  logic [32:0]  expect_mem  [4 * EXP_MAX];
+  logic [28:0]  counter_mem [COUNTER_MAX];
+  int           beat_top;
+
+  // Symbols
+  int    air_start;
+  int    strobes_run;
+  int    first_checked;
+  int    checked_count;
+  real   air_done_ns;
+  real   air_ack_ns [4];
+
+  // Message schedule
+  real   msg_start_ns [MSG_MAX];
+  int    msg_first    [MSG_MAX];
+  int    msg_count    [MSG_MAX];
+  int    msg_total;
+  int    sender_msg;
+  int    sender_beat;
+  bit    sender_idle;
+  real   sender_done_ns [MSG_MAX];
+  real   sender_begin_ns [MSG_MAX];
+
+  // Lane schedule and expectations
+  real   lane_phase_ns  [4];
+  real   lane_origin_ns [4];
+  int    lane_cycle     [4];
+  bit    lane_go        [4];
+  int    lane_index     [4];
+  int    strobe_cycle   [4][SYM_MAX];
+  int    strobe_shift   [4][SYM_MAX];
+  bit    strobe_skip    [4][SYM_MAX];
+  bit    strobe_live    [4][SYM_MAX];
+  int    win_class      [4][SYM_MAX];
+  int    win_ref        [4][SYM_MAX];
+  int    win_expect_len [4][SYM_MAX];
+  int    win_seen       [4][SYM_MAX];
+  int    win_errors     [4][SYM_MAX];
+  int    win_nonzero    [4][SYM_MAX];
+  int    expect_offset  [SYM_MAX];
+  int    last_strobe    [4];
+  bit    valid_check    [4];
+  real   lane_quiet_ns  [4];
+  bit    lane_kill      [4];
+  int    lane_issued    [4];
+
+  logic [31:0] ref_buf  [4][2][REF_LEN];
+  int          ref_len  [4][2];
+  bit          ref_full [4][2];
+  int          ref_nonzero [4][2];
+
+  // Reset bookkeeping for the port monitors
+  real   fh_low_from_ns   [2];
+  real   fh_low_until_ns  [2];
+  real   fh_rise_by_ns;
+  real   cfg_low_from_ns  [2];
+  real   cfg_low_until_ns [2];
+  real   stall_ignore_until_ns;
+  real   reset_seen_ns;
+
+  // Back-pressure figures
+  int    stall_run;
+  int    stall_longest;
+  longint stall_total;
+  real   stall_longest_ns;
+
+  // Loop limits kept in variables, so that the compiler does not unroll
+  int    lanes;
+  int    symbol_slots;
+  int    beat_bytes;
+  int    prb_elements;
+
+  // Register port
+  bit    cfg_busy;
+  bit    cfg_abort;
+  int    last_access_cycles;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic error(input string text);
+    errors++;
+    if (error_prints < 40) begin
+      $display("ERROR   %0.3f ns: %s", $realtime, text);
+      error_prints++;
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("NOTE    %0.3f ns: %s", $realtime, text);
+  endtask
+
+  task automatic stop_run(input string text);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL: %s (%0d errors)", text, errors);
+      $finish;
+    end
+  endtask
+
+  task automatic end_run();
+    if (!finished) begin
+      finished = 1;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      end
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Symbol arithmetic
+  // ==========================================================================
+
+  function automatic int air_to_tag(input int air);
+    int frame;
+    int subframe;
+    int slot;
+    int symbol;
+    frame    = (air >> 16) & 'hFF;
+    subframe = (air >> 12) & 'hF;
+    slot     = (air >> 6) & 'h3F;
+    symbol   = air & 'h3F;
+    return (frame * 280 + subframe * 28 + slot * 14 + symbol) % TAG_MODULUS;
+  endfunction
+
+  function automatic int tag_to_air(input int tag);
+    int t;
+    t = ((tag % TAG_MODULUS) + TAG_MODULUS) % TAG_MODULUS;
+    return ((t / 280) << 16) | (((t % 280) / 28) << 12) | (((t % 28) / 14) << 6) | (t % 14);
+  endfunction
+
+  function automatic int tag_of(input int index);
+    return ((air_to_tag(air_start) + index) % TAG_MODULUS + TAG_MODULUS) % TAG_MODULUS;
+  endfunction
+
+  function automatic int symbol_len(input int index);
+    return (tag_of(index) % 14 == 0) ? LEN_LONG : LEN_SHORT;
+  endfunction
+
+  function automatic int symbol_period(input int index);
+    return (tag_of(index) % 14 == 0) ? PERIOD_LONG : PERIOD_SHORT;
+  endfunction
+
+  function automatic logic [11:0] channel_reg(input int n, input int offset);
+    return REG_CHANNEL + 12'(16 * n + offset);
+  endfunction
+
+  function automatic real strobe_ns(input int n, input int index);
+    return lane_origin_ns[n] + strobe_cycle[n][index] * SMP_NS + SMP_NS / 2.0;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    core_clk = 0;
+    wait (core_ns > 0.0);
+    core_high_ns = $rtoi(core_ns * 500.0) / 1000.0;
+    core_low_ns  = core_ns - core_high_ns;
+    #0.3;
+    forever begin
+      #(core_low_ns) core_clk = 1;
+      #(core_high_ns) core_clk = 0;
+    end
+  end
+
+  initial begin
+    fh_clk = 0;
+    #1.1;
+    forever #(FH_NS / 2.0) fh_clk = ~fh_clk;
+  end
+
+  initial begin
+    cfg_clk = 0;
+    #0.7;
+    forever #(CFG_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // Lane clocks start at unrelated phases
+  initial begin
+    lane_phase_ns[0] = 0.512;
+    lane_phase_ns[1] = 3.297;
+    lane_phase_ns[2] = 6.041;
+    lane_phase_ns[3] = 1.883;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : lane_clock
+    initial begin
+      smp_clk[n] = 0;
+      #(0.01 + 0.001 * n);
+      #(lane_phase_ns[n]);
+      forever #(SMP_NS / 2.0) smp_clk[n] = ~smp_clk[n];
+    end
+  end
+
+  // ==========================================================================
+  // Port defaults and watchdog
+  // ==========================================================================
+
+  initial begin
+    core_rst_n = 0;
+    fh_rst_n   = 0;
+    cfg_rst_n  = 0;
+    for (int n = 0; n < lanes; n++) begin
+      smp_rst_n[n]  = 0;
+      dfe_strobe[n] = 0;
+    end
+    fh_tdata  = '0;
+    fh_tkeep  = '0;
+    fh_tlast  = 0;
+    fh_tvalid = 0;
+    cfg_req   = 0;
+    cfg_write = 0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+    scan_clk  = 0;
+    scan_en   = 0;
+    test_mode = 0;
+    scan_in   = '0;
+  end
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    stop_run($sformatf("watchdog after %0.0f ns", watchdog_ns));
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit acked);
+    int cycles;
+    int limit;
+    real started;
+    limit = ACCESS_LIMIT;
+    if (addr >= REG_TWIDDLE && addr < REG_TWIDDLE + 512) begin
+      limit = ACCESS_LIMIT + $rtoi(TWIDDLE_WAIT * core_ns / CFG_NS) + 1;
+    end
+    wait (!cfg_busy);
+    cfg_busy = 1;
+    rdata  = '0;
+    acked  = 0;
+    cycles = 0;
+    @(negedge cfg_clk);
+    started   = $realtime;
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    cfg_req   = 1;
+
+    while (!acked && !cfg_abort) begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (cfg_ack) begin
+        acked = 1;
+        rdata = cfg_rdata;
+      end else if (cycles > 4 * limit && !cfg_abort) begin
+        cfg_req  = 0;
+        cfg_busy = 0;
+        stop_run($sformatf("no cfg_ack within %0d cfg_clk cycles for %s of 0x%03h",
+                           4 * limit, write ? "a write" : "a read", addr));
+      end
+    end
+    cfg_req = 0;
+
+    while (cfg_ack && !cfg_abort) begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (cycles > 4 * limit) begin
+        cfg_busy = 0;
+        stop_run($sformatf("cfg_ack stuck at 1 after the access to 0x%03h", addr));
+      end
+    end
+    last_access_cycles = cycles;
+    if (acked && cycles >= limit && reset_seen_ns < started) begin
+      error($sformatf("access to 0x%03h took %0d cfg_clk cycles, limit %0d", addr, cycles, limit));
+    end
+    cfg_busy = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    reg_access(1, addr, data, unused, acked);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit acked;
+    reg_access(0, addr, '0, data, acked);
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] mask,
+                           input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask)) begin
+      error($sformatf("%s (0x%03h) reads 0x%0h, expected 0x%0h", what, addr, value & mask,
+                      expected & mask));
+    end
+  endtask
+
+  task automatic counter_check(input int n, input int offset, input int expected,
+                               input string name);
+    reg_check(channel_reg(n, offset), 32'hFFFF, expected, $sformatf("%s%0d", name, n));
+  endtask
+
+  task automatic counter_read(input int n, input int offset, output int value);
+    logic [31:0] data;
+    reg_read(channel_reg(n, offset), data);
+    value = data[15:0];
+  endtask
+
+  // Entries round(32,768 cos) and round(32,768 sin), limited to 32,767
+  function automatic int round_limit(input real value);
+    int result;
+    result = (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+    return (result > 32767) ? 32767 : result;
+  endfunction
+
+  task automatic load_twiddles();
+    real angle;
+    int cosine;
+    int sine;
+    for (int k = 0; k < 512; k++) begin
+      angle  = 2.0 * 3.14159265358979323846 * k / 4096.0;
+      cosine = round_limit(32768.0 * $cos(angle));
+      sine   = round_limit(32768.0 * $sin(angle));
+      reg_write(REG_TWIDDLE + 12'(k), {16'(cosine), 16'(sine)});
+    end
+  endtask
+
+  // ==========================================================================
+  // Fronthaul sender
+  // ==========================================================================
+
+  // Beats are driven at the falling edge, and fh_tready seen there holds for
+  // the next rising edge, because it is a registered output.
+  initial begin
+    sender_msg  = 0;
+    sender_beat = 0;
+    sender_idle = 1;
+    wait (msg_total > 0);
+    forever begin
+      wait (sender_msg < msg_total);
+      if ($realtime < msg_start_ns[sender_msg]) begin
+        #(msg_start_ns[sender_msg] - $realtime);
+      end
+      @(negedge fh_clk);
+      sender_idle = 0;
+      sender_begin_ns[sender_msg] = $realtime;
+      for (sender_beat = 0; sender_beat < msg_count[sender_msg]; ) begin
+        logic [151:0] beat;
+        beat      = beat_mem[msg_first[sender_msg] + sender_beat];
+        fh_tdata  = beat[127:0];
+        fh_tkeep  = beat[143:128];
+        fh_tlast  = beat[144];
+        fh_tvalid = 1;
+        if (fh_tready) begin
+          sender_beat++;
+        end
+        @(negedge fh_clk);
+      end
+      fh_tvalid = 0;
+      fh_tlast  = 0;
+      sender_done_ns[sender_msg] = $realtime;
+      sender_idle = 1;
+      sender_msg++;
+    end
+  end
+
+  task automatic wait_sender_done(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (sender_msg < msg_total) begin
+      #(FH_NS);
+      if ($realtime - start > limit_ns) begin
+        stop_run($sformatf("message %0d of %0d not sent after %0.0f ns (fh_tready low)",
+                           sender_msg, msg_total, limit_ns));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Fronthaul and register port monitors
+  // ==========================================================================
+
+  always @(negedge fh_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (fh_low_from_ns[k] > 0.0 && $realtime >= fh_low_from_ns[k]
+          && $realtime <= fh_low_until_ns[k] && fh_tready !== 1'b0) begin
+        error($sformatf("fh_tready is 1 while %s is low", k == 0 ? "fh_rst_n" : "core_rst_n"));
+      end
+    end
+    if (fh_rise_by_ns > 0.0 && $realtime >= fh_rise_by_ns) begin
+      if (fh_tready !== 1'b1) begin
+        error("fh_tready did not return after the reset ended");
+      end
+      fh_rise_by_ns = 0.0;
+    end
+
+    // Back-pressure outside resets
+    if (fh_tvalid && !fh_tready && $realtime > stall_ignore_until_ns) begin
+      stall_run++;
+      stall_total++;
+      if (stall_run > stall_longest) begin
+        stall_longest = stall_run;
+      end
+    end else begin
+      stall_run = 0;
+    end
+  end
+
+  always @(negedge cfg_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (cfg_low_from_ns[k] > 0.0 && $realtime >= cfg_low_from_ns[k]
+          && $realtime <= cfg_low_until_ns[k] && cfg_ack !== 1'b0) begin
+        error($sformatf("cfg_ack is 1 while %s is low", k == 0 ? "cfg_rst_n" : "core_rst_n"));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DFE lanes: strobes, window timing and samples
+  // ==========================================================================
+
+  for (genvar n = 0; n < 4; n++) begin : lane
+    bit  win_on;
+    int  win_start;
+    int  win_sym;
+    int  win_pos;
+    bit  win_capture;
+    bit  pend_on;
+    int  pend_cycle;
+    int  pend_sym;
+    bit  expected;
+
+    initial begin
+      lane_cycle[n] = -1;
+      win_on  = 0;
+      pend_on = 0;
+      @(negedge smp_clk[n]);
+      lane_origin_ns[n] = $realtime;
+      lane_cycle[n] = 0;
+      forever begin
+        @(negedge smp_clk[n]);
+        lane_cycle[n]++;
+      end
+    end
+
+    always @(negedge smp_clk[n]) begin
+      if (lane_kill[n]) begin
+        win_on  = 0;
+        pend_on = 0;
+        lane_kill[n] = 0;
+      end
+
+      // Window start, 8 edges after the strobe edge
+      if (pend_on && lane_cycle[n] == pend_cycle) begin
+        pend_on     = 0;
+        win_on      = 1;
+        win_start   = lane_cycle[n];
+        win_sym     = pend_sym;
+        win_pos     = 0;
+        win_capture = 0;
+        if (win_class[n][win_sym] == CHECK_REF && !ref_full[n][win_ref[n][win_sym]]) begin
+          win_capture = 1;
+          ref_len[n][win_ref[n][win_sym]] = symbol_len(win_sym);
+        end
+      end
+      expected = win_on && (win_pos < symbol_len(win_sym));
+
+      if (valid_check[n] && $realtime >= lane_quiet_ns[n] && lane_cycle[n] >= 0) begin
+        if (dfe_valid[n] !== expected) begin
+          error($sformatf("lane %0d: dfe%0d_valid is %b, expected %b (symbol index %0d, sample %0d)",
+                          n, n, dfe_valid[n], expected, win_on ? win_sym : -1, win_pos));
+        end
+      end
+
+      if (expected) begin
+        logic [31:0] want;
+        bit compare;
+        compare = 1;
+        want = '0;
+        case (win_class[n][win_sym])
+          CHECK_FILE: begin
+            logic [32:0] line;
+            line = expect_mem[n * EXP_MAX + expect_offset[win_sym] + win_pos];
+            want = line[31:0];
+          end
+          CHECK_ZERO: want = '0;
+          CHECK_REF: begin
+            if (win_capture) begin
+              ref_buf[n][win_ref[n][win_sym]][win_pos] = dfe_iq[n];
+              compare = 0;
+              if (dfe_iq[n] != 0) begin
+                ref_nonzero[n][win_ref[n][win_sym]]++;
+              end
+            end else begin
+              want = ref_buf[n][win_ref[n][win_sym]][win_pos];
+            end
+          end
+          default: compare = 0;
+        endcase
+        if (dfe_iq[n] != 0) begin
+          win_nonzero[n][win_sym]++;
+        end
+        if (compare && win_class[n][win_sym] != CHECK_NONE) begin
+          if (dfe_iq[n] !== want) begin
+            win_errors[n][win_sym]++;
+            if (win_errors[n][win_sym] <= 3) begin
+              error($sformatf("lane %0d symbol index %0d sample %0d: dfe%0d_iq 0x%08h, expected 0x%08h%s",
+                              n, win_sym, win_pos, n, dfe_iq[n], want,
+                              win_class[n][win_sym] == CHECK_ZERO ? " (zero symbol)" :
+                              win_class[n][win_sym] == CHECK_REF ? " (same sections as a reference symbol)" :
+                              ""));
+            end
+          end
+        end
+        win_seen[n][win_sym]++;
+        win_pos++;
+        if (win_pos == symbol_len(win_sym)) begin
+          win_on = 0;
+          if (win_capture) begin
+            ref_full[n][win_ref[n][win_sym]] = 1;
+          end
+        end
+      end
+
+      // Strobe for the next edge
+      dfe_strobe[n] = 0;
+      if (lane_go[n] && lane_index[n] < SYM_MAX && lane_index[n] <= last_strobe[n]
+          && lane_cycle[n] == strobe_cycle[n][lane_index[n]]) begin
+        if (!strobe_skip[n][lane_index[n]]) begin
+          dfe_strobe[n] = 1;
+          lane_issued[n]++;
+          if (strobe_live[n][lane_index[n]]) begin
+            pend_on    = 1;
+            pend_cycle = lane_cycle[n] + DFE_DELAY + 1;
+            pend_sym   = lane_index[n];
+          end
+        end
+        lane_index[n]++;
+      end
+    end
+  end
+
+  // Strobe j follows strobe j-1 by the length of symbol j-1
+  task automatic plan_lane(input int n, input real first_ns, input int count);
+    int cycle;
+    cycle = $rtoi((first_ns - lane_origin_ns[n]) / SMP_NS) + 1;
+    if (cycle <= lane_cycle[n] + 1) begin
+      cycle = lane_cycle[n] + 2;
+    end
+    for (int j = 1; j <= count && j < symbol_slots; j++) begin
+      cycle += strobe_shift[n][j];
+      strobe_cycle[n][j] = cycle;
+      cycle += symbol_len(j);
+    end
+    last_strobe[n] = count;
+    lane_index[n]  = 1;
+    lane_go[n]     = 1;
+  endtask
+
+  // First strobe about one timer period after the load of AIR<n>
+  task automatic plan_lanes_after_load(input int count);
+    for (int n = 0; n < lanes; n++) begin
+      plan_lane(n, air_ack_ns[n] + (symbol_period(0) - 16) * core_ns, count);
+    end
+  endtask
+
+  task automatic wait_until(input real when_ns);
+    if ($realtime < when_ns) begin
+      #(when_ns - $realtime);
+    end
+  endtask
+
+  task automatic wait_windows_done(input int index);
+    real last;
+    last = 0.0;
+    for (int n = 0; n < lanes; n++) begin
+      if (strobe_ns(n, index) > last) begin
+        last = strobe_ns(n, index);
+      end
+    end
+    wait_until(last + (symbol_len(index) + DFE_DELAY + 4) * SMP_NS);
+  endtask
+
+  task automatic check_windows(input int from, input int to);
+    for (int n = 0; n < lanes; n++) begin
+      for (int j = from; j <= to; j++) begin
+        if (win_class[n][j] != CHECK_NONE) begin
+          if (win_seen[n][j] != win_expect_len[n][j]) begin
+            error($sformatf("lane %0d symbol index %0d: %0d samples checked, expected %0d",
+                            n, j, win_seen[n][j], win_expect_len[n][j]));
+          end
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (ref_full[n][r] && ref_nonzero[n][r] == 0) begin
+          error($sformatf("lane %0d: reference window %0d is all zeros although sections were admitted",
+                          n, r));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic start_resets();
+    #(200.0);
+    fh_rst_n = 1;
+    #(13.7);
+    cfg_rst_n = 1;
+    #(21.1);
+    core_rst_n = 1;
+    for (int n = 0; n < lanes; n++) begin
+      #(7.3 * (n + 1));
+      smp_rst_n[n] = 1;
+    end
+    #(200.0);
+  endtask
+
+  function automatic void ignore_stalls(input real until_ns);
+    if (until_ns > stall_ignore_until_ns) begin
+      stall_ignore_until_ns = until_ns;
+    end
+  endfunction
+
+  // fh_tready must be back once both sides of the ingress FIFO are released
+  task automatic pulse_fh_reset(input real length_ns);
+    fh_rst_n = 0;
+    reset_seen_ns = $realtime;
+    fh_low_from_ns[0]  = $realtime + 2.0 * FH_NS + 0.1;
+    fh_low_until_ns[0] = $realtime + length_ns;
+    fh_rise_by_ns = 0.0;
+    ignore_stalls($realtime + length_ns + 40.0 * FH_NS);
+    #(length_ns);
+    fh_rst_n = 1;
+    if (core_rst_n) begin
+      fh_rise_by_ns = $realtime + 12.0 * FH_NS;
+    end
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    core_rst_n = 0;
+    reset_seen_ns = $realtime;
+    fh_low_from_ns[1]   = $realtime + 2.0 * FH_NS + 0.1;
+    fh_low_until_ns[1]  = $realtime + length_ns;
+    cfg_low_from_ns[1]  = $realtime + 3.0 * CFG_NS + 0.1;
+    cfg_low_until_ns[1] = $realtime + length_ns;
+    fh_rise_by_ns = 0.0;
+    ignore_stalls($realtime + length_ns + 60.0 * FH_NS);
+    for (int n = 0; n < lanes; n++) begin
+      lane_kill[n]     = 1;
+      lane_quiet_ns[n] = $realtime + 8.0 * SMP_NS;
+    end
+    #(length_ns);
+    core_rst_n = 1;
+    if (fh_rst_n) begin
+      fh_rise_by_ns = $realtime + 16.0 * FH_NS;
+    end
+  endtask
+
+  task automatic pulse_cfg_reset(input real length_ns);
+    cfg_rst_n = 0;
+    cfg_abort = 1;
+    reset_seen_ns = $realtime;
+    cfg_low_from_ns[0]  = $realtime + 2.0 * CFG_NS + 0.1;
+    cfg_low_until_ns[0] = $realtime + length_ns;
+    #(length_ns);
+    cfg_rst_n = 1;
+    cfg_abort = 0;
+  endtask
+
+  task automatic pulse_lane_reset(input int n, input real length_ns);
+    smp_rst_n[n]     = 0;
+    lane_kill[n]     = 1;
+    lane_quiet_ns[n] = $realtime + 3.0 * SMP_NS;
+    #(length_ns);
+    smp_rst_n[n] = 1;
+  endtask
+
+  // ==========================================================================
+  // Message building
+  // ==========================================================================
+
+  byte unsigned packet [$];
+  longint       bit_buffer;
+  int           bit_count;
+
+  function automatic void push_code(input int code, input int width);
+    bit_buffer = (bit_buffer << width) | longint'(code & ((1 << width) - 1));
+    bit_count += width;
+    while (bit_count >= 8) begin
+      packet.push_back(8'(bit_buffer >> (bit_count - 8)));
+      bit_count -= 8;
+    end
+  endfunction
+
+  // A code pattern that differs between seeds; seed -1 sends zeros
+  function automatic int pattern_code(input int seed, input int prb, input int element,
+                                      input int width);
+    int value;
+    if (seed < 0) begin
+      return 0;
+    end
+    value = prb * 37 + element * 11 + seed * 101 + (prb * element) % 7;
+    return value & ((1 << width) - 1);
+  endfunction
+
+  function automatic int prb_bytes(input int width, input int method);
+    return (method == 1) ? 1 + 3 * width : 3 * width;
+  endfunction
+
+  // Header and one section; keep_prbs below num cuts the packet after that many
+  // whole PRBs and extra bytes, leaving ecpriPayload at the full length.
+  function automatic void build_packet(input int eaxc, input int tag, input int section_id,
+                                       input int start, input int num, input int width,
+                                       input int method, input int exponent, input int seed,
+                                       input int keep_prbs, input int extra_bytes);
+    int payload;
+    int t;
+    int frame;
+    int subframe;
+    int slot;
+    int symbol;
+    int length;
+    packet.delete();
+    bit_buffer = 0;
+    bit_count  = 0;
+    t        = ((tag % TAG_MODULUS) + TAG_MODULUS) % TAG_MODULUS;
+    frame    = t / 280;
+    subframe = (t % 280) / 28;
+    slot     = (t % 28) / 14;
+    symbol   = t % 14;
+    payload  = 8 + 6 + num * prb_bytes(width, method);
+
+    // eCPRI and application headers
+    packet.push_back(8'h10);
+    packet.push_back(8'h00);
+    packet.push_back(8'(payload >> 8));
+    packet.push_back(8'(payload));
+    packet.push_back(8'(eaxc >> 8));
+    packet.push_back(8'(eaxc));
+    packet.push_back(8'h00);
+    packet.push_back(8'h00);
+    packet.push_back(8'h90);
+    packet.push_back(8'(frame));
+    packet.push_back(8'((subframe << 4) | (slot >> 2)));
+    packet.push_back(8'(((slot & 3) << 6) | symbol));
+
+    // Section header
+    packet.push_back(8'(section_id >> 4));
+    packet.push_back(8'(((section_id & 'hF) << 4) | ((start >> 8) & 3)));
+    packet.push_back(8'(start));
+    packet.push_back(8'((num == PRBS) ? 0 : num));
+    packet.push_back(8'(((width & 'hF) << 4) | method));
+    packet.push_back(8'h00);
+
+    // PRBs
+    for (int p = 0; p < num; p++) begin
+      if (method == 1) begin
+        packet.push_back(8'(exponent & 'hF));
+      end
+      for (int e = 0; e < prb_elements; e++) begin
+        push_code(pattern_code(seed, start + p, e, width), width);
+      end
+    end
+
+    if (keep_prbs >= 0 && keep_prbs < num) begin
+      length = 18 + keep_prbs * prb_bytes(width, method) + extra_bytes;
+      while (packet.size() > length) begin
+        void'(packet.pop_back());
+      end
+    end
+  endfunction
+
+  // Packs the packet into beats and schedules it
+  task automatic queue_packet(input real start_ns);
+    int first;
+    int beats;
+    first = beat_top;
+    beats = (packet.size() + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      logic [127:0] data;
+      logic [15:0]  keep;
+      data = '0;
+      keep = '0;
+      for (int k = 0; k < beat_bytes; k++) begin
+        if (16 * b + k < packet.size()) begin
+          data[8 * k +: 8] = packet[16 * b + k];
+          keep[k] = 1;
+        end
+      end
+      beat_mem[beat_top] = {7'b0, b == beats - 1, keep, data};
+      beat_top++;
+    end
+    msg_start_ns[msg_total] = start_ns;
+    msg_first[msg_total]    = first;
+    msg_count[msg_total]    = beats;
+    msg_total++;
+  endtask
+
+  task automatic send_section(input real start_ns, input int channel, input int tag,
+                              input int start, input int num, input int seed);
+    build_packet(channel, tag, 16'h100 + channel, start, num, 9, 1, 3, seed, -1, 0);
+    queue_packet(start_ns);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 0;
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name, output bit ok);
+    string folder;
+    int beats;
+    int messages;
+    int writes;
+    int mask;
+    ok = 0;
+    folder = {case_root, "/", name};
+    foreach (meta_mem[i]) meta_mem[i] = {1'b1, 32'h0};
+    foreach (config_mem[i]) config_mem[i] = {1'b1, 44'h0};
+    foreach (message_mem[i]) message_mem[i] = {1'b1, 64'h0};
+    foreach (counter_mem[i]) counter_mem[i] = {1'b1, 28'h0};
+    for (int i = 0; i < BEAT_MAX; i++) beat_mem[i] = {4'hF, 148'h0};
+    for (int i = 0; i < 4 * EXP_MAX; i++) expect_mem[i] = {1'b1, 32'h0};
+
+    if (!file_exists({folder, "/meta.hex"})) begin
+      error($sformatf("case folder %s is missing or has no meta.hex", folder));
+      return;
+    end
+    $readmemh({folder, "/meta.hex"}, meta_mem);
+    for (int i = 0; i < META_LINES; i++) begin
+      if (meta_mem[i][32]) begin
+        error($sformatf("%s/meta.hex has fewer than %0d lines", folder, META_LINES));
+        return;
+      end
+    end
+    air_start     = meta_mem[0][23:0];
+    strobes_run   = meta_mem[1][31:0];
+    first_checked = meta_mem[2][31:0];
+    checked_count = meta_mem[3][31:0];
+    writes        = meta_mem[4][31:0];
+    messages      = meta_mem[5][31:0];
+    beats         = meta_mem[6][31:0];
+    mask          = meta_mem[7][3:0];
+    if (strobes_run >= SYM_MAX - 2 || writes > CONFIG_MAX || messages > MSG_MAX
+        || beats > BEAT_MAX / 2 || first_checked + checked_count - 1 > strobes_run) begin
+      error($sformatf("%s/meta.hex is out of the bench's range", folder));
+      return;
+    end
+
+    if (writes > 0) begin
+      if (!file_exists({folder, "/config.hex"})) begin
+        error($sformatf("%s/config.hex is missing", folder));
+        return;
+      end
+      $readmemh({folder, "/config.hex"}, config_mem);
+    end
+    if (messages > 0) begin
+      if (!file_exists({folder, "/messages.hex"}) || !file_exists({folder, "/beats.hex"})) begin
+        error($sformatf("%s/messages.hex or beats.hex is missing", folder));
+        return;
+      end
+      $readmemh({folder, "/messages.hex"}, message_mem);
+      $readmemh({folder, "/beats.hex"}, beat_mem);
+    end
+    if (!file_exists({folder, "/counters.hex"})) begin
+      error($sformatf("%s/counters.hex is missing", folder));
+      return;
+    end
+    $readmemh({folder, "/counters.hex"}, counter_mem);
+
+    // Line counts against meta.hex
+    for (int i = 0; i < writes; i++) begin
+      if (config_mem[i][44]) begin
+        error($sformatf("%s/config.hex has %0d lines, meta.hex says %0d", folder, i, writes));
+        return;
+      end
+    end
+    for (int i = 0; i < messages; i++) begin
+      if (message_mem[i][64]) begin
+        error($sformatf("%s/messages.hex has %0d lines, meta.hex says %0d", folder, i, messages));
+        return;
+      end
+    end
+    for (int i = 0; i < beats; i++) begin
+      if (beat_mem[i][151:148] != 0) begin
+        error($sformatf("%s/beats.hex has %0d lines, meta.hex says %0d", folder, i, beats));
+        return;
+      end
+    end
+    beat_top = beats;
+
+    // Expected samples of the checked symbols, back to back
+    expect_offset[first_checked] = 0;
+    for (int j = first_checked; j < first_checked + checked_count; j++) begin
+      expect_offset[j + 1] = expect_offset[j] + symbol_len(j);
+    end
+    if (expect_offset[first_checked + checked_count] > EXP_MAX) begin
+      error("checked symbols exceed the bench's expect storage");
+      return;
+    end
+    for (int n = 0; n < lanes; n++) begin
+      if (mask[n]) begin
+        string path;
+        path = $sformatf("%s/expect%0d.hex", folder, n);
+        if (!file_exists(path)) begin
+          error($sformatf("%s is missing", path));
+          return;
+        end
+        $readmemh(path, expect_mem, n * EXP_MAX);
+        for (int i = 0; i < expect_offset[first_checked + checked_count]; i++) begin
+          if (expect_mem[n * EXP_MAX + i][32]) begin
+            error($sformatf("%s has %0d lines, expected %0d", path, i,
+                            expect_offset[first_checked + checked_count]));
+            return;
+          end
+        end
+        for (int j = first_checked; j < first_checked + checked_count; j++) begin
+          win_class[n][j] = CHECK_FILE;
+        end
+      end
+    end
+    note($sformatf("case %s: AIR 0x%06h, %0d strobes, symbols %0d to %0d checked on lanes 0x%0h, %0d writes, %0d messages, %0d beats",
+                   name, air_start, strobes_run, first_checked, first_checked + checked_count - 1,
+                   mask, writes, messages, beats));
+    ok = 1;
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic clear_expectations();
+    for (int n = 0; n < lanes; n++) begin
+      lane_go[n]       = 0;
+      valid_check[n]   = 1;
+      lane_quiet_ns[n] = 0.0;
+      lane_kill[n]     = 1;
+      last_strobe[n]   = 0;
+      for (int j = 0; j < symbol_slots; j++) begin
+        strobe_shift[n][j]   = 0;
+        strobe_skip[n][j]    = 0;
+        strobe_live[n][j]    = 1;
+        win_class[n][j]      = CHECK_NONE;
+        win_ref[n][j]        = 0;
+        win_seen[n][j]       = 0;
+        win_errors[n][j]     = 0;
+        win_nonzero[n][j]    = 0;
+        win_expect_len[n][j] = 0;
+      end
+      for (int r = 0; r < 2; r++) begin
+        ref_full[n][r]    = 0;
+        ref_nonzero[n][r] = 0;
+      end
+    end
+  endtask
+
+  task automatic fill_expected_lengths();
+    for (int n = 0; n < lanes; n++) begin
+      for (int j = 1; j < symbol_slots - 1; j++) begin
+        if (win_expect_len[n][j] == 0) begin
+          win_expect_len[n][j] = symbol_len(j);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_id();
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+  endtask
+
+  task automatic load_air_all();
+    for (int n = 0; n < lanes; n++) begin
+      reg_write(channel_reg(n, CH_AIR), air_start);
+      air_ack_ns[n] = $realtime;
+    end
+    air_done_ns = $realtime;
+  endtask
+
+  // Reload AIR<n> so that strobe index of lane n starts symbol index
+  task automatic load_air_timed(input int n, input int index);
+    wait_until(strobe_ns(n, index) - (symbol_period(index - 1) - 30) * core_ns);
+    reg_write(channel_reg(n, CH_AIR), tag_to_air(tag_of(index - 1)));
+  endtask
+
+  task automatic report_backpressure();
+    note($sformatf("longest fh_tready-low stretch %0d fh_clk cycles (%0.1f ns), %0.1f ns held off in all",
+                   stall_longest, stall_longest * FH_NS, stall_total * FH_NS));
+    if (stall_longest * FH_NS > 200.0) begin
+      error($sformatf("fh_tready stayed low for %0.1f ns outside reset, limit 200 ns",
+                      stall_longest * FH_NS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Model case runs
+  // ==========================================================================
+
+  task automatic run_case(input string name, input bit figure);
+    bit ok;
+    int writes;
+    int messages;
+    int xform;
+    int longest;
+    logic [31:0] value;
+
+    clear_expectations();
+    msg_total   = 0;
+    sender_msg  = 0;
+    load_case(name, ok);
+    if (!ok) begin
+      stop_run($sformatf("case %s could not be read", name));
+    end
+    writes   = meta_mem[4][31:0];
+    messages = meta_mem[5][31:0];
+    fill_expected_lengths();
+
+    // Configuration, then the air symbol of every channel
+    for (int i = 0; i < writes; i++) begin
+      reg_write(config_mem[i][43:32], config_mem[i][31:0]);
+    end
+    load_air_all();
+    plan_lanes_after_load(strobes_run);
+
+    // Messages relative to the strobes of lane 0
+    for (int m = 0; m < messages; m++) begin
+      int symbol;
+      int offset;
+      symbol = message_mem[m][63:48];
+      offset = message_mem[m][47:32];
+      if (symbol > strobes_run) begin
+        error($sformatf("message %0d is for symbol index %0d, beyond the strobes", m, symbol));
+      end
+      msg_start_ns[m] = ((symbol == 0) ? air_done_ns : strobe_ns(0, symbol)) + offset;
+      msg_first[m]    = message_mem[m][31:16];
+      msg_count[m]    = message_mem[m][15:0];
+      if (m > 0 && msg_start_ns[m] < msg_start_ns[m - 1]) begin
+        msg_start_ns[m] = msg_start_ns[m - 1];
+      end
+    end
+    msg_total = messages;
+
+    // Every window up to the last strobe, then the counters
+    wait_windows_done(strobes_run);
+    check_windows(1, strobes_run);
+    if (sender_msg != msg_total) begin
+      error($sformatf("only %0d of %0d messages were taken by fh_tready", sender_msg, msg_total));
+    end
+    #(1000.0);
+    for (int i = 0; i < COUNTER_MAX && !counter_mem[i][28]; i++) begin
+      reg_check(counter_mem[i][27:16], 32'hFFFF, 32'(counter_mem[i][15:0]),
+                $sformatf("counter of case %s", name));
+    end
+
+    // Longest transform over every channel
+    longest = 0;
+    for (int n = 0; n < lanes; n++) begin
+      reg_read(channel_reg(n, CH_XFORM_MAX), value);
+      xform = value[15:0];
+      if (xform > longest) begin
+        longest = xform;
+      end
+    end
+    if (figure) begin
+      $display("FIGURE symbol_cycles %0d", longest);
+    end
+    note($sformatf("case %s: longest transform %0d core_clk cycles", name, longest));
+  endtask
+
+  // ==========================================================================
+  // Runs built from the interface specification
+  // ==========================================================================
+
+  // Symbol classes: X sends the reference section on every channel, and Z
+  // sends nothing and must give zeros.
+  int    ref_start [4];
+  int    ref_count [4];
+
+  task automatic own_setup(input int air, input int strobes, input bit twiddles);
+    clear_expectations();
+    air_start   = air;
+    strobes_run = strobes;
+    msg_total   = 0;
+    sender_msg  = 0;
+    beat_top    = 0;
+    fill_expected_lengths();
+    if (twiddles) begin
+      load_twiddles();
+    end
+    reg_write(REG_CTRL, 32'hF);
+    load_air_all();
+    plan_lanes_after_load(strobes);
+  endtask
+
+  task automatic set_class(input int index, input int check_class);
+    for (int n = 0; n < lanes; n++) begin
+      win_class[n][index] = check_class;
+      win_ref[n][index]   = 0;
+    end
+  endtask
+
+  // Reference sections for a symbol, sent from a given time on
+  task automatic send_reference(input real start_ns, input int index);
+    for (int n = 0; n < lanes; n++) begin
+      send_section(start_ns + 300.0 * n, n, tag_of(index), ref_start[n], ref_count[n], n);
+    end
+  endtask
+
+  function automatic real cut_ns(input int index);
+    // The cut of symbol index falls CUT_LEAD cycles before its expected strobe
+    return strobe_ns(0, index - 1) + (symbol_period(index - 1) - CUT_LEAD) * core_ns;
+  endfunction
+
+  // finding2: section across the cut and a truncated message
+  task automatic run_finding2();
+    int written;
+    int value;
+    for (int n = 0; n < lanes; n++) begin
+      ref_start[n] = 100 + 20 * n;
+      ref_count[n] = 6;
+    end
+    own_setup(32'h2A7002, 3, 1);
+    set_class(1, CHECK_REF);
+    set_class(2, CHECK_ZERO);
+    set_class(3, CHECK_REF);
+    win_class[0][2] = CHECK_NONE;
+    send_reference(air_done_ns + 4000.0, 1);
+
+    // 273 PRBs at 16-bit BFP take about 2.1 us at line rate, and start 1 us
+    // before the cut so that about half reach the buffer.
+    build_packet(0, tag_of(2), 'h2A0, 0, PRBS, 16, 1, 0, 7, -1, 0);
+    queue_packet(cut_ns(2) - 1000.0);
+
+    // Truncated message: 6 whole PRBs of a 10-PRB section and 11 bytes more
+    for (int n = 0; n < lanes; n++) begin
+      build_packet(n, tag_of(3), 16'h100 + n, ref_start[n], 10, 9, 1, 3, n, 6, 11);
+      queue_packet(strobe_ns(0, 2) + 4000.0 + 300.0 * n);
+    end
+
+    wait_until(strobe_ns(0, 3) + 8000.0);
+    counter_check(0, CH_SEC_CUT, 1, "SEC_CUT");
+    counter_read(0, CH_PRB_WRITTEN, written);
+    written -= 6 + 6;
+    note($sformatf("straddling section: %0d of 273 PRBs reached the buffer before the cut", written));
+    if (written <= 0 || written >= PRBS) begin
+      error($sformatf("straddling section wrote %0d PRBs, expected part of 273", written));
+    end
+    for (int n = 1; n < lanes; n++) begin
+      counter_check(n, CH_SEC_CUT, 0, "SEC_CUT");
+      counter_check(n, CH_PRB_WRITTEN, 12, "PRB_WRITTEN");
+    end
+    reg_check(REG_SEC_TRUNC, 32'hFFFF, 4, "SEC_TRUNC");
+    reg_check(REG_MSG_RX, 32'hFFFF, 9, "MSG_RX");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_SEC_ADMIT, n == 0 ? 3 : 2, "SEC_ADMIT");
+      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+      counter_check(n, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
+      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+    end
+    wait_windows_done(3);
+    check_windows(1, 3);
+  endtask
+
+  // finding3: sections for busy buffers and out of range
+  task automatic run_finding3();
+    int admitted;
+    int dropped;
+    real probe_ns [20];
+    int first_admitted;
+    int probes;
+    probes = 20;
+    for (int n = 0; n < lanes; n++) begin
+      ref_start[n] = 40 + 30 * n;
+      ref_count[n] = 8;
+    end
+    own_setup(32'h3C5004, 4, 1);
+    set_class(1, CHECK_REF);
+    set_class(2, CHECK_REF);
+    set_class(3, CHECK_REF);
+    set_class(4, CHECK_ZERO);
+
+    // Symbols 1 and 2 on time and early, while A is A0
+    send_reference(air_done_ns + 4000.0, 1);
+    send_reference(air_done_ns + 8000.0, 2);
+
+    // During symbol 1: for A, for A+3, and symbol 3 early (admitted)
+    for (int n = 0; n < lanes; n++) begin
+      send_section(strobe_ns(0, 1) + 3000.0 + 300.0 * n, n, tag_of(1), ref_start[n], ref_count[n], 9);
+    end
+    for (int n = 0; n < lanes; n++) begin
+      send_section(strobe_ns(0, 1) + 5000.0 + 300.0 * n, n, tag_of(4), ref_start[n], ref_count[n], 9);
+    end
+    send_reference(strobe_ns(0, 1) + 7000.0, 3);
+
+    // Symbol 2 after its cut: first in TRANSFORM, then just before its strobe
+    for (int n = 0; n < lanes; n++) begin
+      send_section(cut_ns(2) + 2000.0 + 300.0 * n, n, tag_of(2), ref_start[n], ref_count[n], 9);
+    end
+    for (int n = 0; n < lanes; n++) begin
+      send_section(strobe_ns(n, 2) - 150.0, n, tag_of(2), ref_start[n], ref_count[n], 9);
+    end
+
+    // Tag A0+5 around strobe 3 of lane 0: A+3 before it, A+2 after it
+    for (int k = 0; k < probes; k++) begin
+      probe_ns[k] = strobe_ns(0, 3) - 500.0 + 50.0 * k;
+      build_packet(0, tag_of(5), 'h3F0 + k, 200, 1, 9, 1, 0, -1, -1, 0);
+      queue_packet(probe_ns[k]);
+    end
+
+    wait_until(strobe_ns(0, 4) + 6000.0);
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_SEC_CUT, 0, "SEC_CUT");
+      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+      if (n > 0) begin
+        counter_check(n, CH_SEC_ADMIT, 3, "SEC_ADMIT");
+        counter_check(n, CH_SEC_DROP, 4, "SEC_DROP");
+      end
+    end
+    counter_read(0, CH_SEC_ADMIT, admitted);
+    counter_read(0, CH_SEC_DROP, dropped);
+    admitted -= 3;
+    dropped  -= 4;
+    if (admitted + dropped != 20) begin
+      error($sformatf("channel 0: %0d probes admitted and %0d dropped, 20 sent", admitted, dropped));
+    end else begin
+      first_admitted = 20 - admitted;
+      if (first_admitted < 20) begin
+        note($sformatf("probes for A+2: first admitted probe sent %0.0f ns after strobe 3 (%0d dropped as A+3 or busy, %0d admitted)",
+                       sender_begin_ns[msg_total - 20 + first_admitted] - strobe_ns(0, 3),
+                       dropped, admitted));
+      end
+      if (admitted < 4 || dropped < 5) begin
+        error($sformatf("probes around the strobe: %0d dropped, %0d admitted; those 300 ns or more before the strobe must be dropped and those 300 ns or more after it admitted",
+                        dropped, admitted));
+      end
+    end
+    wait_windows_done(4);
+    check_windows(1, 4);
+  endtask
+
+  // finding7: resets of one domain alone, together, and within a transfer
+  task automatic run_finding7();
+    logic [31:0] value;
+    bit acked;
+    int target;
+    int cycles;
+    int iterations;
+    for (int n = 0; n < lanes; n++) begin
+      ref_start[n] = 20 + 60 * n;
+      ref_count[n] = 48;
+    end
+    own_setup(32'h4B1041, 6, 1);
+    set_class(1, CHECK_REF);
+    set_class(2, CHECK_ZERO);
+    set_class(3, CHECK_REF);
+    set_class(4, CHECK_NONE);
+    set_class(5, CHECK_NONE);
+    set_class(6, CHECK_REF);
+    win_class[2][2] = CHECK_NONE;
+    send_reference(air_done_ns + 4000.0, 1);
+
+    // fh_rst_n in the message of channel 1, which is then sent again
+    send_reference(strobe_ns(0, 2) + 3000.0, 3);
+    send_section(strobe_ns(0, 2) + 5000.0, 1, tag_of(3), ref_start[1], ref_count[1], 1);
+    wait_until(strobe_ns(0, 2) + 3000.0);
+    wait (sender_msg == 5 && sender_beat >= 40);
+    pulse_fh_reset(FH_RESET_NS);
+    note("fh_rst_n pulsed in the middle of the message for channel 1");
+
+    // smp_rst_n2 in the zero window of symbol 2
+    wait_until(strobe_ns(2, 2) + 12000.0);
+    pulse_lane_reset(2, SMP_RESET_NS);
+
+    // cfg_rst_n during a read, then a write and read in the first cycle after it
+    wait_until(strobe_ns(0, 2) + 16000.0);
+    fork
+      begin
+        reg_access(0, channel_reg(3, CH_SEC_ADMIT), '0, value, acked);
+      end
+      begin
+        @(posedge cfg_req);
+        repeat (3) @(negedge cfg_clk);
+        pulse_cfg_reset(CFG_RESET_NS);
+      end
+    join
+    reg_write(REG_EAXC + 3, 32'h3);
+    reg_check(REG_EAXC + 3, 32'hFFFF, 3, "EAXC3 after cfg_rst_n");
+
+    // Windows 1 to 3 and the counters of the first part
+    wait_windows_done(3);
+    check_windows(1, 3);
+    reg_check(REG_SEC_TRUNC, 32'hFFFF, 1, "SEC_TRUNC after fh_rst_n in a section");
+    reg_check(REG_MSG_DROP_FORMAT, 32'hFFFF, 0, "MSG_DROP_FORMAT after fh_rst_n");
+    reg_check(REG_MSG_RX, 32'hFFFF, 9, "MSG_RX before core_rst_n");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+      counter_check(n, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+    end
+
+    // core_rst_n alone in symbol 4, in the middle of a message
+    for (int n = 0; n < lanes; n++) begin
+      strobe_live[n][5] = 0;
+    end
+    build_packet(0, tag_of(5), 'h1F0, 0, 200, 9, 1, 3, -1, -1, 0);
+    queue_packet(strobe_ns(0, 4) + 5000.0);
+    wait (sender_msg == msg_total - 1 && sender_beat >= 30);
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      begin
+        wait (core_rst_n);
+        reg_read(REG_ID, value);
+      end
+    join
+    if (value !== ID_VALUE) begin
+      error($sformatf("ID read in the first cycle after core_rst_n returned 0x%08h", value));
+    end
+    reg_check(REG_MSG_RX, 32'hFFFF, 0, "MSG_RX after core_rst_n");
+    reg_check(REG_GAIN, 32'h001F_FFFF, GAIN_RESET, "GAIN after core_rst_n");
+    reg_check(REG_CTRL, 32'hF, 0, "CTRL after core_rst_n");
+    reg_check(REG_TWIDDLE + 5, 32'hFFFF_FFFF,
+              {16'(round_limit(32768.0 * $cos(2.0 * 3.14159265358979 * 5 / 4096.0))),
+               16'(round_limit(32768.0 * $sin(2.0 * 3.14159265358979 * 5 / 4096.0)))},
+              "TWIDDLE5 after core_rst_n");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 0, "CH_STATUS0 after core_rst_n");
+    wait_sender_done(20000.0);
+
+    // Reload so that strobe 6 starts symbol 6 on every lane
+    reg_write(REG_CTRL, 32'hF);
+    for (int n = 0; n < lanes; n++) begin
+      load_air_timed(n, 6);
+    end
+    send_reference($realtime + 2000.0, 6);
+    wait_windows_done(6);
+    check_windows(4, 6);
+    reg_check(REG_MSG_RX, 32'hFFFF, 4, "MSG_RX after the reload");
+
+    // cfg_rst_n at each cycle of a register write
+    reg_write(REG_EAXC + 2, 32'h2);
+    cycles = last_access_cycles;
+    iterations = 0;
+    for (int k = 0; k <= cycles + 1; k++) begin
+      target = 'h1000 + k;
+      fork
+        reg_access(1, REG_EAXC + 2, 32'(target), value, acked);
+        begin
+          @(posedge cfg_req);
+          repeat (k) @(negedge cfg_clk);
+          #(1.3);
+          pulse_cfg_reset(CFG_RESET_NS);
+        end
+      join
+      reg_read(REG_EAXC + 2, value);
+      if (acked && value[15:0] != 16'(target)) begin
+        error($sformatf("cfg_rst_n at cycle %0d: acknowledged write of 0x%04h lost, EAXC2 reads 0x%04h",
+                        k, target, value[15:0]));
+      end
+      if (!acked && value[15:0] != 16'(target) && value[15:0] != 16'(target - 1) && !(k == 0 && value[15:0] == 2)) begin
+        error($sformatf("cfg_rst_n at cycle %0d: EAXC2 reads 0x%04h, neither the old nor the new value",
+                        k, value[15:0]));
+      end
+      reg_write(REG_EAXC + 2, 32'(target));
+      repeat (20) @(negedge cfg_clk);
+      reg_check(REG_EAXC + 2, 32'hFFFF, 32'(target), "EAXC2 after a clean write (duplicated write)");
+      iterations++;
+    end
+    note($sformatf("cfg_rst_n placed at %0d points of a %0d-cycle write", iterations, cycles));
+
+    // core_rst_n at each core_clk cycle of a register write
+    iterations = 0;
+    for (int k = 0; k < $rtoi(cycles * CFG_NS / core_ns) + 4; k += 2) begin
+      target = 'h2000 + k;
+      fork
+        reg_access(1, REG_EAXC + 1, 32'(target), value, acked);
+        begin
+          @(posedge cfg_req);
+          #(k * core_ns + 0.2);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      wait (core_rst_n);
+      reg_read(REG_EAXC + 1, value);
+      if (acked && value[15:0] != 16'(target)) begin
+        error($sformatf("core_rst_n %0d core_clk cycles into a write: acknowledged write of 0x%04h lost, EAXC1 reads 0x%04h",
+                        k, target, value[15:0]));
+      end
+      iterations++;
+    end
+    note($sformatf("core_rst_n placed at %0d points of a write", iterations));
+
+    // All resets together from a random point
+    fork
+      begin #(3.1);  pulse_core_reset(CORE_RESET_NS + 17.0); end
+      begin #(11.7); pulse_fh_reset(FH_RESET_NS + 40.0); end
+      begin #(0.4);  pulse_cfg_reset(CFG_RESET_NS + 33.0); end
+      begin #(7.9);  pulse_lane_reset(0, SMP_RESET_NS + 5.0); end
+      begin #(1.2);  pulse_lane_reset(1, SMP_RESET_NS + 61.0); end
+      begin #(19.5); pulse_lane_reset(2, SMP_RESET_NS); end
+      begin #(5.5);  pulse_lane_reset(3, SMP_RESET_NS + 29.0); end
+    join
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after all resets");
+    reg_check(REG_MSG_RX, 32'hFFFF, 0, "MSG_RX after all resets");
+    reg_check(REG_EAXC + 1, 32'hFFFF, 1, "EAXC1 after all resets");
+    reg_check(channel_reg(2, CH_STATUS), 32'h3, 0, "CH_STATUS2 after all resets");
+    reg_write(REG_CTRL, 32'hF);
+    send_section($realtime + 100.0, 0, tag_of(9), 0, 4, 3);
+    wait_sender_done(20000.0);
+    #(500.0);
+    reg_check(REG_MSG_RX, 32'hFFFF, 1, "MSG_RX for a message after all resets");
+  endtask
+
+  // finding8: lane reset, missing strobe and early strobe
+  task automatic run_finding8();
+    for (int n = 0; n < lanes; n++) begin
+      ref_start[n] = 10 + 50 * n;
+      ref_count[n] = 12;
+    end
+    clear_expectations();
+
+    // Lane 0 misses strobe 2; lane 2 gets strobe 3 five cycles early
+    strobe_skip[0][2]     = 1;
+    strobe_shift[2][3]    = -5;
+    own_setup_keep(32'h5E2003, 5);
+    set_class(1, CHECK_REF);
+    set_class(2, CHECK_ZERO);
+    set_class(3, CHECK_REF);
+    set_class(4, CHECK_ZERO);
+    set_class(5, CHECK_REF);
+    win_class[0][2] = CHECK_NONE;
+    win_class[1][2] = CHECK_NONE;
+    win_expect_len[2][2] = symbol_len(2) - 5;
+    win_class[2][3] = CHECK_ZERO;
+    for (int j = 1; j <= 5; j += 2) begin
+      send_reference(((j == 1) ? air_done_ns : strobe_ns(0, j - 1)) + 4000.0, j);
+    end
+
+    // smp_rst_n1 alone in the middle of window 2
+    wait_until(strobe_ns(1, 2) + 15000.0);
+    pulse_lane_reset(1, SMP_RESET_NS);
+
+    wait_until(strobe_ns(0, 5) + 6000.0);
+    counter_check(0, CH_STROBE_MISSING, 1, "STROBE_MISSING");
+    counter_check(2, CH_SYM_ABANDONED, 1, "SYM_ABANDONED");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+      if (n != 0) begin
+        counter_check(n, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+      end
+      if (n == 3) begin
+        counter_check(n, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
+      end
+      if (n != 2) begin
+        counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+      end
+      reg_check(channel_reg(n, CH_STATUS), 32'h3, 32'h3, $sformatf("CH_STATUS%0d", n));
+    end
+    wait_windows_done(5);
+    check_windows(1, 5);
+  endtask
+
+  // Setup for runs that set strobe changes before the lanes are planned
+  task automatic own_setup_keep(input int air, input int strobes);
+    air_start   = air;
+    strobes_run = strobes;
+    msg_total   = 0;
+    sender_msg  = 0;
+    beat_top    = 0;
+    fill_expected_lengths();
+    load_twiddles();
+    reg_write(REG_CTRL, 32'hF);
+    load_air_all();
+    plan_lanes_after_load(strobes);
+  endtask
+
+  // finding10: modulation-compression burst at line rate
+  task automatic run_finding10();
+    real begin_ns;
+    real end_ns;
+    real drain_ns;
+    clear_expectations();
+    air_start  = 32'h0E3085;
+    msg_total  = 0;
+    sender_msg = 0;
+    beat_top   = 0;
+    for (int n = 0; n < lanes; n++) begin
+      valid_check[n] = 1;
+      reg_write(REG_MC + 12'(2 * n), 32'h8000_0000 | (n << 12) | (12'h0A0 + n));
+      reg_write(REG_MC + 12'(2 * n + 1), 32'h0000_0400);
+    end
+    reg_write(REG_CTRL, 32'hF);
+    load_air_all();
+
+    // Four 273-PRB messages at 2 bits, back to back
+    for (int n = 0; n < lanes; n++) begin
+      build_packet(n, tag_of(1), 12'h0A0 + n, 0, PRBS, 2, 4, 0, n, -1, 0);
+      queue_packet(air_done_ns + 2000.0);
+    end
+    stall_longest = 0;
+    stall_total   = 0;
+    wait_sender_done(40000.0);
+    begin_ns = sender_begin_ns[0];
+    end_ns   = sender_done_ns[3];
+    drain_ns = (4 * (PRBS * 4 + 8) + 64) * core_ns;
+    note($sformatf("burst of 6,624 bytes: %0.1f ns from first beat to last, %0.1f ns at line rate",
+                   end_ns - begin_ns, beat_top * FH_NS));
+    note($sformatf("burst held off %0.1f ns in all (about 2,800 ns in the specification)",
+                   stall_total * FH_NS));
+    if (end_ns - begin_ns > drain_ns) begin
+      error($sformatf("burst took %0.1f ns, slower than the drain rate of section 2.4 (%0.1f ns)",
+                      end_ns - begin_ns, drain_ns));
+    end
+    #(1000.0);
+    reg_check(REG_MSG_RX, 32'hFFFF, 4, "MSG_RX");
+    reg_check(REG_SEC_DROP_NOSCALE, 32'hFFFF, 0, "SEC_DROP_NOSCALE");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_SEC_ADMIT, 1, "SEC_ADMIT");
+      counter_check(n, CH_PRB_WRITTEN, PRBS, "PRB_WRITTEN");
+      counter_check(n, CH_SEC_CUT, 0, "SEC_CUT");
+    end
+  endtask
+
+  // review: no early section, lost strobe, long lane reset
+  task automatic run_review();
+    real release_ns;
+    for (int n = 0; n < lanes; n++) begin
+      ref_start[n] = 150 + 25 * n;
+      ref_count[n] = 10;
+    end
+    clear_expectations();
+
+    // Lane 1 loses strobe 2. Lane 3 is in reset from window 2 to after strobe 3,
+    // and its strobe 4 comes 12 cycles (110 core_clk cycles) early, outside
+    // the timer window.
+    strobe_skip[1][2]  = 1;
+    strobe_live[3][3]  = 0;
+    strobe_shift[3][4] = -12;
+    own_setup_keep(32'h6D0105, 4);
+    set_class(1, CHECK_REF);
+    set_class(2, CHECK_ZERO);
+    set_class(3, CHECK_REF);
+    set_class(4, CHECK_REF);
+    win_class[1][2] = CHECK_NONE;
+    win_class[3][2] = CHECK_NONE;
+    win_class[3][3] = CHECK_NONE;
+    send_reference(air_done_ns + 4000.0, 1);
+
+    // Symbol 3 only on time, 100 ns after the strobe that makes it A+1;
+    // symbol 4 one symbol early
+    release_ns = 0.0;
+    for (int n = 0; n < lanes; n++) begin
+      if (strobe_ns(n, 2) > release_ns) begin
+        release_ns = strobe_ns(n, 2);
+      end
+    end
+    send_reference(release_ns + 100.0, 3);
+    send_reference(release_ns + 6000.0, 4);
+    wait_until(strobe_ns(3, 2) + 2000.0);
+    fork
+      pulse_lane_reset(3, strobe_ns(3, 3) - strobe_ns(3, 2) + 3000.0);
+    join_none
+
+    wait_until(strobe_ns(0, 3) + 8000.0);
+    counter_check(1, CH_STROBE_MISSING, 1, "STROBE_MISSING");
+    counter_check(3, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    reg_check(channel_reg(1, CH_STATUS), 32'h3, 32'h3, "CH_STATUS1 after the strobe that follows the lost one");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_SEC_ADMIT, 3, "SEC_ADMIT");
+      counter_check(n, CH_SEC_DROP, 0, "SEC_DROP");
+    end
+
+    wait_until(strobe_ns(3, 4) + 6000.0);
+    reg_check(channel_reg(3, CH_STATUS), 32'h3, 32'h3, "CH_STATUS3 after realignment");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+    end
+    counter_check(3, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    wait_windows_done(4);
+    check_windows(1, 4);
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  initial begin
+    real period;
+    lanes        = 4;
+    symbol_slots = SYM_MAX;
+    beat_bytes   = 16;
+    prb_elements = 24;
+    errors       = 0;
+    error_prints = 0;
+    finished     = 0;
+    msg_total    = 0;
+    beat_top     = 0;
+    cfg_busy     = 0;
+    cfg_abort    = 0;
+    for (int k = 0; k < 2; k++) begin
+      fh_low_from_ns[k]   = 0.0;
+      fh_low_until_ns[k]  = 0.0;
+      cfg_low_from_ns[k]  = 0.0;
+      cfg_low_until_ns[k] = 0.0;
+    end
+    fh_rise_by_ns = 0.0;
+    reset_seen_ns = -1.0;
+    stall_ignore_until_ns = 0.0;
+    stall_run     = 0;
+    stall_longest = 0;
+    stall_total   = 0;
+    clear_expectations();
+    for (int n = 0; n < lanes; n++) begin
+      lane_quiet_ns[n] = 1000.0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    period = 0.8889;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      note($sformatf("core_clk period %0.4f ns", period));
+    end
+    watchdog_ns = 900000.0;
+    core_ns = period;
+    $display("NOTE    test %s", test_name);
+
+    start_resets();
+    stall_ignore_until_ns = $realtime + 100.0;
+    check_id();
+
+    case (test_name)
+      "workload": run_case("workload", 1);
+      "bfp":      run_case("bfp_widths", 0);
+      "modcomp":  run_case("modcomp", 0);
+      "order": begin
+        run_case("order", 0);
+        pulse_core_reset(CORE_RESET_NS);
+        #(200.0);
+        run_case("section_gap", 0);
+      end
+      "finding1": run_case("finding1", 0);
+      "drops":    run_case("drops", 0);
+      "smoke":    run_case("tb_smoke", 0);
+      "finding2": run_finding2();
+      "finding3": run_finding3();
+      "finding7": run_finding7();
+      "finding8": run_finding8();
+      "finding10": run_finding10();
+      "review":   run_review();
+      default:    stop_run($sformatf("unknown test %s", test_name));
+    endcase
+    report_backpressure();
+    end_run();
+  end
+
+endmodule
