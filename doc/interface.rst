@@ -74,7 +74,8 @@ reset. The effect of each reset alone is given below.
   are accepted after the reset and discarded, up to and including the beat
   with ``fh_tlast``.
   ``cfg_ack`` stays low, and a request that is pending at the port completes
-  after the reset. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
+  after the reset. A write acknowledged before the reset is lost with the
+  register that it wrote, except a twiddle entry. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
   strobes until the channel's air symbol has been loaded again. The twiddle
   tables are kept, because they are held in macros that no reset writes.
 * ``cfg_rst_n``: ``cfg_ack`` falls and stays low until both sides of the
@@ -146,7 +147,9 @@ Byte    Bits      Field                        Use
 Bytes after byte 3 + ecpriPayload are padding and are ignored. The eAxC ID must
 equal ``EAXC<n>`` of a channel whose enable bit is set in ``CTRL``, or the
 message is dropped and counted in ``MSG_DROP_EAXC``. The lowest such channel is
-used when several match. A message whose fields pass is counted in ``MSG_RX``.
+used when several match. A message whose fields pass is counted in ``MSG_RX``
+once its first 12 bytes have been parsed, even if a reset or a framing error
+ends it later.
 
 The symbol tag of the message is the linear symbol number
 

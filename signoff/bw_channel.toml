@@ -10,3 +10,76 @@ design  = "designs/bw_channel.json"
 synth = "build/bw_channel/results/asap7/bw_channel/base/1_2_yosys.v"
 odb   = "build/bw_channel/results/asap7/bw_channel/base/6_final.odb"
 gds   = "build/bw_channel/results/asap7/bw_channel/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/bw_channel/bw_channel.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["flow/bw_channel/bw_channel.scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the top's budgets and clock windows
+# ----------------------------------------------------------------------------
+
+[timing]
+max_delay_ns = 0.8889
+
+[[timing.port]]
+name      = ["fill_*", "reg_*", "core_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name     = ["buf*_rd*", "twd*_rd*"]
+modes    = ["func"]
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name      = ["buf*_addr*", "buf*_ce", "buf*_we", "buf*_wd*", "twd*_addr*", "twd*_ce", "twd*_we", "twd*_wd*"]
+modes     = ["func"]
+output_ns = [-0.038, 0.175]
+
+[[timing.port]]
+name      = ["dfe_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name     = ["smp_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 4.74]
+
+[[timing.port]]
+name       = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
