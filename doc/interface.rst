@@ -358,9 +358,8 @@ in this order.
 5. The output puts a READY buffer into OUTPUT when it writes its first sample
    to the sample FIFO, and frees it when the symbol's last sample is written,
    when the symbol is abandoned, or when A has passed it.
-6. A strobe that advances A onto a buffer still in FILL cuts it at once. The
-   buffer is transformed and freed when the transform ends, and its symbol is
-   late and abandoned.
+6. A strobe that advances A onto a buffer still in FILL (possible only while
+   the timer is unaligned) frees that buffer, and its symbol is abandoned.
 
 Entering FILL clears the buffer's written map and its peak, and drops every
 write of the fill port that is still pending for that buffer. A symbol with no
@@ -488,7 +487,8 @@ the next symbol is primed. While lane n is in reset, missing strobes are not
 counted.
 
 After ``core_rst_n``, ``smp_rst_n<n>``, a load of ``AIR<n>``, or two misplaced
-strobes in a row, the timer is unaligned (bit 1 of ``CH_STATUS<n>`` is 0), and
+strobes in a row (with no strobe in the window between them; a replacement by
+the timer does not break the run), the timer is unaligned (bit 1 of ``CH_STATUS<n>`` is 0), and
 the next strobe realigns it and advances A wherever it falls. An unaligned
 timer never replaces a strobe. Software should
 reload ``AIR<n>`` after a realignment, because the count of strobes lost in
@@ -526,7 +526,9 @@ Events                                    Outcome
 load of ``AIR<n>`` and a strobe           the load is applied after the strobe, so A
                                             takes the loaded value
 PRB beat and the cut of its buffer        a beat that reaches the channel in the cut
-                                            cycle or later is dropped
+                                          cycle or later is dropped
+section header and the cut of its buffer  a header that reaches the channel up to
+                                          two cycles before the cut is admitted
 two sections writing one PRB              the one admitted later wins
 section for A+2 and rule 1 in one cycle   rule 1 takes the FREE buffer first
 twiddle write and a running transform     the transform uses the old or new entry (free)

@@ -53,8 +53,11 @@ of all ten bits of w. The two words of a butterfly pair differ in one address
 bit and so lie in different banks. Two consecutive words also lie in
 different banks.
 
-A unit owns a buffer according to its state: the fill port in FILL, the engine
-in TRANSFORM, the output in OUTPUT. Each unit drives four bank requests
+A unit owns a buffer according to its state: the fill port in FILL and in
+TRANSFORM until the engine starts (the drain), the engine in TRANSFORM after
+that, and the output in READY and OUTPUT. The fill port names a buffer for each
+bank request, because consecutive sections can go to different buffers at the
+minimum PRB spacing. Each unit drives four bank requests
 (address, chip enable, write enable, write data) for the buffer it names.
 ``bw_channel`` registers the request of the owner of each buffer into the
 partition's output flops, so a request made in cycle t reaches the macro pins
@@ -84,7 +87,15 @@ A PRB covers the words w0 to w0+3, where w0 and w0+3 are shared with the
 neighbouring PRBs. The fill port writes w0+1 and w0+2 whole and merges its half
 into w0 and w0+3 by a read, a merge and a write. A pending write to a word is
 forwarded to a later read of the same word that is already in the pipeline, so
-the pipeline never stalls. Every write that the fill port accepts for a buffer
+the pipeline never stalls. The edge words are read in the cycles of beats 1 and
+2, the whole words are written in the cycle after beat 2, and each merged word
+is written when its read data returns. When the next PRB's first edge read
+meets the previous PRB's last edge write in one bank, the read is dropped and
+the write data forwarded if it is the same word of the same buffer, the next
+PRB reads its two edges in the other order if it is another word, and if both
+of its edges lie in that bank the write waits two cycles and goes out with the
+next PRB's whole-word writes, which use the other two banks. The last accepted
+write is performed by cut + 6 cycles, and the peak is final by cut + 5. Every write that the fill port accepts for a buffer
 is performed within ``FILL_DRAIN`` - 2 cycles of that buffer's cut, and the
 engine starts ``FILL_DRAIN`` cycles after the cut. The cut of a buffer ends the
 section open for it, and a buffer entering FILL drops the writes still pending
