@@ -242,6 +242,11 @@ No.   Rule                                        Sequence without it
       harmless.                                   written map
 ====  ==========================================  ==========================================
 
+The partition frees such a buffer at once instead of transforming it first
+(interface specification, section 4.2, rule 6). Both give the same result at
+the ports, since the symbol is abandoned either way, but the model has not been
+run with the partition's variant.
+
 Removing the wait for the transform from the on-time strobe gives no error,
 so an on-time strobe before the transform ends only makes the symbol late.
 
