@@ -470,7 +470,19 @@ A lane cycle in a window for which no sample is ready carries zeros, is counted
 in ``UNDERFLOW<n>``, and the sample that it should have carried is skipped, so
 the rest of the symbol and the next symbol stay in place. If the symbol's first
 sample is not ready at the start of its window, the whole window carries zeros,
-and the symbol is abandoned and counted in ``SYM_ABANDONED<n>``.
+and the symbol is abandoned. Samples of that symbol that were already in the
+sample FIFO are discarded before the next symbol is primed, so the next window
+carries its own symbol exactly. After an early strobe within the timer window
+(section 5.4) the window that it starts carries zeros, and the window after it
+is exact again.
+
+``SYM_ABANDONED<n>`` counts each abandoned symbol once. A symbol is abandoned
+when its window starts without its first sample, when A reaches it after its
+cut but before its first sample is written, when A passes it while it is being
+written, when the timer replaces its strobe, and when ``smp_rst_n<n>`` or a
+load of ``AIR<n>`` comes while it is being written. A symbol that a strobe cuts
+short after its first sample was sent is not counted. Nor are the buffers that
+a load of ``AIR<n>`` frees before their output starts.
 
 5.4 Symbol timer
 ----------------

@@ -137,6 +137,10 @@ runs the windows of the interface specification.
   step over one sample without writing it.
 * Outside a window, and in a missing symbol, the lane side discards every head
   entry that is not a first sample.
+* Missing report. Each window that starts without sending a first sample,
+  during a flush too, flips a toggle that reaches the core side as one
+  ``window_missed`` pulse, about 71 core_clk cycles after A advanced on the
+  window's strobe.
 * Flush. The core side stops writing and raises ``flush_req``. The lane side
   discards every entry while it sees the request, raises ``flush_ack`` once the
   FIFO has been empty for three cycles, and lowers it after the request falls.
@@ -145,26 +149,36 @@ runs the windows of the interface specification.
 The core side keeps the symbol P that it is writing and its sample index.
 
 * P's first sample is written only while A is before P. When A reaches P first,
-  P is late: its buffer is freed and P moves on.
+  P is late and moves on, and a sweep frees its buffer once it is READY.
 * A written symbol that A has passed is abandoned and its buffer freed.
+* A ``window_missed`` pulse abandons P when P is A and its first sample has
+  been written, because that sample can no longer open a window. Its buffer
+  is freed and the FIFO is flushed before P moves on to A+1. A pulse in any
+  other case is ignored, so a late P that was never started is counted only
+  by the sweep.
 * When the timer replaces a strobe, the symbol that it starts is abandoned and
   the FIFO is flushed.
 * A restart (load of A, ``core_rst_n``) or a lane reset abandons P, and the
   core side starts again with A+1 once the lane is out of reset.
 * P's buffer is freed when its last sample has been written or skipped.
 * A first sample and a flush wait 127 core_clk cycles after A advances, so
-  that the lane's window for A has started before the next symbol's first
-  sample can reach the FIFO head. Without the wait a missing window can carry
-  the wrong symbol.
+  that the lane's window for A has started, and its ``window_missed`` pulse
+  has arrived, before the next symbol's first sample can reach the FIFO head.
+  Without the wait a missing window can carry the wrong symbol, or abandon the
+  next one.
 * When A passes a symbol whose first sample was written, the FIFO is flushed
   too, after the same wait, so that its first entry is never sent in a later
   window.
 * ``fifo_room`` is registered and means that at least two entries are free, so
   the core side fills the FIFO to 15 entries and sometimes 16.
+* ``count_sym_abandoned`` pulses once for each abandon of a started P (A
+  passed it, a missing window, a replaced strobe, a lane reset or a restart)
+  and once for each late READY buffer that the sweep frees.
 
-The strobe is crossed to core_clk as a toggle. The core side's copy of the
-toggle is reloaded from the synchronized toggle during either reset and for
-three cycles after it, so a reset never makes a strobe.
+The strobe and the missing report are crossed to core_clk as toggles. The core
+side's copy of each toggle is reloaded from the synchronized toggle during
+either reset and for three cycles after it, so a reset never makes a strobe or
+a report.
 
 3 Cycle budget
 ==============

@@ -385,6 +385,7 @@ module bw_channel
   logic [32:0]           push_data;
   logic                  fifo_room;
   logic                  skip;
+  logic                  window_missed;
   logic                  flush_req;
   logic                  flush_ack;
   logic                  next_long;
@@ -417,6 +418,7 @@ module bw_channel
     .push_data           (push_data),
     .fifo_room           (fifo_room),
     .skip                (skip),
+    .window_missed       (window_missed),
     .flush_req           (flush_req),
     .flush_ack           (flush_ack),
     .next_long           (next_long),
@@ -438,6 +440,7 @@ module bw_channel
     .next_long     (next_long),
     .lane_enable   (air_loaded),
     .strobe        (strobe),
+    .window_missed (window_missed),
     .lane_in_reset (lane_in_reset),
     .dfe_strobe    (dfe_strobe),
     .dfe_valid     (dfe_valid),

@@ -40,6 +40,7 @@ module bw_output
   output logic [32:0]             push_data,
   input  logic                    fifo_room,
   input  logic                    skip,
+  input  logic                    window_missed,
   output logic                    flush_req,
   input  logic                    flush_ack,
   output logic                    next_long,
@@ -435,6 +436,8 @@ module bw_output
   logic sample_here;
   logic first_allowed;
   logic sym_passed;
+  logic missed_pending;
+  logic missed_now;
   logic abandon;
   logic late_now;
 
@@ -443,7 +446,8 @@ module bw_output
                          && (pipe_seq[PUSH_STAGE] == write_index[SEQ_BITS-1:0]);
   assign first_allowed = started || ((settle == 2'd0) && first_open && buf_after[cur_buf]);
   assign sym_passed    = (settle == 2'd0) && !sym_after && !sym_equal;
-  assign abandon       = (mode == MODE_WRITE) && started && sym_passed;
+  assign missed_now    = missed_pending && (settle == 2'd0) && sym_equal;
+  assign abandon       = (mode == MODE_WRITE) && started && (sym_passed || missed_now);
   assign late_now      = (mode == MODE_WRITE) && !started && (settle == 2'd0) && !buf_after[cur_buf];
   assign leave         = stop || abandon || late_now;
   assign skip_take     = (mode == MODE_WRITE) && started && skip && !stop && !abandon;
@@ -453,6 +457,20 @@ module bw_output
   assign rewind  = sample_here && !advance;
 
   assign out_start = push && !started;
+
+  // A window that started without its first sample is taken as one for A,
+  // because it reaches here about 71 cycles after A advances, inside the
+  // FIRST_WAIT hold. Only P = A with its first sample written is abandoned,
+  // so a late symbol that was never started is counted once, by the sweep.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      missed_pending <= 1'b0;
+    end else if (window_missed) begin
+      missed_pending <= 1'b1;
+    end else if (settle == 2'd0) begin
+      missed_pending <= 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Mode

@@ -21,6 +21,7 @@ module bw_sample_fifo
   input  logic                    next_long,
   input  logic                    lane_enable,
   output logic                    strobe,
+  output logic                    window_missed,
   output logic                    lane_in_reset,
 
   // Lane side
@@ -157,6 +158,9 @@ module bw_sample_fifo
   logic       strobe_toggle;
   logic       strobe_toggle_core;
   logic       strobe_seen;
+  logic       missed_toggle;
+  logic       missed_toggle_core;
+  logic       missed_seen;
   logic [1:0] skip_gray;
   logic [1:0] skip_gray_core;
   logic [1:0] skip_seen;
@@ -167,6 +171,12 @@ module bw_sample_fifo
     .clk (core_clk),
     .d   (strobe_toggle),
     .q   (strobe_toggle_core)
+  );
+
+  bw_sync u_missed_sync (
+    .clk (core_clk),
+    .d   (missed_toggle),
+    .q   (missed_toggle_core)
   );
 
   bw_sync #(.WIDTH(2)) u_skip_sync (
@@ -187,14 +197,16 @@ module bw_sample_fifo
   assign reload = core_hold || (settle_count != 2'd0);
 
   // The copies follow the crossed values during reload, because a reset can
-  // move the lane's toggle and skip count without a strobe or a skip.
+  // move the lane's toggles and skip count without an event behind them.
   always_ff @(posedge core_clk) begin
     strobe_seen <= strobe_toggle_core;
+    missed_seen <= missed_toggle_core;
     skip_seen   <= skip_gray_core;
   end
 
-  assign strobe = !reload && (strobe_toggle_core != strobe_seen);
-  assign skip   = !reload && (skip_gray_core != skip_seen);
+  assign strobe        = !reload && (strobe_toggle_core != strobe_seen);
+  assign window_missed = !reload && (missed_toggle_core != missed_seen);
+  assign skip          = !reload && (skip_gray_core != skip_seen);
 
   // ==========================================================================
   // Levels into smp_clk
@@ -384,6 +396,15 @@ module bw_sample_fifo
     end else begin
       dfe_valid <= window_start || window_later;
       dfe_iq    <= send ? head[31:0] : 32'd0;
+    end
+  end
+
+  // Missing symbol report
+  always_ff @(posedge smp_clk) begin
+    if (lane_hold) begin
+      missed_toggle <= 1'b0;
+    end else if (window_start && !send) begin
+      missed_toggle <= !missed_toggle;
     end
   end
 

@@ -7,7 +7,7 @@ ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/unit_lane
 RTL     := $(ROOT)/rtl
 TESTS   := normal underflow_room underflow_ready missing_strobe early_strobe \
-           lane_reset core_reset reset_strobe
+           early_window lane_reset core_reset reset_strobe
 SOURCES := $(RTL)/bw_pkg.sv $(RTL)/bw_sync.sv $(RTL)/bw_output.sv \
            $(RTL)/bw_sample_fifo.sv bw_lane_tb.sv
 WAIVERS := -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
@@ -20,6 +20,7 @@ all: $(TESTS)
 build: $(BUILD)/obj/Vbw_lane_tb
 
 $(BUILD)/obj/Vbw_lane_tb: $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 --timescale 1ps/10fs $(WAIVERS) \
 	  --top-module bw_lane_tb -Mdir $(BUILD)/obj $(SOURCES)
 

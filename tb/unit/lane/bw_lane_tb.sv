@@ -72,6 +72,7 @@ module bw_lane_tb;
   logic [32:0]                      push_data;
   logic                             fifo_room;
   logic                             skip;
+  logic                             window_missed;
   logic                             flush_req;
   logic                             flush_ack;
   logic                             next_long;
@@ -109,6 +110,7 @@ module bw_lane_tb;
     .push_data           (push_data),
     .fifo_room           (fifo_room && !room_block),
     .skip                (skip),
+    .window_missed       (window_missed),
     .flush_req           (flush_req),
     .flush_ack           (flush_ack),
     .next_long           (next_long),
@@ -130,6 +132,7 @@ module bw_lane_tb;
     .next_long     (next_long),
     .lane_enable   (air_loaded),
     .strobe        (strobe),
+    .window_missed (window_missed),
     .lane_in_reset (lane_in_reset),
     .dfe_strobe    (dfe_strobe),
     .dfe_valid     (dfe_valid),
@@ -272,6 +275,7 @@ module bw_lane_tb;
   int  starts = 0;
   int  frees = 0;
   int  skips = 0;
+  int  misses = 0;
   int  flushes = 0;
   logic load_request = 1'b0;
   int   load_tag;
@@ -387,6 +391,9 @@ module bw_lane_tb;
     end
     if (skip) begin
       skips++;
+    end
+    if (window_missed) begin
+      misses++;
     end
     if (flush_req && !flush_seen) begin
       flushes++;
@@ -576,6 +583,7 @@ module bw_lane_tb;
     wait_edge(schedule + 20);
     if (abandoned != 0) error($sformatf("%0d symbols abandoned", abandoned));
     if (skips != 0) error($sformatf("%0d skips", skips));
+    if (misses != 0) error($sformatf("%0d missing windows reported", misses));
   endtask
 
   // The output is held off for 300 lane cycles in mid-symbol
@@ -619,6 +627,7 @@ module bw_lane_tb;
     symbol(tag_add(air_start, 5), WINDOW_EXACT, 0);
     wait_edge(schedule + 20);
     if (abandoned != 1) error($sformatf("%0d symbols abandoned, expected 1", abandoned));
+    if (misses != 1) error($sformatf("%0d missing windows reported, expected 1", misses));
   endtask
 
   // The strobe of the third symbol is missing and the timer replaces it
@@ -650,6 +659,25 @@ module bw_lane_tb;
     symbol(tag_add(air_start, 5), WINDOW_EXACT, 0);
     wait_edge(schedule + 20);
     if (abandoned != 2) error($sformatf("%0d symbols abandoned, expected 2", abandoned));
+  endtask
+
+  // The strobe of the third symbol comes 5 lane cycles (46 core cycles) early,
+  // inside the timer window, so A advances onto a symbol whose first sample
+  // is already in the FIFO behind the tail of the cut one. The strobe of the
+  // fifth comes 5 cycles late.
+  task automatic test_early_window();
+    air_start = 14 * 5 + 8;
+    start_lane(air_start);
+    symbol(tag_add(air_start, 1), WINDOW_EXACT, 0);
+    symbol(tag_add(air_start, 2), WINDOW_EXACT, 5);
+    symbol(tag_add(air_start, 3), WINDOW_ZERO, 0);
+    symbol(tag_add(air_start, 4), WINDOW_EXACT, -5);
+    symbol(tag_add(air_start, 5), WINDOW_EXACT, 0);
+    symbol(tag_add(air_start, 6), WINDOW_EXACT, 0);
+    wait_edge(schedule + 20);
+    if (abandoned != 1) error($sformatf("%0d symbols abandoned, expected 1", abandoned));
+    if (misses != 1) error($sformatf("%0d missing windows reported, expected 1", misses));
+    if (skips != 0) error($sformatf("%0d skips", skips));
   endtask
 
   // smp_rst_n alone for 16 cycles in mid-symbol, with a strobe sampled in
@@ -779,6 +807,7 @@ module bw_lane_tb;
       "underflow_ready": test_underflow_ready();
       "missing_strobe":  test_missing_strobe();
       "early_strobe":    test_early_strobe();
+      "early_window":    test_early_window();
       "lane_reset":      test_lane_reset();
       "core_reset":      test_core_reset();
       "reset_strobe":    test_reset_strobe();
@@ -788,8 +817,8 @@ module bw_lane_tb;
     if (window_samples == 0 && test_name != "reset_strobe") begin
       error("no window was checked");
     end
-    $display("%s: %0d strobes, %0d pulses, %0d lane samples checked, %0d bank reads, %0d starts, %0d frees, %0d abandoned, %0d skips, %0d flushes",
-             test_name, strobes_accepted, strobe_pulses, window_samples, bank_reads, starts, frees, abandoned, skips, flushes);
+    $display("%s: %0d strobes, %0d pulses, %0d lane samples checked, %0d bank reads, %0d starts, %0d frees, %0d abandoned, %0d skips, %0d missing, %0d flushes",
+             test_name, strobes_accepted, strobe_pulses, window_samples, bank_reads, starts, frees, abandoned, skips, misses, flushes);
     if (errors == 0) begin
       $display("PASS %s", test_name);
       $finish;
