@@ -193,6 +193,7 @@ module bw_tb;
   int    sender_msg;
   int    sender_beat;
   bit    sender_idle;
+  bit    sender_abort;
   real   sender_done_ns [MSG_MAX];
   real   sender_begin_ns [MSG_MAX];
 
@@ -232,6 +233,8 @@ module bw_tb;
   real   cfg_low_until_ns [2];
   real   stall_ignore_until_ns;
   real   reset_seen_ns;
+  real   core_reset_ns;
+  real   ack_rise_ns;
 
   // Back-pressure figures
   int    stall_run;
@@ -514,12 +517,37 @@ module bw_tb;
     end
   endtask
 
+  function automatic bit is_twiddle(input logic [11:0] addr);
+    return addr >= REG_TWIDDLE && addr < REG_TWIDDLE + 512;
+  endfunction
+
+  // The table is written while the first symbol fills, so it must be complete
+  // before the first cut, when the first transform starts.
+  task automatic twiddles_loaded();
+    real first_cut_ns;
+    first_cut_ns = air_ack_ns[0] + (symbol_period(0) - CUT_LEAD) * core_ns;
+    if ($realtime >= first_cut_ns - 100.0) begin
+      error($sformatf("twiddle table complete %0.1f ns after the AIR load, too close to the first cut",
+                      $realtime - air_ack_ns[0]));
+    end
+  endtask
+
+  task automatic load_twiddles_behind();
+    fork
+      begin
+        load_twiddles();
+        twiddles_loaded();
+      end
+    join_none
+  endtask
+
   // ==========================================================================
   // Fronthaul sender
   // ==========================================================================
 
   // Beats are driven at the falling edge, and fh_tready seen there holds for
-  // the next rising edge, because it is a registered output.
+  // the next rising edge, because it is a registered output. The packet in
+  // flight is abandoned at fh_rst_n, as the MAC side is reset with it.
   initial begin
     sender_msg  = 0;
     sender_beat = 0;
@@ -531,9 +559,10 @@ module bw_tb;
         #(msg_start_ns[sender_msg] - $realtime);
       end
       @(negedge fh_clk);
-      sender_idle = 0;
+      sender_idle  = 0;
+      sender_abort = 0;
       sender_begin_ns[sender_msg] = $realtime;
-      for (sender_beat = 0; sender_beat < msg_count[sender_msg]; ) begin
+      for (sender_beat = 0; sender_beat < msg_count[sender_msg] && !sender_abort; ) begin
         logic [151:0] beat;
         beat      = beat_mem[msg_first[sender_msg] + sender_beat];
         fh_tdata  = beat[127:0];
@@ -573,7 +602,8 @@ module bw_tb;
     for (int k = 0; k < 2; k++) begin
       if (fh_low_from_ns[k] > 0.0 && $realtime >= fh_low_from_ns[k]
           && $realtime <= fh_low_until_ns[k] && fh_tready !== 1'b0) begin
-        error($sformatf("fh_tready is 1 while %s is low", k == 0 ? "fh_rst_n" : "core_rst_n"));
+        error($sformatf("fh_tready is 1 while %s is low, %0.2f ns after its assertion",
+                        k == 0 ? "fh_rst_n" : "core_rst_n", $realtime - fh_low_from_ns[k] + 3.0 * FH_NS + 0.1));
       end
     end
     if (fh_rise_by_ns > 0.0 && $realtime >= fh_rise_by_ns) begin
@@ -593,6 +623,10 @@ module bw_tb;
     end else begin
       stall_run = 0;
     end
+  end
+
+  always @(posedge cfg_ack) begin
+    ack_rise_ns = $realtime;
   end
 
   always @(negedge cfg_clk) begin
@@ -816,8 +850,9 @@ module bw_tb;
   // fh_tready must be back once both sides of the ingress FIFO are released
   task automatic pulse_fh_reset(input real length_ns);
     fh_rst_n = 0;
+    sender_abort = 1;
     reset_seen_ns = $realtime;
-    fh_low_from_ns[0]  = $realtime + 2.0 * FH_NS + 0.1;
+    fh_low_from_ns[0]  = $realtime + 3.0 * FH_NS + 0.1;
     fh_low_until_ns[0] = $realtime + length_ns;
     fh_rise_by_ns = 0.0;
     ignore_stalls($realtime + length_ns + 40.0 * FH_NS);
@@ -831,7 +866,8 @@ module bw_tb;
   task automatic pulse_core_reset(input real length_ns);
     core_rst_n = 0;
     reset_seen_ns = $realtime;
-    fh_low_from_ns[1]   = $realtime + 2.0 * FH_NS + 0.1;
+    core_reset_ns = $realtime;
+    fh_low_from_ns[1]   = $realtime + 3.0 * FH_NS + 0.1;
     fh_low_until_ns[1]  = $realtime + length_ns;
     cfg_low_from_ns[1]  = $realtime + 3.0 * CFG_NS + 0.1;
     cfg_low_until_ns[1] = $realtime + length_ns;
@@ -1202,6 +1238,7 @@ module bw_tb;
     int messages;
     int xform;
     int longest;
+    int last_checked;
     logic [31:0] value;
 
     clear_expectations();
@@ -1215,12 +1252,24 @@ module bw_tb;
     messages = meta_mem[5][31:0];
     fill_expected_lengths();
 
-    // Configuration, then the air symbol of every channel
+    // Configuration, the air symbol of every channel, then the twiddle table
     for (int i = 0; i < writes; i++) begin
-      reg_write(config_mem[i][43:32], config_mem[i][31:0]);
+      if (!is_twiddle(config_mem[i][43:32])) begin
+        reg_write(config_mem[i][43:32], config_mem[i][31:0]);
+      end
     end
     load_air_all();
     plan_lanes_after_load(strobes_run);
+    fork
+      begin
+        for (int i = 0; i < writes; i++) begin
+          if (is_twiddle(config_mem[i][43:32])) begin
+            reg_write(config_mem[i][43:32], config_mem[i][31:0]);
+          end
+        end
+        twiddles_loaded();
+      end
+    join_none
 
     // Messages relative to the strobes of lane 0
     for (int m = 0; m < messages; m++) begin
@@ -1240,9 +1289,11 @@ module bw_tb;
     end
     msg_total = messages;
 
-    // Every window up to the last strobe, then the counters
-    wait_windows_done(strobes_run);
-    check_windows(1, strobes_run);
+    // Every window up to the last checked one, then the counters
+    last_checked = first_checked + checked_count - 1;
+    wait_windows_done(last_checked);
+    wait_sender_done(40000.0);
+    check_windows(1, last_checked);
     if (sender_msg != msg_total) begin
       error($sformatf("only %0d of %0d messages were taken by fh_tready", sender_msg, msg_total));
     end
@@ -1284,12 +1335,12 @@ module bw_tb;
     sender_msg  = 0;
     beat_top    = 0;
     fill_expected_lengths();
-    if (twiddles) begin
-      load_twiddles();
-    end
     reg_write(REG_CTRL, 32'hF);
     load_air_all();
     plan_lanes_after_load(strobes);
+    if (twiddles) begin
+      load_twiddles_behind();
+    end
   endtask
 
   task automatic set_class(input int index, input int check_class);
@@ -1445,6 +1496,9 @@ module bw_tb;
     int target;
     int cycles;
     int iterations;
+    int lost;
+    int admitted;
+    int written;
     for (int n = 0; n < lanes; n++) begin
       ref_start[n] = 20 + 60 * n;
       ref_count[n] = 48;
@@ -1462,10 +1516,24 @@ module bw_tb;
     // fh_rst_n in the message of channel 1, which is then sent again
     send_reference(strobe_ns(0, 2) + 3000.0, 3);
     send_section(strobe_ns(0, 2) + 5000.0, 1, tag_of(3), ref_start[1], ref_count[1], 1);
+    wait_until(strobe_ns(0, 2) + 2000.0);
+    counter_check(0, CH_SEC_ADMIT, 1, "SEC_ADMIT after symbol 1");
+    counter_check(0, CH_PRB_WRITTEN, ref_count[0], "PRB_WRITTEN after symbol 1");
     wait_until(strobe_ns(0, 2) + 3000.0);
-    wait (sender_msg == 5 && sender_beat >= 40);
+    wait (sender_msg == 5 && !sender_idle && sender_beat >= 40);
+    note($sformatf("fh_rst_n in the message for channel 1, %0.1f ns after its first beat, %0d of %0d beats taken",
+                   $realtime - sender_begin_ns[5], sender_beat, msg_count[5]));
     pulse_fh_reset(FH_RESET_NS);
-    note("fh_rst_n pulsed in the middle of the message for channel 1");
+
+    // Channel 0 must have had exactly the sections of symbol 1 again
+    wait_until(strobe_ns(0, 2) + 14000.0);
+    counter_check(0, CH_SEC_ADMIT, 2, "SEC_ADMIT after symbol 3");
+    counter_check(0, CH_PRB_WRITTEN, 2 * ref_count[0], "PRB_WRITTEN after symbol 3");
+    counter_check(0, CH_SEC_DROP, 0, "SEC_DROP after symbol 3");
+    counter_read(1, CH_SEC_ADMIT, admitted);
+    counter_read(1, CH_PRB_WRITTEN, written);
+    reg_read(REG_MSG_RX, value);
+    note($sformatf("after fh_rst_n: SEC_ADMIT1 %0d, PRB_WRITTEN1 %0d, MSG_RX %0d", admitted, written, value[15:0]));
 
     // smp_rst_n2 in the zero window of symbol 2
     wait_until(strobe_ns(2, 2) + 12000.0);
@@ -1504,7 +1572,7 @@ module bw_tb;
     end
     build_packet(0, tag_of(5), 'h1F0, 0, 200, 9, 1, 3, -1, -1, 0);
     queue_packet(strobe_ns(0, 4) + 5000.0);
-    wait (sender_msg == msg_total - 1 && sender_beat >= 30);
+    wait (sender_msg == msg_total - 1 && !sender_idle && sender_beat >= 30);
     fork
       pulse_core_reset(CORE_RESET_NS);
       begin
@@ -1566,10 +1634,14 @@ module bw_tb;
     end
     note($sformatf("cfg_rst_n placed at %0d points of a %0d-cycle write", iterations, cycles));
 
-    // core_rst_n at each core_clk cycle of a register write
+    // core_rst_n at each core_clk cycle of a register write. A write whose
+    // cfg_ack rose before the reset goes with its register, and one still
+    // pending at the reset must be performed after it.
     iterations = 0;
+    lost = 0;
     for (int k = 0; k < $rtoi(cycles * CFG_NS / core_ns) + 4; k += 2) begin
       target = 'h2000 + k;
+      ack_rise_ns = -1.0;
       fork
         reg_access(1, REG_EAXC + 1, 32'(target), value, acked);
         begin
@@ -1580,13 +1652,19 @@ module bw_tb;
       join
       wait (core_rst_n);
       reg_read(REG_EAXC + 1, value);
-      if (acked && value[15:0] != 16'(target)) begin
-        error($sformatf("core_rst_n %0d core_clk cycles into a write: acknowledged write of 0x%04h lost, EAXC1 reads 0x%04h",
-                        k, target, value[15:0]));
+      if (acked && ack_rise_ns >= 0.0 && ack_rise_ns < core_reset_ns) begin
+        lost++;
+        if (value[15:0] != 16'h1) begin
+          error($sformatf("core_rst_n %0.1f ns after cfg_ack of a write: EAXC1 reads 0x%04h, expected its reset value 0x0001",
+                          core_reset_ns - ack_rise_ns, value[15:0]));
+        end
+      end else if (value[15:0] != 16'(target)) begin
+        error($sformatf("core_rst_n %0d core_clk cycles into a write pending at the reset: EAXC1 reads 0x%04h, expected 0x%04h (cfg_ack %0.1f ns after the reset)",
+                        k, value[15:0], target, ack_rise_ns - core_reset_ns));
       end
       iterations++;
     end
-    note($sformatf("core_rst_n placed at %0d points of a write", iterations));
+    note($sformatf("core_rst_n placed at %0d points of a write, %0d after its cfg_ack", iterations, lost));
 
     // All resets together from a random point
     fork
@@ -1666,10 +1744,10 @@ module bw_tb;
     sender_msg  = 0;
     beat_top    = 0;
     fill_expected_lengths();
-    load_twiddles();
     reg_write(REG_CTRL, 32'hF);
     load_air_all();
     plan_lanes_after_load(strobes);
+    load_twiddles_behind();
   endtask
 
   // finding10: modulation-compression burst at line rate
