@@ -150,6 +150,23 @@ module bw_channel
   localparam int MACROS = BUFFERS * BANKS;
 
   // ==========================================================================
+  // Reset and configuration registers
+  // ==========================================================================
+
+  // Registered at the edge before any logic, because the top's share of the
+  // cycle leaves too little for the reset fan-out and the gain multiplier.
+  logic        core_reset_n;
+  logic [15:0] output_gain;
+  logic [4:0]  output_shift;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+    output_gain  <= reg_gain;
+    output_shift <= reg_shift;
+  end
+
+
+  // ==========================================================================
   // Input registers
   // ==========================================================================
 
@@ -163,7 +180,7 @@ module bw_channel
   logic                beat_eop;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       sop_valid  <= 1'b0;
       beat_valid <= 1'b0;
       beat_eop   <= 1'b0;
@@ -185,7 +202,7 @@ module bw_channel
   logic [31:0] bus_wdata;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       bus_req <= 1'b0;
     end else begin
       bus_req <= reg_req;
@@ -239,7 +256,7 @@ module bw_channel
 
   bw_buffer_ctrl u_buffer_ctrl (
     .clk                    (core_clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (core_reset_n),
     .sop_valid              (sop_valid),
     .sop_tag                (sop_tag),
     .adm_valid              (adm_valid),
@@ -295,7 +312,7 @@ module bw_channel
 
   bw_fill_port u_fill_port (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_reset_n),
     .beat_valid        (beat_valid),
     .beat_prb          (beat_prb),
     .beat_index        (beat_index),
@@ -341,7 +358,7 @@ module bw_channel
 
   bw_fft_engine u_fft_engine (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .start       (xform_start),
     .peak_in     (fill_peak[xform_buf]),
@@ -393,9 +410,9 @@ module bw_channel
 
   bw_output u_output (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
-    .gain                (reg_gain),
-    .shift               (reg_shift),
+    .rst_n               (core_reset_n),
+    .gain                (output_gain),
+    .shift               (output_shift),
     .buf_state           (buf_state),
     .buf_tag             (buf_tag),
     .buf_exponent        (buf_exponent),
@@ -428,7 +445,7 @@ module bw_channel
 
   bw_sample_fifo u_sample_fifo (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_reset_n),
     .smp_clk       (smp_clk),
     .smp_rst_n     (smp_rst_n),
     .push          (push),
@@ -469,7 +486,7 @@ module bw_channel
   logic [BUFFERS-1:0][BANKS-1:0][127:0] macro_rd;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || restart || xform_done) begin
+    if (!core_reset_n || restart || xform_done) begin
       engine_run <= 1'b0;
     end else if (xform_start) begin
       engine_run <= 1'b1;
@@ -508,7 +525,7 @@ module bw_channel
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       macro_ce <= '0;
       macro_we <= '0;
     end else begin
@@ -608,7 +625,7 @@ module bw_channel
   assign count_sym_done = xform_done && engine_run && (buf_state[xform_buf] == STATE_TRANSFORM);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       count_admit     <= '0;
       count_drop      <= '0;
       count_cut       <= '0;
@@ -637,7 +654,7 @@ module bw_channel
   logic [15:0] xform_max;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       xform_timing <= 1'b0;
       xform_cycles <= '0;
       xform_max    <= '0;
@@ -672,7 +689,7 @@ module bw_channel
   assign air_load  = local_req && bus_write && (bus_addr == 10'h200);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       local_stage <= '0;
     end else begin
       local_stage <= {local_stage[2:0], local_req};
@@ -700,7 +717,7 @@ module bw_channel
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
