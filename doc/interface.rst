@@ -74,8 +74,10 @@ reset. The effect of each reset alone is given below.
   are accepted after the reset and discarded, up to and including the beat
   with ``fh_tlast``.
   ``cfg_ack`` stays low, and a request that is pending at the port completes
-  after the reset. A write acknowledged before the reset is lost with the
-  register that it wrote, except a twiddle entry. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
+  after the reset. A write acknowledged 30 ns or more before the reset is lost
+  with the register that it wrote, except a twiddle entry. A write acknowledged
+  later than that is performed again after the reset, without a second
+  acknowledge, so it is kept. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
   strobes until the channel's air symbol has been loaded again. The twiddle
   tables are kept, because they are held in macros that no reset writes.
 * ``cfg_rst_n``: ``cfg_ack`` falls and stays low until both sides of the
@@ -105,7 +107,7 @@ Signal           Dir   Width      Meaning
 ``fh_tkeep``     in    16         bit k set when byte k is valid
 ``fh_tlast``     in    1          last beat of a packet
 ``fh_tvalid``    in    1          beat valid
-``fh_tready``    out   1          a registered output; 0 in and after reset
+``fh_tready``    out   1          a flop gated by the reset flops; 0 in reset
 ===============  ====  =========  ===============================================
 
 Each packet carries exactly one eCPRI message, starting at its common header.

@@ -194,15 +194,22 @@ module bw_ingress_fifo
   end
 
   // Ready
+  logic ready_level;
+
   assign fill_level = alloc_next - read_ptr_fh;
 
   always_ff @(posedge fh_clk) begin
     if (write_reset) begin
-      fh_tready <= 1'b0;
+      ready_level <= 1'b0;
     end else begin
-      fh_tready <= !fill_level[6];
+      ready_level <= !fill_level[6];
     end
   end
+
+  // The reset terms bypass the ready flop, which would add a cycle to the
+  // reset crossing. Both are flop outputs of this clock, so the port still
+  // settles early in the cycle.
+  assign fh_tready = ready_level && fh_rst_n && core_rst_fh_n;
 
   // ==========================================================================
   // Read side, core_clk

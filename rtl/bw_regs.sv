@@ -57,6 +57,7 @@ module bw_regs
   localparam int          MC_ENTRIES    = 32;
   localparam int          COUNTERS      = 6;
   localparam logic [3:0]  CHANNEL_REGS  = 4'd12;
+  localparam logic [2:0]  ACK_WINDOW    = 3'd5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -79,6 +80,10 @@ module bw_regs
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
   logic [31:0] read_data;
+  logic [2:0]  ack_age;
+  logic        replay;
+  logic        replay_start;
+  logic        hold_twiddle;
 
   bw_sync u_core_rst_sync (
     .clk (cfg_clk),
@@ -95,7 +100,9 @@ module bw_regs
   // A new request waits until the core side has dropped the previous
   // acknowledge, so the two sides never disagree about which access is open.
   // The held fields change only here, while the core side sees no request.
-  assign cfg_start = cfg_rst_n && core_rst_n_cfg && cfg_req && !cfg_request && !cfg_ack && !core_ack_cfg;
+  assign cfg_start    = cfg_rst_n && core_rst_n_cfg && cfg_req && !cfg_request && !cfg_ack && !core_ack_cfg
+                        && !replay && ack_age == 3'd0;
+  assign replay_start = core_rst_n_cfg && replay && !cfg_request && !core_ack_cfg;
 
   // Handshake state
   always_ff @(posedge cfg_clk) begin
@@ -109,10 +116,39 @@ module bw_regs
     end else if (cfg_request) begin
       if (core_ack_cfg) begin
         cfg_request <= 1'b0;
-        cfg_ack     <= 1'b1;
+        cfg_ack     <= !replay;
       end
-    end else if (cfg_start) begin
+    end else if (cfg_start || replay_start) begin
       cfg_request <= 1'b1;
+    end
+  end
+
+  // A core_rst_n asserted just before cfg_ack rises is seen here up to four
+  // cycles later (five with a metastable synchronizer), when the write is
+  // already lost. A write acknowledged within ACK_WINDOW cycles of the reset
+  // being seen is therefore performed again after the reset, without a
+  // second acknowledge. A write acknowledged up to about three cycles before
+  // the reset is kept for the same reason. Twiddle writes are left out,
+  // because the macros keep them through the reset.
+  assign hold_twiddle = hold_addr[11:9] == 3'b010;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      ack_age <= 3'd0;
+    end else if (core_rst_n_cfg && cfg_request && core_ack_cfg && !replay && hold_write && !hold_twiddle) begin
+      ack_age <= ACK_WINDOW;
+    end else if (ack_age != 3'd0) begin
+      ack_age <= ack_age - 3'd1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      replay <= 1'b0;
+    end else if (!core_rst_n_cfg && ack_age != 3'd0) begin
+      replay <= 1'b1;
+    end else if (core_rst_n_cfg && cfg_request && core_ack_cfg) begin
+      replay <= 1'b0;
     end
   end
 
@@ -129,7 +165,7 @@ module bw_regs
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_rdata <= '0;
-    end else if (core_rst_n_cfg && cfg_request && core_ack_cfg) begin
+    end else if (core_rst_n_cfg && cfg_request && core_ack_cfg && !replay) begin
       cfg_rdata <= read_data;
     end
   end

@@ -97,6 +97,9 @@ module bw_section_parser
   logic                gap_to_prb;
   logic                section_open;
   logic                suppress;
+  logic                resync_section;
+  logic                resync_hold;
+  logic                resync;
   logic [1:0]          channel;
   logic [16:0]         tag;
   logic [8:0]          prb;
@@ -189,6 +192,19 @@ module bw_section_parser
 
   assign ended = last_taken || framing_error;
 
+  // A PRB is started only once all of its bytes are in the window, so a
+  // reset in its middle lets it finish and ends the message after it. This
+  // keeps a partial PRB off the fill bus.
+  assign resync = (in_resync || resync_hold) && !(state == S_PRB && slot != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || resync) begin
+      resync_hold <= 1'b0;
+    end else if (in_resync) begin
+      resync_hold <= 1'b1;
+    end
+  end
+
   always_comb begin
     consume           = 5'd0;
     cmd_hdr           = 1'b0;
@@ -205,10 +221,22 @@ module bw_section_parser
     event_noscale     = 1'b0;
     event_trunc       = 1'b0;
 
-    if (in_resync) begin
-      // A reset of either FIFO side cut the message in progress
-      event_trunc = section_open && !suppress;
+    // Header checks finish even when a reset cuts the message behind them,
+    // because a message counts once its first 12 bytes have been taken.
+    if (h3_valid) begin
+      event_rx          = h3_format_ok && h3_matched;
+      event_drop_format = !h3_format_ok;
+      event_drop_eaxc   = h3_format_ok && !h3_matched;
+    end
+
+    if (resync) begin
+      // A section whose header was taken ends as truncated, as at fh_tlast
       cmd_eop     = section_open && !suppress;
+      event_trunc = (section_open || (state == S_GAP && gap_to_prb)) && !suppress;
+    end else if (resync_section && d3_valid) begin
+      event_sec_format = d3_invalid;
+      event_noscale    = !d3_invalid && d3_mc && !d3_found;
+      event_trunc      = !d3_invalid && !(d3_mc && !d3_found);
     end else begin
       case (state)
         S_HEAD: begin
@@ -222,17 +250,7 @@ module bw_section_parser
         end
 
         S_HWAIT: begin
-          if (h3_valid) begin
-            if (!h3_format_ok) begin
-              event_drop_format = 1'b1;
-              msg_done          = 1'b1;
-            end else if (!h3_matched) begin
-              event_drop_eaxc = 1'b1;
-              msg_done        = 1'b1;
-            end else begin
-              event_rx = 1'b1;
-            end
-          end
+          msg_done = h3_valid && !(h3_format_ok && h3_matched);
         end
 
         S_GAP: begin
@@ -294,7 +312,7 @@ module bw_section_parser
       gap_to_prb   <= 1'b0;
       section_open <= 1'b0;
       suppress     <= 1'b0;
-    end else if (in_resync || msg_done) begin
+    end else if (resync || msg_done) begin
       state        <= S_HEAD;
       slot         <= 2'd0;
       gap_to_prb   <= 1'b0;
@@ -359,6 +377,17 @@ module bw_section_parser
     end
   end
 
+  // A section header still in its checks when the message was cut
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resync_section <= 1'b0;
+    end else if (resync) begin
+      resync_section <= state == S_SWAIT;
+    end else if (d3_valid) begin
+      resync_section <= 1'b0;
+    end
+  end
+
   // Message and section registers
   always_ff @(posedge clk) begin
     if (state == S_HWAIT && h3_valid) begin
@@ -387,7 +416,7 @@ module bw_section_parser
       area_left <= h3_area;
     end else if (cmd_sec) begin
       area_left <= area_left - 18'sd6;
-    end else if (state == S_PRB && slot == 2'd0 && avail_ge_prb && area_ge_prb && !in_resync) begin
+    end else if (state == S_PRB && slot == 2'd0 && avail_ge_prb && area_ge_prb && !resync) begin
       area_left <= area_left - $signed({12'd0, prb_bytes});
     end
   end
@@ -434,7 +463,7 @@ module bw_section_parser
   logic [6:0]  bytes_in;
 
   assign take       = in_valid && in_ready;
-  assign clear      = in_resync || msg_done;
+  assign clear      = resync || msg_done;
   assign place      = take && !dropping && !in_error && !clear;
   assign offset_sum = {1'b0, offset} + consume;
   assign shift      = offset_sum[4];
@@ -448,10 +477,11 @@ module bw_section_parser
     last_next     = last_taken;
     error_next    = framing_error;
     dropping_next = dropping;
-    if (in_resync) begin
+    // Either reset empties the FIFO, so the next beat starts a packet
+    if (resync) begin
       last_next     = 1'b0;
       error_next    = 1'b0;
-      dropping_next = 1'b1;
+      dropping_next = 1'b0;
     end else if (msg_done) begin
       last_next     = 1'b0;
       error_next    = 1'b0;
@@ -573,7 +603,7 @@ module bw_section_parser
   assign hb = ext_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       h1_valid <= 1'b0;
       h2_valid <= 1'b0;
       h3_valid <= 1'b0;
@@ -634,7 +664,7 @@ module bw_section_parser
   assign section_id = {hb[0], hb[1][7:4]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || msg_done) begin
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;

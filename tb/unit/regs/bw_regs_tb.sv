@@ -30,6 +30,12 @@ module bw_regs_tb;
     TIMED_OUT
   } outcome_t;
 
+  typedef struct {
+    logic        write;
+    int          address;
+    logic [31:0] data;
+  } access_t;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -380,6 +386,8 @@ module bw_regs_tb;
   // ==========================================================================
 
   logic    check_at_ack  = 1'b1;
+  access_t last_write;
+  realtime last_write_ack = 0.0;
   int      access_cycles = 0;
   int      longest       = 0;
   realtime ack_time;
@@ -425,6 +433,12 @@ module bw_regs_tb;
 
     rdata         = cfg_rdata;
     ack_time      = $realtime;
+    if (write) begin
+      last_write.write   = 1'b1;
+      last_write.address = address;
+      last_write.data    = data;
+      last_write_ack     = ack_time;
+    end
     access_cycles = cycles;
     if (timed && address_kind(address) != KIND_TWIDDLE) begin
       if (cycles > longest) begin
@@ -672,12 +686,6 @@ module bw_regs_tb;
   function automatic int random_channel_address(input int offset_max);
     return 'h100 + 16 * $urandom_range(3, 0) + $urandom_range(offset_max, 0);
   endfunction
-
-  typedef struct {
-    logic        write;
-    int          address;
-    logic [31:0] data;
-  } access_t;
 
   // An access of any class, for the reset tests
   function automatic access_t random_access();
@@ -1039,7 +1047,55 @@ module bw_regs_tb;
   endtask
 
   realtime release_time;
+  realtime assert_time;
   logic    released;
+
+  // A write acknowledged after core_rst_n was asserted must be kept. One
+  // acknowledged more than REPLAY_MARGIN before it is lost with the reset,
+  // and one in between may go either way. ack_at is the cfg_clk edge at which
+  // the master saw the acknowledge, a cycle after it rose.
+  localparam realtime REPLAY_MARGIN = 6 * CFG_PERIOD;
+  localparam int      REPLAY_SETTLE = 60;
+
+  task automatic judge_write(input access_t access, input realtime ack_at, input realtime reset_at,
+                             input string where);
+    logic [31:0] rdata;
+    outcome_t    outcome;
+    if (address_kind(access.address) == KIND_TWIDDLE) begin
+      model_write(access.address, access.data);
+      return;
+    end
+    cfg_access(1'b0, access.address, '0, rdata, outcome, 1'b0);
+    if (ack_at - CFG_PERIOD >= reset_at) begin
+      if (rdata !== written_value(access)) begin
+        fail($sformatf("%s: write of %h to 0x%03h acknowledged %0.1f ns after core_rst_n, then lost (reads %h)",
+                       where, access.data, access.address, ack_at - reset_at, rdata));
+      end
+      model_write(access.address, access.data);
+    end else if (ack_at < reset_at - REPLAY_MARGIN) begin
+      if (rdata !== expected(access.address)) begin
+        fail($sformatf("%s: write to 0x%03h acknowledged %0.1f ns before core_rst_n survived (reads %h)",
+                       where, access.address, reset_at - ack_at, rdata));
+      end
+    end else if (rdata === written_value(access)) begin
+      model_write(access.address, access.data);
+    end else if (rdata !== expected(access.address)) begin
+      fail($sformatf("%s: 0x%03h reads %h, neither the written nor the reset value",
+                     where, access.address, rdata));
+    end
+  endtask
+
+  // Value read back after a write, which is what the model holds once it
+  // has taken the write
+  function automatic logic [31:0] written_value(input access_t access);
+    logic [31:0] saved;
+    logic [31:0] result;
+    saved  = expected(access.address);
+    model_write(access.address, access.data);
+    result = expected(access.address);
+    model_write(access.address, saved);
+    return result;
+  endfunction
   logic    new_sent;
 
   // core_rst_n alone, at its minimum length, from a random point of an access.
@@ -1055,6 +1111,8 @@ module bw_regs_tb;
     outcome_t    new_outcome;
     realtime     ack_before;
     int          after_count;
+    access_t     previous_access;
+    realtime     previous_ack;
     begin_test("core_reset");
     set_delays(REGISTER_DELAY, TWIDDLE_DELAY);
     after_count = 0;
@@ -1063,6 +1121,8 @@ module bw_regs_tb;
       check_at_ack = 1'b1;
       scramble_registers();
       check_at_ack = 1'b0;
+      previous_access = last_write;
+      previous_ack    = last_write_ack;
 
       old_access   = random_access();
       old_expected = old_access.write ? 32'd0 : expected(old_access.address);
@@ -1083,6 +1143,7 @@ module bw_regs_tb;
         begin
           wait_reset_point(old_access);
           core_reset_n = 1'b0;
+          assert_time  = $realtime;
           #(CORE_RESET_LENGTH);
           core_reset_n = 1'b1;
           release_time = $realtime;
@@ -1090,8 +1151,19 @@ module bw_regs_tb;
         end
       join
 
+      // The last write of the scrambling may have been acknowledged just
+      // before the reset
+      repeat (REPLAY_SETTLE) begin
+        @(posedge cfg_clk);
+      end
+      if (!(old_access.write && old_access.address == previous_access.address)) begin
+        judge_write(previous_access, previous_ack, assert_time, $sformatf("core reset %0d, previous write", i));
+      end
+
       // Acknowledged before the release, the access had completed ahead of
-      // the reset. After it, the access was carried out on the reset state.
+      // the reset, and a write is kept if its acknowledge came after the
+      // reset was asserted. After the release, the access was carried out on
+      // the reset state.
       if (old_outcome != COMPLETED) begin
         fail($sformatf("core reset %0d: access to 0x%03h did not complete", i, old_access.address));
       end else if (ack_before < release_time) begin
@@ -1099,8 +1171,11 @@ module bw_regs_tb;
           fail($sformatf("core reset %0d: 0x%03h read %h before the reset, expected %h",
                          i, old_access.address, old_rdata, old_expected));
         end
-        if (old_access.write && address_kind(old_access.address) == KIND_TWIDDLE) begin
-          model_write(old_access.address, old_access.data);
+        if (old_access.write) begin
+          repeat (REPLAY_SETTLE) begin
+            @(posedge cfg_clk);
+          end
+          judge_write(old_access, ack_before, assert_time, $sformatf("core reset %0d", i));
         end
       end else begin
         after_count++;
@@ -1130,6 +1205,53 @@ module bw_regs_tb;
     report_reset_cover("core_rst_n", 1);
     check_all("after core resets");
     end_test("core_reset");
+  endtask
+
+  // core_rst_n stepped through a write to EAXC1, from the request reaching
+  // the cfg_clk side to past its acknowledge
+  task automatic test_core_reset_sweep();
+    access_t     access;
+    logic [31:0] rdata;
+    outcome_t    outcome;
+    realtime     ack_at;
+    int          kept;
+    begin_test("core_reset_sweep");
+    check_at_ack = 1'b0;
+    kept = 0;
+    for (int step = 0; step < 140; step++) begin
+      access.write   = 1'b1;
+      access.address = 'h005;
+      access.data    = 32'h3000 + step;
+      fork
+        begin
+          cfg_access(1'b1, access.address, access.data, rdata, outcome, 1'b0);
+          ack_at = ack_time;
+        end
+        begin
+          @(posedge u_dut.cfg_request);
+          #(step * 0.41);
+          core_reset_n = 1'b0;
+          assert_time  = $realtime;
+          #(CORE_RESET_LENGTH);
+          core_reset_n = 1'b1;
+        end
+      join
+      repeat (REPLAY_SETTLE) begin
+        @(posedge cfg_clk);
+      end
+      if (outcome != COMPLETED) begin
+        fail($sformatf("sweep step %0d: write did not complete", step));
+      end else begin
+        if (ack_at > assert_time) begin
+          kept++;
+        end
+        judge_write(access, ack_at, assert_time, $sformatf("sweep step %0d", step));
+      end
+    end
+    check_at_ack = 1'b1;
+    $display("%t %0d of 140 writes acknowledged after core_rst_n was asserted", $realtime, kept);
+    check_all("after the core reset sweep");
+    end_test("core_reset_sweep");
   endtask
 
   // Both resets at their minimum lengths, starting up to 40 ns apart
@@ -1248,6 +1370,7 @@ module bw_regs_tb;
     test_counters();
     test_channel_bus();
     test_cfg_reset(iterations);
+    test_core_reset_sweep();
     test_core_reset(iterations);
     test_both_resets(iterations / 3);
 

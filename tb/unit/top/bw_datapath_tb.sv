@@ -345,6 +345,8 @@ module bw_datapath_tb;
     logic [31:0]    e;
     logic [127:0]   data;
     logic           ready_now;
+    logic           abandoned;
+    logic           mac_in_packet;
 
     if (!$value$plusargs("stim=%s", stim_name)) begin
       $fatal(1, "no +stim");
@@ -357,6 +359,9 @@ module bw_datapath_tb;
     if (stim_file == 0 || log_file == 0) begin
       $fatal(1, "cannot open the stimulus or the log");
     end
+
+    abandoned     = 1'b0;
+    mac_in_packet = 1'b0;
 
     // Power-up reset of both domains
     repeat (20) @(posedge fh_clk);
@@ -391,21 +396,50 @@ module bw_datapath_tb;
 
         // Inputs change just after an edge, and fh_tready is read at the
         // falling edge before the one that takes the beat.
+        // With b[1] set the MAC sends nothing while fh_rst_n is low and gives
+        // up the packet that the reset cut, as its own reset would.
         OP_BEAT: begin
-          fh_tdata  = data;
-          fh_tkeep  = a[15:0];
-          fh_tlast  = b[0];
-          fh_tvalid = 1'b1;
-          forever begin
-            @(negedge fh_clk);
-            ready_now = fh_tready;
-            @(posedge fh_clk);
-            #1;
-            if (ready_now) begin
-              break;
-            end
+          if (b[1] && !fh_rst_n && mac_in_packet) begin
+            abandoned = 1'b1;
           end
-          fh_tvalid = 1'b0;
+          if (b[1] && abandoned) begin
+            abandoned     = !b[0];
+            mac_in_packet = !b[0];
+          end else begin
+            while (b[1] && !fh_rst_n) begin
+              @(posedge fh_clk);
+              #1;
+            end
+            fh_tdata  = data;
+            fh_tkeep  = a[15:0];
+            fh_tlast  = b[0];
+            fh_tvalid = 1'b1;
+            forever begin
+              @(negedge fh_clk);
+              if (b[1] && !fh_rst_n) begin
+                fh_tvalid = 1'b0;
+                if (mac_in_packet) begin
+                  abandoned     = !b[0];
+                  mac_in_packet = !b[0];
+                  break;
+                end
+                while (!fh_rst_n) begin
+                  @(posedge fh_clk);
+                  #1;
+                end
+                fh_tvalid = 1'b1;
+                continue;
+              end
+              ready_now = fh_tready;
+              @(posedge fh_clk);
+              #1;
+              if (ready_now) begin
+                mac_in_packet = !b[0];
+                break;
+              end
+            end
+            fh_tvalid = 1'b0;
+          end
         end
 
         OP_IDLE: begin
@@ -576,6 +610,14 @@ module bw_datapath_tb;
     end
     if (count_msg_rx) begin
       $fdisplay(log_file, "K %0d msg_rx", core_cycle);
+    end
+
+    // Headers taken by the parser
+    if (u_parser.cmd_hdr) begin
+      $fdisplay(log_file, "H %0d header", core_cycle);
+    end
+    if (u_parser.cmd_sec) begin
+      $fdisplay(log_file, "G %0d section", core_cycle);
     end
     if (count_msg_drop_format) begin
       $fdisplay(log_file, "K %0d msg_drop_format", core_cycle);

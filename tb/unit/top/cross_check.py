@@ -61,7 +61,7 @@ def main():
                                  [(prb, list(pairs)) for prb, pairs in prbs]))
                 return True
             channel.section = section
-        for label, packet_beats, cut in scenario.packets:
+        for label, packet_beats, cut, _ in scenario.packets:
             if cut is not None:
                 continue
             before = dict(model.counters)

@@ -44,8 +44,10 @@ class Scenario:
         self.fh_period = fh_period
         self.random = random.Random(seed)
         self.lines = []
-        self.packets = []       # (label, beats, cut)
+        self.packets = []       # (label, beats, cut, sections)
         self.rate_checked = False
+        self.extra_drops = {}
+        self.mac_reset = False
         cfg = config
         self.op(OP_CONFIG, cfg.enable, *cfg.eaxc)
         for index, (valid, channel, section, csf, scaler) in enumerate(cfg.table):
@@ -58,15 +60,15 @@ class Scenario:
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
 
-    def send(self, label, packet_beats, gaps=0.0, expect=True, cut=None, reset_at=None):
+    def send(self, label, packet_beats, gaps=0.0, expect=True, cut=None, reset_at=None, sections=None):
         for index, (keep, last, data) in enumerate(packet_beats):
             if reset_at is not None and index == reset_at[0]:
                 self.op(reset_at[1], reset_at[2], reset_at[3])
             if gaps and self.random.random() < gaps:
                 self.idle(self.random.randint(1, 3))
-            self.op(OP_BEAT, keep, last, data=data)
+            self.op(OP_BEAT, keep, last | (2 if self.mac_reset else 0), data=data)
         if expect:
-            self.packets.append((label, packet_beats, cut))
+            self.packets.append((label, packet_beats, cut, sections))
 
     def write(self, path):
         with open(path, "w") as handle:
@@ -213,18 +215,39 @@ def rate_scenario():
     return s
 
 
-def reset_scenario(name, op):
+def reset_scenario(name, op, tail=False):
     config = Config(enable=0b1111, eaxc=[0x100, 0x101, 0x102, 0x103])
     s = Scenario(name, config, seed=11)
+    s.mac_reset = op == OP_FH_RESET and not tail
     rng = s.random
-    s.send("before", beats(message(0x100, 20, 0, 0, 0, [bfp_section(rng, 1, 10, 3, 9)])))
+    s.send("before", beats(message(0x100, 20, 0, 0, 0, [bfp_section(rng, 1, 10, 3, 9)])), sections=1)
     s.idle(100)
     cut = beats(message(0x101, 20, 0, 0, 1, [bfp_section(rng, 2, 0, 100, 9)]))
+
     # Reset in mid-message for 16 cycles of the slower clock, asserted and
-    # released 900 ps after an fh_clk edge; the driver keeps offering beats.
+    # released 900 ps after an fh_clk edge. After a core reset the MAC goes
+    # on with the packet. After fh_rst_n it starts a new one, except in the
+    # tail case, where it sends the rest of the cut packet.
     s.send("cut", cut, cut=op, reset_at=(40, op, 16, 900))
-    s.send("after1", beats(message(0x102, 20, 0, 0, 2, [bfp_section(rng, 3, 5, 4, 14)])))
-    s.send("after2", beats(message(0x103, 20, 0, 0, 3, [plain_section(rng, 4, 9, 2, 16)])))
+    s.send("after1", beats(message(0x102, 20, 0, 0, 2, [bfp_section(rng, 3, 5, 4, 14)])), sections=1)
+    s.send("after2", beats(message(0x103, 20, 0, 0, 3, [plain_section(rng, 4, 9, 2, 16)])), sections=1)
+    return s
+
+
+def sweep_scenario(op, beat, offset):
+    """A three-section message cut at one beat, 16 fh_clk cycles of reset."""
+    config = Config(enable=0b1111, eaxc=[0x100, 0x101, 0x102, 0x103])
+    kind = "fh" if op == OP_FH_RESET else "core"
+    s = Scenario(f"sweep_{kind}_{beat}_{offset}", config, seed=23)
+    s.mac_reset = op == OP_FH_RESET
+    rng = s.random
+    s.send("before", beats(message(0x100, 30, 1, 0, 0, [bfp_section(rng, 1, 10, 2, 9)])), sections=1)
+    s.idle(60)
+    sections = [bfp_section(rng, 2, 0, 4, 9), plain_section(rng, 3, 40, 3, 16), bfp_section(rng, 4, 90, 2, 5)]
+    cut = beats(message(0x101, 30, 1, 0, 1, sections))
+    s.send("cut", cut, cut=op, reset_at=(beat, op, 16, offset))
+    s.idle(80)
+    s.send("after", beats(message(0x102, 30, 1, 0, 2, [bfp_section(rng, 5, 7, 3, 12)])), sections=1)
     return s
 
 
@@ -247,6 +270,8 @@ def read_log(path):
                 events.append((int(part[1]), int(part[2]), "E"))
             elif kind == "K":
                 counts[part[2]] += 1
+            elif kind in ("H", "G"):
+                counts[kind] = counts.get(kind, 0) + 1
             elif kind == "X":
                 errors.append(" ".join(part[2:]))
             elif kind in ("T", "R", "Y"):
@@ -300,12 +325,26 @@ def check_rate(events):
     return problems, gaps
 
 
+def closed_sections(events):
+    """Sections that end inside a list of fill events."""
+    return sum(1 for e in events if e[1] == "E" or (e[1] == "B" and e[5]))
+
+
 def compare(scenario, events, counts):
     problems = []
     expected_counts = dict.fromkeys(COUNTERS, 0)
+    allowed = dict.fromkeys(COUNTERS, 0)
     actual = [e[1:] for e in events]
     position = 0
-    for label, packet_beats, cut in scenario.packets:
+
+    # Header markers left for the cut packet, when the others are known
+    complete = [p for p in scenario.packets if p[2] is None]
+    headers_cut = sections_cut = None
+    if "H" in counts and all(p[3] is not None for p in complete) and not scenario.extra_drops:
+        headers_cut = counts["H"] - len(complete)
+        sections_cut = counts.get("G", 0) - sum(p[3] for p in complete)
+
+    for label, packet_beats, cut, _ in scenario.packets:
         expected, packet_counts = reference(packet_beats, scenario.config)
         if cut is None:
             got = actual[position:position + len(expected)]
@@ -322,27 +361,52 @@ def compare(scenario, events, counts):
                 expected_counts[name] += packet_counts[name]
             continue
 
-        # A message cut by a reset ends with a prefix of its events
-        expected_counts["msg_rx"] += packet_counts["msg_rx"]
+        # A message cut by a reset ends with a prefix of its events, at a PRB
+        # boundary, and an fh_rst_n closes the open section with an eop.
         length = 0
         while (length < len(expected) and position + length < len(actual)
                and actual[position + length] == expected[length]):
             length += 1
+        prefix = expected[:length]
         position += length
-        if cut == OP_FH_RESET:
-            if length % 3 != 1 or length == len(expected):
-                problems.append(f"{label}: cut after {length} events, not at a PRB boundary")
-            elif position < len(actual) and actual[position][1] == "E":
+        opened = sum(1 for e in prefix if e[1] == "S")
+        closed = closed_sections(prefix)
+        # A core reset clears the channels with the fill bus, so only an
+        # fh_rst_n must leave whole PRBs
+        if opened > closed and cut == OP_FH_RESET:
+            beats_open = len(prefix) - 1 - max(i for i, e in enumerate(prefix) if e[1] == "S")
+            if beats_open % 3:
+                problems.append(f"{label}: cut after {length} events, {beats_open % 3} beats of a partial PRB")
+            channel = prefix[-1][0]
+            if position < len(actual) and actual[position] == (channel, "E"):
                 position += 1
-                expected_counts["sec_trunc"] += 1
+                closed += 1
             else:
-                problems.append(f"{label}: no eop after the cut")
-        print(f"    {label}: {max(0, (length - 1) // 3)} of {(len(expected) - 1) // 3} PRBs before the reset")
+                problems.append(f"{label}: no eop on channel {channel} after the cut")
+
+        # Counters of the cut message, exact when the header markers tell
+        # how far the parser read it before an fh_rst_n
+        if cut == OP_FH_RESET and headers_cut is not None:
+            expected_counts["msg_rx"] += headers_cut
+            expected_counts["sec_trunc"] += int(sections_cut > closed_sections(prefix))
+            if length and not headers_cut:
+                problems.append(f"{label}: events without a header")
+        elif cut == OP_FH_RESET:
+            expected_counts["msg_rx"] += packet_counts["msg_rx"]
+            expected_counts["sec_trunc"] += closed - closed_sections(prefix)
+        else:
+            allowed["msg_rx"] += 1
+        print(f"    {label}: {sum(1 for e in prefix if e[1] == 'B') // 3} of "
+              f"{sum(1 for e in expected if e[1] == 'B') // 3} PRBs before the reset")
+
     if position != len(actual):
         problems.append(f"{len(actual) - position} unexpected events, first {actual[position]}")
     for name in COUNTERS:
-        if counts[name] != expected_counts[name]:
-            problems.append(f"counter {name}: {counts[name]} pulses, expected {expected_counts[name]}")
+        low = expected_counts[name]
+        high = low + allowed[name] + scenario.extra_drops.get(name, 0)
+        if not low <= counts[name] <= high:
+            problems.append(f"counter {name}: {counts[name]} pulses, expected {low}"
+                            + (f" to {high}" if high != low else ""))
     return problems, expected_counts
 
 
@@ -368,17 +432,26 @@ def main():
                         help="SOURCE=REPLACEMENT, to run against a changed copy of one file")
     parser.add_argument("--only", action="append", default=[])
     parser.add_argument("--work", default=BUILD)
+    parser.add_argument("--sweep-beats", type=int, default=20,
+                        help="beats of the cut message at which a reset is placed")
     args = parser.parse_args()
     overrides = dict(item.split("=", 1) for item in args.override)
     overrides = {key: os.path.abspath(value) for key, value in overrides.items()}
     os.makedirs(args.work, exist_ok=True)
     binary = build(overrides, args.work)
 
+    tail = reset_scenario("fh_reset_tail", OP_FH_RESET, tail=True)
+    tail.extra_drops = {"msg_drop_format": 1, "msg_drop_eaxc": 1}
     scenarios = [formats_scenario(), rate_scenario(),
-                 reset_scenario("fh_reset", OP_FH_RESET), reset_scenario("core_reset", OP_CORE_RESET)]
+                 reset_scenario("fh_reset", OP_FH_RESET), tail,
+                 reset_scenario("core_reset", OP_CORE_RESET)]
+    for op in (OP_FH_RESET, OP_CORE_RESET):
+        for beat in range(args.sweep_beats):
+            for offset in (100, 900, 1700, 2400):
+                scenarios.append(sweep_scenario(op, beat, offset))
     passed = failed = 0
     for scenario in scenarios:
-        if args.only and scenario.name not in args.only:
+        if args.only and not any(scenario.name.startswith(name) for name in args.only):
             continue
         stim = os.path.join(args.work, f"{scenario.name}.stim")
         log = os.path.join(args.work, f"{scenario.name}.log")
