@@ -67,17 +67,10 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
-      "+test=bfp",
-      "+test=modcomp",
-      "+test=order",
-      "+test=finding1",
-      "+test=drops",
-      "+test=finding2",
-      "+test=finding3",
+      "+test=formats",
+      "+test=rotation",
       "+test=finding7",
-      "+test=finding8",
-      "+test=finding10",
-      "+test=review"
+      "+test=finding10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -121,17 +121,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bfp",
-      "+test=modcomp",
-      "+test=order",
-      "+test=finding1",
-      "+test=drops",
-      "+test=finding2",
-      "+test=finding3",
+      "+test=formats",
+      "+test=rotation",
       "+test=finding7",
-      "+test=finding8",
-      "+test=finding10",
-      "+test=review"
+      "+test=finding10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,9 +12,10 @@ The plan was reviewed before design work by reviewers who worked concrete
 cases through it. Each finding below gives the failing case, its severity, the
 fix made to the plan or the reason for none, and the testbench run or flow run
 that covers it. Runs of the top-level testbench are named by their ``+test``
-argument. A second round worked further cases through the plan and the
-requirements (findings 11 to 16). The status column says whether the cover has
-been run and passed at the commit named in the README.
+argument, and where a run holds several scenarios, the scenario is named as
+well and is printed by the run. A second round worked further cases through
+the plan and the requirements (findings 11 to 16). The status column says
+whether the cover has been run and passed at the commit named in the README.
 
 1 Findings
 ==========
@@ -39,7 +40,7 @@ The table lists every finding.
      - Shift 0 up to a peak of 11,585, 1 up to 23,170, 2 above. The fill port
        records the input peak for pass 0. The butterfly saturates as a
        backstop, and the reference model asserts that it never does.
-     - testbench runs ``finding1`` and ``bfp``
+     - testbench run ``formats`` (scenarios ``finding1`` and ``bfp``)
    * - 2
      - The transform waited for the last admitted section, so a 273-PRB
        section admitted just before the deadline ended the transform after
@@ -49,7 +50,8 @@ The table lists every finding.
        transform starts there whatever is in flight. Later beats are dropped
        and the section is counted in ``SEC_CUT``. A short message ends its
        section at ``fh_tlast`` and counts in ``SEC_TRUNC``.
-     - testbench run ``finding2``, buffer-protocol Murphi model
+     - testbench run ``rotation`` (scenario ``finding2``), buffer-protocol
+       Murphi model
    * - 3
      - Sections late for a buffer in TRANSFORM, READY or OUTPUT, and sections
        for A+2 while the buffer of A-1 was still read out, were admitted.
@@ -57,7 +59,8 @@ The table lists every finding.
      - Admit only into a buffer in FILL with the section's tag before its
        cut, or for A+2 into a FREE buffer, which is then allocated. Everything
        else is dropped and counted in ``SEC_DROP``.
-     - testbench run ``finding3``, buffer-protocol Murphi model
+     - testbench run ``rotation`` (scenario ``finding3``), buffer-protocol
+       Murphi model
    * - 4
      - A face-to-face macro pair brings 532 signals to an 8-um pin channel,
        which holds 222 M3 and 166 M5 tracks.
@@ -101,7 +104,7 @@ The table lists every finding.
        and for three cycles after. A symbol timer per channel is realigned by
        strobes in its window and advances the air symbol when a strobe is
        missing.
-     - testbench run ``finding8``
+     - testbench run ``rotation`` (scenario ``finding8``)
    * - 9
      - ``scan_clk`` from the west edge reached the clock multiplexers over very
        different distances, over 90 ps apart in shift mode, and the functional
@@ -128,8 +131,8 @@ The table lists every finding.
      - Rule 1 of the buffer rotation: whenever no buffer holds A+1 and its cut
        has not passed, a FREE buffer goes to FILL for A+1, before rule 2, and
        also after a load of A.
-     - testbench run ``review`` (on-time sections with no early section),
-       buffer-protocol Murphi model
+     - testbench run ``rotation`` (scenario ``review``, on-time sections with no
+       early section), buffer-protocol Murphi model
    * - 12
      - Modulation compression needs modCompScaler and the constellation shift
        flag, which travel in C-plane section extensions, but the plan gave
@@ -138,7 +141,7 @@ The table lists every finding.
      - A 32-entry table of csf and modCompScaler keyed by channel and
        sectionId, loaded through the register port. A section without an
        entry is skipped and counted in ``SEC_DROP_NOSCALE``.
-     - testbench run ``modcomp``
+     - testbench run ``formats`` (scenario ``modcomp``)
    * - 13
      - A lost strobe left the next symbol's first samples in the sample FIFO,
        and an underflow of k cycles left k samples behind, so later symbols
@@ -147,7 +150,7 @@ The table lists every finding.
      - A symbol whose strobe the timer replaces is abandoned, its buffer freed
        and the FIFO flushed by a four-phase handshake before the next symbol.
        Each underflow cycle skips the sample that it should have carried.
-     - testbench runs ``finding8`` and ``review``
+     - testbench run ``rotation`` (scenarios ``finding8`` and ``review``)
    * - 14
      - The timer counts 562,504 cycles a slot against 562,500, so a lane held
        in reset for one second drifts 7.1 us and its strobes never fall in the
@@ -156,7 +159,7 @@ The table lists every finding.
      - After any reset, a load of A, or two misplaced strobes in a row, the
        next strobe realigns the timer wherever it falls, and software reloads
        A.
-     - testbench run ``review`` (lane reset with drift)
+     - testbench run ``rotation`` (scenario ``review``, lane reset with drift)
    * - 15
      - A reset synchronizer asserts asynchronously into the D logic of
        synchronous-reset flops, so some flops see the reset an edge before

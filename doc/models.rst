@@ -68,31 +68,52 @@ below into ``tests/cases/`` in the format that the testbench reads. Every case
 loads the intended twiddle table, and the generator writes them all in about
 seven seconds.
 
-==============  =======  =======  =================================================
-Case            Checked  Symbols  Content
-==============  =======  =======  =================================================
-workload        0 to 3   1 to 3   273 PRBs per antenna and symbol, two or three
-                                  BFP sections a message (mostly 9 and 16 bits),
-                                  antennas 2 and 3 one symbol early, tag wrap to 0
-                                  at a long-CP symbol
-bfp_widths      0, 1     1        BFP at widths 1 to 16 at full scale and in
-                                  saturation, uncompressed at 8, 12 and 16 bits
-modcomp         0, 2     1        widths 1 to 4, csf 0 and 1, exponents from 0 to 15,
-                                  duplicate keys, an invalid entry, sections
-                                  without an entry
-order           0, 1, 3  1, 2     shuffled small sections, edge-word neighbours
-                                  back to back, overlaps, early then on time, and
-                                  on channel 0 a full-scale PRB overwritten by a
-                                  small one
-finding1        0 to 3   1        opposite pairs at exponents 512 and 1536 in
-                                  passes 0 and 1, full-scale BFP, coherent full
-                                  band that saturates at the output
-drops           0, 1     1, 2     sections for A-1, A, A+3 and for a transformed
-                                  buffer, invalid sections, every header check,
-                                  eAxC mismatch and disabled channel, a truncated
-                                  message, padding, a short tail
-section_gap     0        1        the fill pipeline counterexample of section 4.3
-==============  =======  =======  =================================================
+A case can hold several scenarios. Each scenario is written as for a run of its
+own and is then placed on other channels, and later by a whole number of
+symbols, with its eAxC IDs, table keys, tags and message times mapped to match.
+Scenarios of one case share the register setup and the AIR value, and the
+case's counters are the model's sums over all of them. The window of every
+channel is checked in every listed symbol, so a channel that no scenario uses
+in a symbol must give zeros there.
+
+A register write in ``config.hex`` carries the symbol index after whose strobe
+it is made. Writes of index 0 are made before the AIR load, and the testbench
+makes a later write 1 us after the strobe of lane 0, ahead of the symbol's
+first message. The model applies it at the same point.
+
+=========  ============  =========  =========  ==================================================
+Case       Scenario      Channels   Symbols    Content
+=========  ============  =========  =========  ==================================================
+workload   workload      0 to 3     1 to 3     273 PRBs per antenna and symbol, two or three
+                                               BFP sections a message (mostly 9 and 16 bits),
+                                               antennas 2 and 3 one symbol early, tag wrap to 0
+                                               at a long-CP symbol
+formats    finding1      0 to 3     1          opposite pairs at exponents 512 and 1536 in
+                                               passes 0 and 1, full-scale BFP, coherent full
+                                               band that saturates at the output
+formats    bfp           0, 1       2          BFP at widths 1 to 16 at full scale and in
+                                               saturation, uncompressed at 8, 12 and 16 bits
+formats    modcomp       2, 3       2          widths 1 to 4, csf 0 and 1, exponents from 0 to
+                                               15, duplicate keys, an invalid entry, sections
+                                               without an entry
+formats    order         0, 1, 3    3, 4       shuffled small sections, edge-word neighbours
+                                               back to back, overlaps, early then on time, and
+                                               on channel 0 a full-scale PRB overwritten by a
+                                               small one
+formats    section_gap   2          3          the fill pipeline counterexample of section 4.3
+formats    drops         0 to 3     5, 6       sections for A-1, A, A+3 and for a transformed
+                                               buffer, invalid sections, every header check,
+                                               eAxC mismatch, a repeated eAxC ID (channel 2)
+                                               and a disabled channel (channel 3), a truncated
+                                               message, padding, a short tail
+=========  ============  =========  =========  ==================================================
+
+The scenarios of ``formats`` share ``SH`` = 8, which ``finding1`` needs so
+that its coherent channel saturates while its pair channel keeps a few hundred
+LSBs. The other scenarios then reach an rms output between about 70 and 3,100
+LSBs, with no saturated sample. Index 3 of ``formats`` is a long-CP symbol.
+Because ``drops`` gives channel 2 the eAxC ID of channel 1 and disables channel
+3, it comes last, and its two writes are made after strobe 4.
 
 2.2 Timing the cases assume
 ---------------------------

@@ -24,8 +24,7 @@ LATE_END    = 31500
 BEAT_NS     = 2.56
 CORE_NS     = 0.8889
 
-CASE_NAMES = ("workload", "bfp_widths", "modcomp", "order", "finding1", "drops",
-              "section_gap")
+CASE_NAMES = ("workload", "formats")
 
 
 # ============================================================================
@@ -115,41 +114,79 @@ def message_duration(beats, prbs, sections):
 # ============================================================================
 
 class Case:
-    def __init__(self, name, air, strobes, first, count, mask, seed):
+    def __init__(self, name, air, strobes, first, count, mask):
         self.name = name
         self.air = air
         self.strobes = strobes
         self.first = first
         self.count = count
         self.mask = mask
-        self.random = random.Random(seed)
-        self.filler = random.Random(seed + 1)
         self.config = []
         self.messages = []
         self.sequence = 0
+        self.eaxc = (0, 1, 2, 3)
+        self.enable = 0xF
+        self.mc_entries = []
+        self.parts = []
 
-    def write(self, address, data):
-        self.config.append((address, data & 0xFFFFFFFF))
+    def write(self, address, data, symbol=0):
+        self.config.append((symbol, address, data & 0xFFFFFFFF))
 
-    def standard_config(self, gain=0x8000, gain_shift=12, eaxc=(0, 1, 2, 3),
-                        mc_entries=(), enable=0xF):
+    def standard_config(self, gain=0x8000, gain_shift=12, eaxc=(0, 1, 2, 3), enable=0xF):
+        self.eaxc = eaxc
         for k, entry in enumerate(bw.intended_twiddle_table()):
             self.write(bw.REG_TWIDDLE + k, bw.twiddle_word(entry))
         self.write(bw.REG_GAIN, (gain_shift << 16) | gain)
         for n, value in enumerate(eaxc):
             self.write(bw.REG_EAXC + n, value)
-        for entry, key, scale in mc_entries:
+        self.enable = enable
+
+    def finish_config(self):
+        for entry, key, scale in self.mc_entries:
             self.write(bw.REG_MC + 2 * entry, key)
             self.write(bw.REG_MC + 2 * entry + 1, scale)
-        self.write(bw.REG_CTRL, enable)
+        self.write(bw.REG_CTRL, self.enable)
 
     def tag(self, index):
         return (bw.air_tag(self.air) + index) % bw.TAG_MODULUS
 
+    def part(self, label, seed, shift=0, channels=(0, 1, 2, 3)):
+        part = Part(self, label, seed, shift, channels)
+        self.parts.append(part)
+        return part
+
+
+# A scenario placed on some channels of a case, and later by a number of
+# symbols. Its channel numbers, eAxC IDs, tags and symbols are those of a run
+# of its own, and are mapped here.
+class Part:
+    def __init__(self, case, label, seed, shift, channels):
+        self.case = case
+        self.label = label
+        self.shift = shift
+        self.channels = channels
+        self.random = random.Random(seed)
+        self.filler = random.Random(seed + 1)
+
+    def eaxc(self, own):
+        return self.case.eaxc[self.channels[own]]
+
+    def tag(self, index):
+        return self.case.tag(index + self.shift)
+
+    # A write of a later symbol is made after that symbol's strobe and before
+    # its messages. Writes of symbol 0 are made before the AIR load.
+    def write(self, symbol, address, data):
+        self.case.write(address, data, symbol + self.shift)
+
+    def mc_entry(self, entry, own, section_id, scale, valid=1):
+        self.case.mc_entries.append((entry, mc_key(self.channels[own], section_id, valid),
+                                     scale))
+
     def send(self, symbol, data, prbs=0, sections=1, late=False, keep_override=None):
         beats = packet_beats(data, self.filler, keep_override)
-        self.messages.append({
-            "symbol": symbol,
+        self.case.messages.append({
+            "symbol": symbol + self.shift,
             "late": late,
             "beats": beats,
             "duration": message_duration(beats, prbs, sections),
@@ -158,8 +195,8 @@ class Case:
     def send_sections(self, symbol, eaxc, tag, sections, late=False, **options):
         body = b"".join(section for section, _ in sections)
         prbs = sum(count for _, count in sections)
-        data = message_bytes(eaxc, tag, body, sequence=self.sequence, **options)
-        self.sequence = (self.sequence + 1) & 0xFFFF
+        data = message_bytes(eaxc, tag, body, sequence=self.case.sequence, **options)
+        self.case.sequence = (self.case.sequence + 1) & 0xFFFF
         self.send(symbol, data, prbs, len(sections), late)
 
 
@@ -185,13 +222,17 @@ def schedule(case):
 
 def run_model(case, ordered):
     model = bw.Basswood()
-    for address, data in case.config:
-        model.write(address, data)
+    for symbol, address, data in case.config:
+        if symbol == 0:
+            model.write(address, data)
     for n in range(bw.CHANNELS):
         model.write(bw.REG_CHANNEL + n * bw.REG_CHANNEL_STRIDE + bw.CH_AIR, case.air)
 
     windows = [dict() for _ in range(bw.CHANNELS)]
     for symbol in range(case.strobes):
+        for when, address, data in case.config:
+            if when == symbol and when > 0:
+                model.write(address, data)
         for message in ordered:
             if message["symbol"] == symbol and not message["late"]:
                 model.receive(message["beats"])
@@ -248,7 +289,7 @@ def emit(case, root):
             len(message_lines), len(beat_lines), case.mask]
     write_lines(os.path.join(folder, "meta.hex"), ["%x" % value for value in meta])
     write_lines(os.path.join(folder, "config.hex"),
-                ["%03x%08x" % (address, data) for address, data in case.config])
+                ["%04x%03x%08x" % line for line in case.config])
     write_lines(os.path.join(folder, "messages.hex"), message_lines)
     write_lines(os.path.join(folder, "beats.hex"), beat_lines)
     write_lines(os.path.join(folder, "counters.hex"),
@@ -298,38 +339,31 @@ def split_points(generator, total, parts):
 # Cases
 # ============================================================================
 
-def case_workload():
-    # A0 is frame 255, subframe 9, slot 1, symbol 12, so the tag wraps to 0
-    # (a long-CP symbol) at index 2.
-    case = Case("workload", 0xFF904C, 4, 1, 3, 0xF, seed=101)
-    case.standard_config(gain=0x6000, gain_shift=6)
-    generator = case.random
+def scenario_workload(part):
+    generator = part.random
     widths = (9, 9, 9, 16, 16, 16, 12, 14)
 
     def antenna_message(symbol, antenna, index):
         parts = split_points(generator, bw.PRBS, generator.choice((2, 3)))
         sections = []
-        for part, (start, count) in enumerate(parts):
-            section_id = 0x100 * (antenna + 1) + 16 * index + part
+        for number, (start, count) in enumerate(parts):
+            section_id = 0x100 * (antenna + 1) + 16 * index + number
             sections.append(bfp_section(generator, section_id, start, count,
                                         generator.choice(widths), 4000.0))
-        case.send_sections(symbol, antenna, case.tag(index), sections)
+        part.send_sections(symbol, part.eaxc(antenna), part.tag(index), sections)
 
     # Antennas 0 and 1 on time, 2 and 3 one symbol early
     for index in range(1, 5):
         for antenna in range(4):
             early = antenna >= 2 and index >= 2
             antenna_message(index - 2 if early else index - 1, antenna, index)
-    return case
 
 
-def case_bfp_widths():
-    case = Case("bfp_widths", 0x032005, 1, 1, 1, 0x3, seed=202)
-    case.standard_config(gain=0x8000, gain_shift=9)
-    generator = case.random
-    tag = case.tag(1)
+def scenario_bfp_widths(part):
+    generator = part.random
+    tag = part.tag(1)
 
-    # BFP at every width, channel 0
+    # BFP at every width
     for widths in (range(1, 9), range(9, 17)):
         sections = []
         for width in widths:
@@ -343,9 +377,9 @@ def case_bfp_widths():
             ]
             start = 16 * width - 10
             sections.append((section_bytes(0x200 + width, start, 3, width, 1, prbs), 3))
-        case.send_sections(0, 0, tag, sections)
+        part.send_sections(0, part.eaxc(0), tag, sections)
 
-    # Uncompressed, channel 1
+    # Uncompressed
     sections = [
         plain_section(0x300, 40, [[32767, -32768] * 12, [-32768, 32767] * 12,
                                   extremes(generator, 16)], 16),
@@ -353,8 +387,7 @@ def case_bfp_widths():
         plain_section(0x302, 200, [extremes(generator, 8)], 8),
         plain_section(0x303, 201, [extremes(generator, 12)], 12),
     ]
-    case.send_sections(0, 1, tag, sections)
-    return case
+    part.send_sections(0, part.eaxc(1), tag, sections)
 
 
 def mc_key(channel, section_id, valid=1):
@@ -365,30 +398,26 @@ def mc_scale(csf, power, mantissa):
     return (csf << 15) | (power << 11) | mantissa
 
 
-def case_modcomp():
-    entries = (
-        (0, mc_key(0, 0x101), mc_scale(0, 0, 2047)),
-        (1, mc_key(0, 0x102), mc_scale(1, 1, 1448)),
-        (2, mc_key(0, 0x103), mc_scale(1, 0, 1000)),
-        (3, mc_key(0, 0x104), mc_scale(0, 2, 2047)),
-        (4, mc_key(2, 0x101), mc_scale(1, 0, 1024)),
-        (5, mc_key(0, 0x105, valid=0), mc_scale(1, 0, 2047)),
-        (6, mc_key(2, 0x106), mc_scale(0, 5, 777)),
-        (7, mc_key(2, 0x107), mc_scale(1, 15, 2047)),
-        (9, mc_key(0, 0x104), mc_scale(1, 0, 100)),
-    )
-    case = Case("modcomp", 0x0A7287, 1, 1, 1, 0x5, seed=303)
-    case.standard_config(gain=0x8000, gain_shift=8, mc_entries=entries)
-    generator = case.random
-    tag = case.tag(1)
+def scenario_modcomp(part):
+    part.mc_entry(0, 0, 0x101, mc_scale(0, 0, 2047))
+    part.mc_entry(1, 0, 0x102, mc_scale(1, 1, 1448))
+    part.mc_entry(2, 0, 0x103, mc_scale(1, 0, 1000))
+    part.mc_entry(3, 0, 0x104, mc_scale(0, 2, 2047))
+    part.mc_entry(4, 2, 0x101, mc_scale(1, 0, 1024))
+    part.mc_entry(5, 0, 0x105, mc_scale(1, 0, 2047), valid=0)
+    part.mc_entry(6, 2, 0x106, mc_scale(0, 5, 777))
+    part.mc_entry(7, 2, 0x107, mc_scale(1, 15, 2047))
+    part.mc_entry(9, 0, 0x104, mc_scale(1, 0, 100))
+    generator = part.random
+    tag = part.tag(1)
 
     def codes_section(section_id, start, count, width):
         prbs = [pack_codes([generator.randrange(-(1 << (width - 1)), 1 << (width - 1))
                             for _ in range(24)], width) for _ in range(count)]
         return section_bytes(section_id, start, count, width, 4, prbs), count
 
-    # Channel 0: widths 1 to 4, then sections without a usable entry
-    case.send_sections(0, 0, tag, [
+    # Widths 1 to 4, then sections without a usable entry
+    part.send_sections(0, part.eaxc(0), tag, [
         codes_section(0x101, 0, 30, 1),
         codes_section(0x102, 30, 30, 2),
         codes_section(0x105, 60, 20, 2),
@@ -398,27 +427,23 @@ def case_modcomp():
         bfp_section(generator, 0x120, 200, 10, 9, 3000.0),
     ])
 
-    # Channel 2: the same sectionId under its own entry, and large exponents
-    case.send_sections(0, 2, tag, [
+    # The same sectionId under its own entry, and large exponents
+    part.send_sections(0, part.eaxc(2), tag, [
         codes_section(0x101, 10, 60, 1),
         codes_section(0x106, 100, 60, 2),
         codes_section(0x107, 180, 20, 1),
         codes_section(0x104, 230, 10, 4),
     ])
-    return case
 
 
-def case_order():
-    case = Case("order", 0x4B510A, 2, 1, 2, 0xB, seed=404)
-    eaxc = (0x0100, 0x0101, 0x0102, 0x0103)
-    case.standard_config(gain=0x8000, gain_shift=5, eaxc=eaxc)
-    generator = case.random
+def scenario_order(part):
+    generator = part.random
 
-    # Channel 0: a full-scale PRB overwritten with small values still sets the
-    # pass-0 peak, because the fill port keeps the peak of every sample
-    # written during FILL.
+    # A full-scale PRB overwritten with small values still sets the pass-0
+    # peak, because the fill port keeps the peak of every sample written
+    # during FILL.
     loud = bfp_prb(0, extremes(generator, 16), 16)
-    case.send_sections(0, eaxc[0], case.tag(1), [
+    part.send_sections(0, part.eaxc(0), part.tag(1), [
         (section_bytes(0x700, 90, 1, 16, 1, [loud]), 1),
         bfp_section(generator, 0x701, 80, 30, 9, 1000.0),
     ])
@@ -427,7 +452,7 @@ def case_order():
         return bfp_section(generator, section_id, start, count, generator.choice((9, 16)), 5000.0)
 
     for channel in (1, 3):
-        identifier = eaxc[channel]
+        identifier = part.eaxc(channel)
         base = 0x400 * channel
 
         # Symbol 1: small sections in shuffled PRB order, some adjacent
@@ -438,39 +463,34 @@ def case_order():
         for chunk in range(0, len(ranges), 12):
             sections = [little(base + chunk + k, start, count)
                         for k, (start, count) in enumerate(ranges[chunk:chunk + 12])]
-            case.send_sections(0, identifier, case.tag(1), sections)
+            part.send_sections(0, identifier, part.tag(1), sections)
 
         # Symbol 1: PRB pairs that share an edge word, back to back
-        case.send_sections(0, identifier, case.tag(1), [
+        part.send_sections(0, identifier, part.tag(1), [
             little(base + 0x80, 61, 1), little(base + 0x81, 62, 1),
             little(base + 0x82, 64, 1), little(base + 0x83, 63, 1),
             little(base + 0x84, 100, 3), little(base + 0x85, 103, 3),
         ])
 
         # Symbol 1: overlaps, the later section wins
-        case.send_sections(0, identifier, case.tag(1), [
+        part.send_sections(0, identifier, part.tag(1), [
             little(base + 0x90, 150, 20), little(base + 0x91, 160, 5),
             little(base + 0x92, 158, 4),
         ])
 
         # Symbol 2: one symbol early, then on time over part of it
-        case.send_sections(0, identifier, case.tag(2), [
+        part.send_sections(0, identifier, part.tag(2), [
             little(base + 0xA0, 50, 40), little(base + 0xA1, 200, 30),
         ])
-        case.send_sections(1, identifier, case.tag(2), [
+        part.send_sections(1, identifier, part.tag(2), [
             little(base + 0xB0, 70, 30), little(base + 0xB1, 199, 1),
             little(base + 0xB2, 230, 2), little(base + 0xB3, 10, 5),
         ])
-    return case
 
 
-def case_finding1():
-    # SH is 8 so that channel 2, whose samples add up coherently, saturates at
-    # the output while channel 0 keeps a few hundred LSBs.
-    case = Case("finding1", 0x1B3000, 1, 1, 1, 0xF, seed=505)
-    case.standard_config(gain=0x8000, gain_shift=8)
-    generator = case.random
-    tag = case.tag(1)
+def scenario_finding1(part):
+    generator = part.random
+    tag = part.tag(1)
 
     def placement(target):
         offset = (target + bw.BIN_OFFSET) % bw.FFT_POINTS
@@ -496,7 +516,7 @@ def case_finding1():
 
     # Channel 0: the pair of the failing case, a = (12,500, -12,500)
     sections, _ = pairs_message((12500, -12500))
-    case.send_sections(0, 0, tag, sections)
+    part.send_sections(0, part.eaxc(0), tag, sections)
 
     # Channel 1: full-scale pairs plus full-scale 16-bit BFP elsewhere
     sections, used = pairs_message((32767, -32767))
@@ -505,95 +525,93 @@ def case_finding1():
     for k, start in enumerate(free[::4][:40]):
         sections.append((section_bytes(0x540 + k, start, 1, 16, 1,
                                        [bfp_prb(0, extremes(generator, 16), 16)]), 1))
-    case.send_sections(0, 1, tag, sections)
+    part.send_sections(0, part.eaxc(1), tag, sections)
 
     # Channels 2 and 3: every PRB at full scale, coherent and random
     coherent = bfp_prb(0, [32767] * 24, 16)
-    case.send_sections(0, 2, tag, [
+    part.send_sections(0, part.eaxc(2), tag, [
         (section_bytes(0x580, 0, bw.PRBS, 16, 1, [coherent] * bw.PRBS), bw.PRBS)])
     prbs = [bfp_prb(0, extremes(generator, 16), 16) for _ in range(bw.PRBS)]
-    case.send_sections(0, 3, tag, [
+    part.send_sections(0, part.eaxc(3), tag, [
         (section_bytes(0x5C0, 0, bw.PRBS, 16, 1, prbs), bw.PRBS)])
-    return case
 
 
-def case_drops():
-    eaxc = (0x0010, 0x0011, 0x0011, 0x0013)
-    case = Case("drops", 0x11474C, 2, 1, 2, 0x3, seed=606)
-    case.standard_config(gain=0x8000, gain_shift=7, eaxc=eaxc, enable=0x7)
-    generator = case.random
+def scenario_drops(part):
+    generator = part.random
+    on, other, disabled = part.eaxc(0), part.eaxc(1), part.eaxc(3)
+
+    # Channel 2 takes the eAxC ID of channel 1, and channel 3 is disabled
+    part.write(0, bw.REG_EAXC + part.channels[2], other)
+    part.write(0, bw.REG_CTRL, 0xF & ~(1 << part.channels[3]))
 
     def sections(base, ranges, width=9):
         return [bfp_section(generator, base + k, start, count, width, 4000.0)
                 for k, (start, count) in enumerate(ranges)]
 
     def raw(symbol, data, late=False, keep_override=None):
-        case.send(symbol, data, late=late, keep_override=keep_override)
+        part.send(symbol, data, late=late, keep_override=keep_override)
 
     # Symbol 0: admitted on time and early, A+3 and earlier dropped
-    case.send_sections(0, 0x10, case.tag(1), sections(0x600, [(0, 60), (100, 40)]))
-    case.send_sections(0, 0x10, case.tag(2), sections(0x610, [(120, 50)], 16))
-    case.send_sections(0, 0x10, case.tag(3), sections(0x620, [(0, 10)]))
-    case.send_sections(0, 0x10, case.tag(-1), sections(0x630, [(0, 10)]))
+    part.send_sections(0, on, part.tag(1), sections(0x600, [(0, 60), (100, 40)]))
+    part.send_sections(0, on, part.tag(2), sections(0x610, [(120, 50)], 16))
+    part.send_sections(0, on, part.tag(3), sections(0x620, [(0, 10)]))
+    part.send_sections(0, on, part.tag(-1), sections(0x630, [(0, 10)]))
 
     # Symbol 0: an invalid section ends its message
     good = sections(0x640, [(10, 30)])
     bad = (section_bytes(0x641, 260, 20, 9, 1, [bytes(28)] * 20), 0)
     later = sections(0x642, [(200, 20)])
-    case.send_sections(0, 0x11, case.tag(1), good + [bad] + later)
+    part.send_sections(0, other, part.tag(1), good + [bad] + later)
     rb = (section_bytes(0x643, 50, 2, 9, 1, [bytes(28)] * 2, rb=1), 0)
-    case.send_sections(0, 0x11, case.tag(1), [rb] + sections(0x644, [(60, 5)]))
+    part.send_sections(0, other, part.tag(1), [rb] + sections(0x644, [(60, 5)]))
     wide = (section_bytes(0x645, 70, 2, 5, 4, [bytes(15)] * 2), 0)
-    case.send_sections(0, 0x11, case.tag(1), sections(0x646, [(80, 4)]) + [wide])
+    part.send_sections(0, other, part.tag(1), sections(0x646, [(80, 4)]) + [wide])
     method = (section_bytes(0x647, 90, 2, 8, 2, [bytes(24)] * 2), 0)
-    case.send_sections(0, 0x11, case.tag(1), [method])
+    part.send_sections(0, other, part.tag(1), [method])
 
     # Symbol 0: messages dropped whole
     body = b"".join(section for section, _ in sections(0x650, [(0, 4)]))
-    tag = case.tag(1)
+    tag = part.tag(1)
     raw(0, message_bytes(0x0777, tag, body))
-    raw(0, message_bytes(0x0013, tag, body))
-    raw(0, message_bytes(0x10, tag, body, revision=2))
-    raw(0, message_bytes(0x10, tag, body, concatenation=1))
-    raw(0, message_bytes(0x10, tag, body, message_type=2))
-    raw(0, message_bytes(0x10, tag, body, direction=0))
-    raw(0, message_bytes(0x10, tag, body, version=2))
-    raw(0, message_bytes(0x10, tag, body, fields=(17, 10, 0, 3)))
-    raw(0, message_bytes(0x10, tag, body, fields=(17, 4, 2, 3)))
-    raw(0, message_bytes(0x10, tag, body, fields=(17, 4, 1, 14)))
-    raw(0, message_bytes(0x10, tag, body), keep_override={1: 0x7FFF})
-    raw(0, message_bytes(0x10, tag, body), keep_override={-1: 0x00F7})
+    raw(0, message_bytes(disabled, tag, body))
+    raw(0, message_bytes(on, tag, body, revision=2))
+    raw(0, message_bytes(on, tag, body, concatenation=1))
+    raw(0, message_bytes(on, tag, body, message_type=2))
+    raw(0, message_bytes(on, tag, body, direction=0))
+    raw(0, message_bytes(on, tag, body, version=2))
+    raw(0, message_bytes(on, tag, body, fields=(17, 10, 0, 3)))
+    raw(0, message_bytes(on, tag, body, fields=(17, 4, 2, 3)))
+    raw(0, message_bytes(on, tag, body, fields=(17, 4, 1, 14)))
+    raw(0, message_bytes(on, tag, body), keep_override={1: 0x7FFF})
+    raw(0, message_bytes(on, tag, body), keep_override={-1: 0x00F7})
 
     # Symbol 0: a message cut inside a PRB, and one with padding and a stub
     full = sections(0x660, [(210, 12)])
-    data = message_bytes(0x11, tag, b"".join(section for section, _ in full))
+    data = message_bytes(other, tag, b"".join(section for section, _ in full))
     raw(0, data[:12 + 6 + 28 * 7 + 15])
     padded = sections(0x670, [(230, 6)])
-    case.send_sections(0, 0x11, tag, padded, padding=bytes(range(1, 40)))
+    part.send_sections(0, other, tag, padded, padding=bytes(range(1, 40)))
     stub = b"".join(section for section, _ in sections(0x680, [(240, 3)])) + b"\x12\x34\x56\x78"
-    raw(0, message_bytes(0x10, tag, stub))
+    raw(0, message_bytes(on, tag, stub))
 
     # Symbol 0 after the cut: the buffer of A+1 is no longer in FILL
-    case.send_sections(0, 0x10, case.tag(1), sections(0x690, [(0, 20)]), late=True)
+    part.send_sections(0, on, part.tag(1), sections(0x690, [(0, 20)]), late=True)
 
     # Symbol 1: sections for A and A+3 dropped, A+2 admitted over the early one
-    case.send_sections(1, 0x10, case.tag(1), sections(0x6A0, [(30, 10)]))
-    case.send_sections(1, 0x10, case.tag(4), sections(0x6B0, [(30, 10)]))
-    case.send_sections(1, 0x10, case.tag(2), sections(0x6C0, [(150, 40), (0, 5)]))
-    case.send_sections(1, 0x11, case.tag(2), sections(0x6D0, [(0, 273)]))
-    case.send_sections(1, 0x11, case.tag(2), sections(0x6E0, [(5, 5)]), late=True)
-    return case
+    part.send_sections(1, on, part.tag(1), sections(0x6A0, [(30, 10)]))
+    part.send_sections(1, on, part.tag(4), sections(0x6B0, [(30, 10)]))
+    part.send_sections(1, on, part.tag(2), sections(0x6C0, [(150, 40), (0, 5)]))
+    part.send_sections(1, other, part.tag(2), sections(0x6D0, [(0, 273)]))
+    part.send_sections(1, other, part.tag(2), sections(0x6E0, [(5, 5)]), late=True)
 
 
-def case_section_gap():
+def scenario_section_gap(part):
     # Narrow BFP keeps the unpacker at one PRB every four cycles, so the first
     # PRB of each section follows the previous PRB as closely as the parser
     # allows. PRB 141 has both edge words in one bank, and its last edge word
     # shares a bank with the first edge word of PRB 143.
-    case = Case("section_gap", 0x3D5083, 1, 1, 1, 0x1, seed=808)
-    case.standard_config(gain=0x8000, gain_shift=6)
-    generator = case.random
-    tag = case.tag(1)
+    generator = part.random
+    tag = part.tag(1)
 
     def narrow(section_id, start, count):
         prbs = [bfp_prb(generator.randint(9, 13),
@@ -607,19 +625,44 @@ def case_section_gap():
         runs += [(center, 1), (center, 1), (center + 2, 1), (center + 1, 1),
                  (center - 1, 3), (center + 4, 1)]
     sections = [narrow(0x800 + k, start, count) for k, (start, count) in enumerate(runs)]
-    case.send_sections(0, 0, tag, sections[:16])
-    case.send_sections(0, 0, tag, sections[16:])
+    part.send_sections(0, part.eaxc(0), tag, sections[:16])
+    part.send_sections(0, part.eaxc(0), tag, sections[16:])
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def case_workload():
+    # A0 is frame 255, subframe 9, slot 1, symbol 12, so the tag wraps to 0
+    # (a long-CP symbol) at index 2.
+    case = Case("workload", 0xFF904C, 4, 1, 3, 0xF)
+    case.standard_config(gain=0x6000, gain_shift=6)
+    scenario_workload(case.part("workload", 101))
+    case.finish_config()
+    return case
+
+
+def case_formats():
+    # Six scenarios share the run, each on its own channels and symbols. SH is
+    # 8 so that channel 2 of finding1, whose samples add up coherently,
+    # saturates at the output while its channel 0 keeps a few hundred LSBs.
+    # Index 3 is a long-CP symbol.
+    case = Case("formats", 0x1B300B, 6, 1, 6, 0xF)
+    case.standard_config(gain=0x8000, gain_shift=8, eaxc=(0x0100, 0x0101, 0x0102, 0x0103))
+    scenario_finding1(case.part("finding1", 505))
+    scenario_bfp_widths(case.part("bfp", 202, shift=1, channels=(0, 1)))
+    scenario_modcomp(case.part("modcomp", 303, shift=1, channels=(2, None, 3)))
+    scenario_order(case.part("order", 404, shift=2, channels=(0, 1, None, 3)))
+    scenario_section_gap(case.part("section_gap", 808, shift=2, channels=(2,)))
+    case.finish_config()
+    scenario_drops(case.part("drops", 606, shift=4))
     return case
 
 
 BUILDERS = {
-    "workload":       case_workload,
-    "bfp_widths":     case_bfp_widths,
-    "modcomp":        case_modcomp,
-    "order":          case_order,
-    "finding1":       case_finding1,
-    "drops":          case_drops,
-    "section_gap":    case_section_gap,
+    "workload": case_workload,
+    "formats":  case_formats,
 }
 
 
@@ -641,6 +684,10 @@ def main():
         if arguments.summary:
             print("%-15s %5d messages %6d beats" % (
                 name, len(case.messages), sum(len(m["beats"]) for m in case.messages)))
+            for part in case.parts:
+                channels = [n for n in part.channels if n is not None]
+                print("    %-12s channels %s, from symbol %d" % (
+                    part.label, ", ".join(str(n) for n in channels), part.shift + 1))
             for address, value in counter_values(model):
                 if value:
                     print("    %03x = %d" % (address, value))

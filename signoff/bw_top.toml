@@ -44,7 +44,11 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "bw_channel"
 lef  = "build/bw_channel/results/asap7/bw_channel/base/bw_channel.lef"
 gds  = "build/bw_channel/results/asap7/bw_channel/base/6_final.gds"
-lib  = { slow = "build/bw_channel/results/asap7/bw_channel/base/bw_channel_slow.lib", fast = "build/bw_channel/results/asap7/bw_channel/base/bw_channel_fast.lib" }
+
+[macro.lib]
+slow    = "build/bw_channel/results/asap7/bw_channel/base/bw_channel_slow.lib"
+typical = "build/bw_channel/results/asap7/bw_channel/base/bw_channel_typical.lib"
+fast    = "build/bw_channel/results/asap7/bw_channel/base/bw_channel_fast.lib"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -170,7 +170,7 @@ module bw_tb;
 
   // Case data. The top bit of every entry marks a line that no file wrote.
   logic [32:0]  meta_mem    [META_LINES];
-  logic [44:0]  config_mem  [CONFIG_MAX];
+  logic [60:0]  config_mem  [CONFIG_MAX];
   logic [64:0]  message_mem [MSG_MAX];
   logic [151:0] beat_mem    [BEAT_MAX];
   logic [32:0]  expect_mem  [4 * EXP_MAX];
@@ -505,7 +505,13 @@ module bw_tb;
     return (result > 32767) ? 32767 : result;
   endfunction
 
-  task automatic load_twiddles();
+  // Twiddle writes still to be made
+  logic [11:0] twiddle_addr [512];
+  logic [31:0] twiddle_data [512];
+  int          twiddle_total;
+  int          twiddle_next;
+
+  task automatic compute_twiddles();
     real angle;
     int cosine;
     int sine;
@@ -513,7 +519,35 @@ module bw_tb;
       angle  = 2.0 * 3.14159265358979323846 * k / 4096.0;
       cosine = round_limit(32768.0 * $cos(angle));
       sine   = round_limit(32768.0 * $sin(angle));
-      reg_write(REG_TWIDDLE + 12'(k), {16'(cosine), 16'(sine)});
+      twiddle_addr[k] = REG_TWIDDLE + 12'(k);
+      twiddle_data[k] = {16'(cosine), 16'(sine)};
+    end
+    twiddle_total = 512;
+    twiddle_next  = 0;
+  endtask
+
+  // Part of the table is written before the AIR load, so that the rest, at the
+  // write time seen here, ends 1.5 us before the first cut. How much depends
+  // on the register port's latency.
+  task automatic load_twiddles_ahead();
+    real started;
+    real budget;
+    real per_write;
+    int  first;
+    started = $realtime;
+    first   = twiddle_next;
+    budget  = (symbol_period(0) - CUT_LEAD) * core_ns - 1500.0;
+    while (twiddle_next < twiddle_total) begin
+      reg_write(twiddle_addr[twiddle_next], twiddle_data[twiddle_next]);
+      twiddle_next++;
+      per_write = ($realtime - started) / (twiddle_next - first);
+      if ((twiddle_total - twiddle_next) * per_write < budget) begin
+        break;
+      end
+    end
+    if (twiddle_next > first) begin
+      note($sformatf("%0d twiddle entries written before the AIR load, %0.1f ns a write",
+                     twiddle_next - first, per_write));
     end
   endtask
 
@@ -535,7 +569,10 @@ module bw_tb;
   task automatic load_twiddles_behind();
     fork
       begin
-        load_twiddles();
+        while (twiddle_next < twiddle_total) begin
+          reg_write(twiddle_addr[twiddle_next], twiddle_data[twiddle_next]);
+          twiddle_next++;
+        end
         twiddles_loaded();
       end
     join_none
@@ -764,26 +801,26 @@ module bw_tb;
   end
 
   // Strobe j follows strobe j-1 by the length of symbol j-1
-  task automatic plan_lane(input int n, input real first_ns, input int count);
+  task automatic plan_lane(input int n, input real first_ns, input int from, input int count);
     int cycle;
     cycle = $rtoi((first_ns - lane_origin_ns[n]) / SMP_NS) + 1;
     if (cycle <= lane_cycle[n] + 1) begin
       cycle = lane_cycle[n] + 2;
     end
-    for (int j = 1; j <= count && j < symbol_slots; j++) begin
+    for (int j = from; j <= count && j < symbol_slots; j++) begin
       cycle += strobe_shift[n][j];
       strobe_cycle[n][j] = cycle;
       cycle += symbol_len(j);
     end
     last_strobe[n] = count;
-    lane_index[n]  = 1;
+    lane_index[n]  = from;
     lane_go[n]     = 1;
   endtask
 
   // First strobe about one timer period after the load of AIR<n>
   task automatic plan_lanes_after_load(input int count);
     for (int n = 0; n < lanes; n++) begin
-      plan_lane(n, air_ack_ns[n] + (symbol_period(0) - 16) * core_ns, count);
+      plan_lane(n, air_ack_ns[n] + (symbol_period(0) - 16) * core_ns, 1, count);
     end
   endtask
 
@@ -1053,7 +1090,7 @@ module bw_tb;
     ok = 0;
     folder = {case_root, "/", name};
     foreach (meta_mem[i]) meta_mem[i] = {1'b1, 32'h0};
-    foreach (config_mem[i]) config_mem[i] = {1'b1, 44'h0};
+    foreach (config_mem[i]) config_mem[i] = {1'b1, 60'h0};
     foreach (message_mem[i]) message_mem[i] = {1'b1, 64'h0};
     foreach (counter_mem[i]) counter_mem[i] = {1'b1, 28'h0};
     for (int i = 0; i < BEAT_MAX; i++) beat_mem[i] = {4'hF, 148'h0};
@@ -1107,8 +1144,17 @@ module bw_tb;
 
     // Line counts against meta.hex
     for (int i = 0; i < writes; i++) begin
-      if (config_mem[i][44]) begin
+      if (config_mem[i][60]) begin
         error($sformatf("%s/config.hex has %0d lines, meta.hex says %0d", folder, i, writes));
+        return;
+      end
+      if (config_mem[i][59:44] > strobes_run) begin
+        error($sformatf("%s/config.hex line %0d is for symbol index %0d, beyond the strobes",
+                        folder, i, config_mem[i][59:44]));
+        return;
+      end
+      if (i > 0 && config_mem[i][59:44] != 0 && config_mem[i][59:44] < config_mem[i - 1][59:44]) begin
+        error($sformatf("%s/config.hex line %0d is out of symbol order", folder, i));
         return;
       end
     end
@@ -1213,12 +1259,6 @@ module bw_tb;
     air_done_ns = $realtime;
   endtask
 
-  // Reload AIR<n> so that strobe index of lane n starts symbol index
-  task automatic load_air_timed(input int n, input int index);
-    wait_until(strobe_ns(n, index) - (symbol_period(index - 1) - 30) * core_ns);
-    reg_write(channel_reg(n, CH_AIR), tag_to_air(tag_of(index - 1)));
-  endtask
-
   task automatic report_backpressure();
     note($sformatf("longest fh_tready-low stretch %0d fh_clk cycles (%0.1f ns), %0.1f ns held off in all",
                    stall_longest, stall_longest * FH_NS, stall_total * FH_NS));
@@ -1253,21 +1293,34 @@ module bw_tb;
     fill_expected_lengths();
 
     // Configuration, the air symbol of every channel, then the twiddle table
+    twiddle_total = 0;
+    twiddle_next  = 0;
     for (int i = 0; i < writes; i++) begin
-      if (!is_twiddle(config_mem[i][43:32])) begin
+      if (config_mem[i][59:44] == 0 && is_twiddle(config_mem[i][43:32])) begin
+        twiddle_addr[twiddle_total] = config_mem[i][43:32];
+        twiddle_data[twiddle_total] = config_mem[i][31:0];
+        twiddle_total++;
+      end else if (config_mem[i][59:44] == 0) begin
         reg_write(config_mem[i][43:32], config_mem[i][31:0]);
       end
     end
+    load_twiddles_ahead();
     load_air_all();
     plan_lanes_after_load(strobes_run);
+    load_twiddles_behind();
+
+    // Writes of a later symbol 1 us after its strobe on lane 0, which is
+    // before its first message at 4 us
     fork
       begin
         for (int i = 0; i < writes; i++) begin
-          if (is_twiddle(config_mem[i][43:32])) begin
+          int symbol;
+          symbol = config_mem[i][59:44];
+          if (symbol > 0) begin
+            wait_until(strobe_ns(0, symbol) + 1000.0);
             reg_write(config_mem[i][43:32], config_mem[i][31:0]);
           end
         end
-        twiddles_loaded();
       end
     join_none
 
@@ -1336,6 +1389,10 @@ module bw_tb;
     beat_top    = 0;
     fill_expected_lengths();
     reg_write(REG_CTRL, 32'hF);
+    if (twiddles) begin
+      compute_twiddles();
+      load_twiddles_ahead();
+    end
     load_air_all();
     plan_lanes_after_load(strobes);
     if (twiddles) begin
@@ -1352,142 +1409,32 @@ module bw_tb;
 
   // Reference sections for a symbol, sent from a given time on
   task automatic send_reference(input real start_ns, input int index);
+    send_reference_to(start_ns, index, 4'hF);
+  endtask
+
+  task automatic send_reference_to(input real start_ns, input int index, input logic [3:0] mask);
     for (int n = 0; n < lanes; n++) begin
-      send_section(start_ns + 300.0 * n, n, tag_of(index), ref_start[n], ref_count[n], n);
+      if (mask[n]) begin
+        send_section(start_ns + 300.0 * n, n, tag_of(index), ref_start[n], ref_count[n], n);
+      end
     end
   endtask
+
+  function automatic real latest_strobe(input int index);
+    real latest;
+    latest = 0.0;
+    for (int n = 0; n < lanes; n++) begin
+      if (strobe_ns(n, index) > latest) begin
+        latest = strobe_ns(n, index);
+      end
+    end
+    return latest;
+  endfunction
 
   function automatic real cut_ns(input int index);
     // The cut of symbol index falls CUT_LEAD cycles before its expected strobe
     return strobe_ns(0, index - 1) + (symbol_period(index - 1) - CUT_LEAD) * core_ns;
   endfunction
-
-  // finding2: section across the cut and a truncated message
-  task automatic run_finding2();
-    int written;
-    int value;
-    for (int n = 0; n < lanes; n++) begin
-      ref_start[n] = 100 + 20 * n;
-      ref_count[n] = 6;
-    end
-    own_setup(32'h2A7002, 3, 1);
-    set_class(1, CHECK_REF);
-    set_class(2, CHECK_ZERO);
-    set_class(3, CHECK_REF);
-    win_class[0][2] = CHECK_NONE;
-    send_reference(air_done_ns + 4000.0, 1);
-
-    // 273 PRBs at 16-bit BFP take about 2.1 us at line rate, and start 1 us
-    // before the cut so that about half reach the buffer.
-    build_packet(0, tag_of(2), 'h2A0, 0, PRBS, 16, 1, 0, 7, -1, 0);
-    queue_packet(cut_ns(2) - 1000.0);
-
-    // Truncated message: 6 whole PRBs of a 10-PRB section and 11 bytes more
-    for (int n = 0; n < lanes; n++) begin
-      build_packet(n, tag_of(3), 16'h100 + n, ref_start[n], 10, 9, 1, 3, n, 6, 11);
-      queue_packet(strobe_ns(0, 2) + 4000.0 + 300.0 * n);
-    end
-
-    wait_until(strobe_ns(0, 3) + 8000.0);
-    counter_check(0, CH_SEC_CUT, 1, "SEC_CUT");
-    counter_read(0, CH_PRB_WRITTEN, written);
-    written -= 6 + 6;
-    note($sformatf("straddling section: %0d of 273 PRBs reached the buffer before the cut", written));
-    if (written <= 0 || written >= PRBS) begin
-      error($sformatf("straddling section wrote %0d PRBs, expected part of 273", written));
-    end
-    for (int n = 1; n < lanes; n++) begin
-      counter_check(n, CH_SEC_CUT, 0, "SEC_CUT");
-      counter_check(n, CH_PRB_WRITTEN, 12, "PRB_WRITTEN");
-    end
-    reg_check(REG_SEC_TRUNC, 32'hFFFF, 4, "SEC_TRUNC");
-    reg_check(REG_MSG_RX, 32'hFFFF, 9, "MSG_RX");
-    for (int n = 0; n < lanes; n++) begin
-      counter_check(n, CH_SEC_ADMIT, n == 0 ? 3 : 2, "SEC_ADMIT");
-      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
-      counter_check(n, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
-      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
-    end
-    wait_windows_done(3);
-    check_windows(1, 3);
-  endtask
-
-  // finding3: sections for busy buffers and out of range
-  task automatic run_finding3();
-    int admitted;
-    int dropped;
-    real probe_ns [20];
-    int first_admitted;
-    int probes;
-    probes = 20;
-    for (int n = 0; n < lanes; n++) begin
-      ref_start[n] = 40 + 30 * n;
-      ref_count[n] = 8;
-    end
-    own_setup(32'h3C5004, 4, 1);
-    set_class(1, CHECK_REF);
-    set_class(2, CHECK_REF);
-    set_class(3, CHECK_REF);
-    set_class(4, CHECK_ZERO);
-
-    // Symbols 1 and 2 on time and early, while A is A0
-    send_reference(air_done_ns + 4000.0, 1);
-    send_reference(air_done_ns + 8000.0, 2);
-
-    // During symbol 1: for A, for A+3, and symbol 3 early (admitted)
-    for (int n = 0; n < lanes; n++) begin
-      send_section(strobe_ns(0, 1) + 3000.0 + 300.0 * n, n, tag_of(1), ref_start[n], ref_count[n], 9);
-    end
-    for (int n = 0; n < lanes; n++) begin
-      send_section(strobe_ns(0, 1) + 5000.0 + 300.0 * n, n, tag_of(4), ref_start[n], ref_count[n], 9);
-    end
-    send_reference(strobe_ns(0, 1) + 7000.0, 3);
-
-    // Symbol 2 after its cut: first in TRANSFORM, then just before its strobe
-    for (int n = 0; n < lanes; n++) begin
-      send_section(cut_ns(2) + 2000.0 + 300.0 * n, n, tag_of(2), ref_start[n], ref_count[n], 9);
-    end
-    for (int n = 0; n < lanes; n++) begin
-      send_section(strobe_ns(n, 2) - 150.0, n, tag_of(2), ref_start[n], ref_count[n], 9);
-    end
-
-    // Tag A0+5 around strobe 3 of lane 0: A+3 before it, A+2 after it
-    for (int k = 0; k < probes; k++) begin
-      probe_ns[k] = strobe_ns(0, 3) - 500.0 + 50.0 * k;
-      build_packet(0, tag_of(5), 'h3F0 + k, 200, 1, 9, 1, 0, -1, -1, 0);
-      queue_packet(probe_ns[k]);
-    end
-
-    wait_until(strobe_ns(0, 4) + 6000.0);
-    for (int n = 0; n < lanes; n++) begin
-      counter_check(n, CH_SEC_CUT, 0, "SEC_CUT");
-      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
-      if (n > 0) begin
-        counter_check(n, CH_SEC_ADMIT, 3, "SEC_ADMIT");
-        counter_check(n, CH_SEC_DROP, 4, "SEC_DROP");
-      end
-    end
-    counter_read(0, CH_SEC_ADMIT, admitted);
-    counter_read(0, CH_SEC_DROP, dropped);
-    admitted -= 3;
-    dropped  -= 4;
-    if (admitted + dropped != 20) begin
-      error($sformatf("channel 0: %0d probes admitted and %0d dropped, 20 sent", admitted, dropped));
-    end else begin
-      first_admitted = 20 - admitted;
-      if (first_admitted < 20) begin
-        note($sformatf("probes for A+2: first admitted probe sent %0.0f ns after strobe 3 (%0d dropped as A+3 or busy, %0d admitted)",
-                       sender_begin_ns[msg_total - 20 + first_admitted] - strobe_ns(0, 3),
-                       dropped, admitted));
-      end
-      if (admitted < 4 || dropped < 5) begin
-        error($sformatf("probes around the strobe: %0d dropped, %0d admitted; those 300 ns or more before the strobe must be dropped and those 300 ns or more after it admitted",
-                        dropped, admitted));
-      end
-    end
-    wait_windows_done(4);
-    check_windows(1, 4);
-  endtask
 
   // finding7: resets of one domain alone, together, and within a transfer
   task automatic run_finding7();
@@ -1503,13 +1450,12 @@ module bw_tb;
       ref_start[n] = 20 + 60 * n;
       ref_count[n] = 48;
     end
-    own_setup(32'h4B1041, 6, 1);
+    own_setup(32'h4B1041, 5, 1);
     set_class(1, CHECK_REF);
     set_class(2, CHECK_ZERO);
     set_class(3, CHECK_REF);
     set_class(4, CHECK_NONE);
-    set_class(5, CHECK_NONE);
-    set_class(6, CHECK_REF);
+    set_class(5, CHECK_REF);
     win_class[2][2] = CHECK_NONE;
     send_reference(air_done_ns + 4000.0, 1);
 
@@ -1567,9 +1513,6 @@ module bw_tb;
     end
 
     // core_rst_n alone in symbol 4, in the middle of a message
-    for (int n = 0; n < lanes; n++) begin
-      strobe_live[n][5] = 0;
-    end
     build_packet(0, tag_of(5), 'h1F0, 0, 200, 9, 1, 3, -1, -1, 0);
     queue_packet(strobe_ns(0, 4) + 5000.0);
     wait (sender_msg == msg_total - 1 && !sender_idle && sender_beat >= 30);
@@ -1593,14 +1536,16 @@ module bw_tb;
     reg_check(channel_reg(0, CH_STATUS), 32'h3, 0, "CH_STATUS0 after core_rst_n");
     wait_sender_done(20000.0);
 
-    // Reload so that strobe 6 starts symbol 6 on every lane
+    // Reload at once and move strobe 5 of every lane to one timer period
+    // after its load, so that it starts symbol 5
     reg_write(REG_CTRL, 32'hF);
     for (int n = 0; n < lanes; n++) begin
-      load_air_timed(n, 6);
+      reg_write(channel_reg(n, CH_AIR), tag_to_air(tag_of(4)));
+      plan_lane(n, $realtime + (symbol_period(4) - 16) * core_ns, 5, 5);
     end
-    send_reference($realtime + 2000.0, 6);
-    wait_windows_done(6);
-    check_windows(4, 6);
+    send_reference($realtime + 2000.0, 5);
+    wait_windows_done(5);
+    check_windows(4, 5);
     reg_check(REG_MSG_RX, 32'hFFFF, 4, "MSG_RX after the reload");
 
     // cfg_rst_n at each cycle of a register write
@@ -1687,45 +1632,191 @@ module bw_tb;
     reg_check(REG_MSG_RX, 32'hFFFF, 1, "MSG_RX for a message after all resets");
   endtask
 
-  // finding8: lane reset, missing strobe and early strobe
-  task automatic run_finding8();
+  // Counter values at the start of a later scenario in the same run
+  int counter_base [4][16];
+  int msg_rx_base;
+  int sec_trunc_base;
+
+  task automatic read_counter_bases();
+    logic [31:0] value;
+    reg_read(REG_MSG_RX, value);
+    msg_rx_base = value[15:0];
+    reg_read(REG_SEC_TRUNC, value);
+    sec_trunc_base = value[15:0];
+    for (int n = 0; n < lanes; n++) begin
+      for (int offset = CH_SEC_ADMIT; offset <= CH_SYM_ABANDONED; offset++) begin
+        counter_read(n, offset, counter_base[n][offset]);
+      end
+    end
+  endtask
+
+  task automatic counter_read_added(input int n, input int offset, output int value);
+    counter_read(n, offset, value);
+    value = (value - counter_base[n][offset]) & 'hFFFF;
+  endtask
+
+  task automatic counter_check_added(input int n, input int offset, input int expected,
+                                     input string name);
+    int value;
+    counter_read_added(n, offset, value);
+    if (value != expected) begin
+      error($sformatf("%s%0d went up by %0d, expected %0d", name, n, value, expected));
+    end
+  endtask
+
+  task automatic global_check_added(input logic [11:0] addr, input int base, input int expected,
+                                    input string name);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (((value[15:0] - base) & 'hFFFF) != expected) begin
+      error($sformatf("%s went up by %0d, expected %0d", name, (value[15:0] - base) & 'hFFFF,
+                      expected));
+    end
+  endtask
+
+  // rotation: finding8 and review in symbols 1 to 5, then finding2 on lanes 0
+  // and 1 and finding3 on lanes 2 and 3 in symbols 6 to 9
+  task automatic run_rotation();
+    int written;
+    int admitted;
+    int dropped;
+    int first_admitted;
+    int probes;
     for (int n = 0; n < lanes; n++) begin
       ref_start[n] = 10 + 50 * n;
       ref_count[n] = 12;
     end
     clear_expectations();
 
-    // Lane 0 misses strobe 2; lane 2 gets strobe 3 five cycles early
-    strobe_skip[0][2]     = 1;
-    strobe_shift[2][3]    = -5;
-    own_setup_keep(32'h5E2003, 5);
+    // Lane 0 misses strobe 2 and is reset briefly in window 4. Lane 1 is in
+    // reset from window 2 to after strobe 3, and its strobe 4 comes 12 cycles
+    // (110 core_clk cycles) early, outside the timer window. Lane 2 gets
+    // strobe 3 five cycles early, and lane 3 is left alone.
+    strobe_skip[0][2]  = 1;
+    strobe_live[1][3]  = 0;
+    strobe_shift[1][4] = -12;
+    strobe_shift[2][3] = -5;
+    own_setup_keep(32'h5E2003, 9);
+    note("scenario finding8 (missing strobe on lane 0, lane reset on lane 0, early strobe on lane 2) in symbols 1 to 5");
+    note("scenario review (no early section on every lane, lost strobe on lane 0, long reset on lane 1) in symbols 1 to 5");
+    note("scenario finding2 (section across the cut, truncated message) on lanes 0 and 1 in symbols 6 to 9");
+    note("scenario finding3 (sections for busy buffers and out of range) on lanes 2 and 3 in symbols 6 to 9");
     set_class(1, CHECK_REF);
     set_class(2, CHECK_ZERO);
     set_class(3, CHECK_REF);
     set_class(4, CHECK_ZERO);
     set_class(5, CHECK_REF);
     win_class[0][2] = CHECK_NONE;
+    win_class[0][4] = CHECK_NONE;
     win_class[1][2] = CHECK_NONE;
+    win_class[1][3] = CHECK_NONE;
+    win_class[1][4] = CHECK_REF;
     win_expect_len[2][2] = symbol_len(2) - 5;
     win_class[2][3] = CHECK_ZERO;
-    for (int j = 1; j <= 5; j += 2) begin
-      send_reference(((j == 1) ? air_done_ns : strobe_ns(0, j - 1)) + 4000.0, j);
+
+    // Symbols 6 to 9 compare with the second reference window of each lane
+    for (int n = 0; n < lanes; n++) begin
+      for (int j = 6; j <= 9; j++) begin
+        win_class[n][j] = (j == 9 || (n < 2 && j == 7)) ? CHECK_ZERO : CHECK_REF;
+        win_ref[n][j]   = 1;
+      end
+    end
+    win_class[0][7] = CHECK_NONE;
+
+    // Messages are queued in time order, because the sender takes them in turn.
+    // Symbol 3 only on time, 100 ns after the strobe that makes it A+1, and
+    // symbol 4 of lane 1 one symbol early.
+    send_reference(air_done_ns + 4000.0, 1);
+    send_reference(latest_strobe(2) + 100.0, 3);
+    send_reference_to(latest_strobe(2) + 6000.0, 4, 4'h2);
+    send_reference(strobe_ns(0, 4) + 4000.0, 5);
+
+    // Symbol 6 on every lane and symbol 7 early on lanes 2 and 3, once the
+    // counters have been read after strobe 5
+    for (int n = 0; n < 2; n++) begin
+      ref_start[n] = 100 + 20 * n;
+      ref_count[n] = 6;
+    end
+    for (int n = 2; n < lanes; n++) begin
+      ref_start[n] = 40 + 30 * n;
+      ref_count[n] = 8;
+    end
+    send_reference(strobe_ns(0, 5) + 6000.0, 6);
+    send_reference_to(strobe_ns(0, 5) + 9000.0, 7, 4'hC);
+
+    // During symbol 6: for A, for A+3, and symbol 8 early (admitted)
+    for (int n = 2; n < lanes; n++) begin
+      send_section(strobe_ns(0, 6) + 3000.0 + 300.0 * n, n, tag_of(6), ref_start[n], ref_count[n], 9);
+    end
+    for (int n = 2; n < lanes; n++) begin
+      send_section(strobe_ns(0, 6) + 5000.0 + 300.0 * n, n, tag_of(9), ref_start[n], ref_count[n], 9);
+    end
+    send_reference_to(strobe_ns(0, 6) + 7000.0, 8, 4'hC);
+
+    // 273 PRBs at 16-bit BFP take about 2.1 us at line rate, and start 1 us
+    // before the cut so that about half reach the buffer.
+    build_packet(0, tag_of(7), 'h2A0, 0, PRBS, 16, 1, 0, 7, -1, 0);
+    queue_packet(cut_ns(7) - 1000.0);
+
+    // Symbol 7 after its cut: first in TRANSFORM, then just before its strobe
+    for (int n = 2; n < lanes; n++) begin
+      send_section(cut_ns(7) + 2000.0 + 300.0 * n, n, tag_of(7), ref_start[n], ref_count[n], 9);
+    end
+    for (int n = 2; n < lanes; n++) begin
+      send_section(strobe_ns(n, 7) - 150.0, n, tag_of(7), ref_start[n], ref_count[n], 9);
     end
 
-    // smp_rst_n1 alone in the middle of window 2
-    wait_until(strobe_ns(1, 2) + 15000.0);
-    pulse_lane_reset(1, SMP_RESET_NS);
+    // Truncated message: 6 whole PRBs of a 10-PRB section and 11 bytes more
+    for (int n = 0; n < 2; n++) begin
+      build_packet(n, tag_of(8), 16'h100 + n, ref_start[n], 10, 9, 1, 3, n, 6, 11);
+      queue_packet(strobe_ns(0, 7) + 4000.0 + 300.0 * n);
+    end
 
-    wait_until(strobe_ns(0, 5) + 6000.0);
+    // Tag of symbol 10 around strobe 8 of lane 2: A+3 before it, A+2 after it
+    probes = 20;
+    for (int k = 0; k < probes; k++) begin
+      build_packet(2, tag_of(10), 'h3F0 + k, 200, 1, 9, 1, 0, -1, -1, 0);
+      queue_packet(strobe_ns(2, 8) - 500.0 + 50.0 * k);
+    end
+
+    // finding8 and review
+    wait_until(strobe_ns(1, 2) + 2000.0);
+    fork
+      pulse_lane_reset(1, strobe_ns(1, 3) - strobe_ns(1, 2) + 3000.0);
+    join_none
+
+    wait_until(strobe_ns(0, 3) + 8000.0);
+    counter_check(0, CH_STROBE_MISSING, 1, "STROBE_MISSING");
+    counter_check(1, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after the strobe that follows the lost one");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_SEC_ADMIT, n == 1 ? 3 : 2, "SEC_ADMIT");
+      counter_check(n, CH_SEC_DROP, 0, "SEC_DROP");
+    end
+
+    wait_until(strobe_ns(1, 4) + 6000.0);
+    reg_check(channel_reg(1, CH_STATUS), 32'h3, 32'h3, "CH_STATUS1 after realignment");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+      if (n != 2) begin
+        counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+      end
+    end
+    counter_check(1, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+
+    // smp_rst_n0 alone in the middle of window 4
+    wait_until(strobe_ns(0, 4) + 15000.0);
+    pulse_lane_reset(0, SMP_RESET_NS);
+
+    wait_until(strobe_ns(0, 5) + 3000.0);
+    read_counter_bases();
     counter_check(0, CH_STROBE_MISSING, 1, "STROBE_MISSING");
     counter_check(2, CH_SYM_ABANDONED, 1, "SYM_ABANDONED");
+    counter_check(3, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
     for (int n = 0; n < lanes; n++) begin
       counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
       if (n != 0) begin
         counter_check(n, CH_STROBE_MISSING, 0, "STROBE_MISSING");
-      end
-      if (n == 3) begin
-        counter_check(n, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
       end
       if (n != 2) begin
         counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
@@ -1734,6 +1825,58 @@ module bw_tb;
     end
     wait_windows_done(5);
     check_windows(1, 5);
+
+    // finding2 after symbol 8
+    wait_until(strobe_ns(0, 8) + 8000.0);
+    counter_check_added(0, CH_SEC_CUT, 1, "SEC_CUT");
+    counter_read_added(0, CH_PRB_WRITTEN, written);
+    written -= 6 + 6;
+    note($sformatf("straddling section: %0d of 273 PRBs reached the buffer before the cut", written));
+    if (written <= 0 || written >= PRBS) begin
+      error($sformatf("straddling section wrote %0d PRBs, expected part of 273", written));
+    end
+    counter_check_added(1, CH_SEC_CUT, 0, "SEC_CUT");
+    counter_check_added(1, CH_PRB_WRITTEN, 12, "PRB_WRITTEN");
+    global_check_added(REG_SEC_TRUNC, sec_trunc_base, 2, "SEC_TRUNC");
+
+    // 5 messages of finding2 and 34 of finding3, every one accepted
+    global_check_added(REG_MSG_RX, msg_rx_base, 39, "MSG_RX");
+    counter_check_added(0, CH_SEC_ADMIT, 3, "SEC_ADMIT");
+    counter_check_added(1, CH_SEC_ADMIT, 2, "SEC_ADMIT");
+    for (int n = 0; n < lanes; n++) begin
+      counter_check_added(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+      counter_check_added(n, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
+      counter_check_added(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+    end
+
+    // finding3 after symbol 9
+    wait_until(strobe_ns(0, 9) + 6000.0);
+    for (int n = 0; n < lanes; n++) begin
+      counter_check_added(n, CH_SEC_CUT, n == 0 ? 1 : 0, "SEC_CUT");
+      counter_check_added(n, CH_UNDERFLOW, 0, "UNDERFLOW");
+    end
+    counter_check_added(3, CH_SEC_ADMIT, 3, "SEC_ADMIT");
+    counter_check_added(3, CH_SEC_DROP, 4, "SEC_DROP");
+    counter_read_added(2, CH_SEC_ADMIT, admitted);
+    counter_read_added(2, CH_SEC_DROP, dropped);
+    admitted -= 3;
+    dropped  -= 4;
+    if (admitted + dropped != 20) begin
+      error($sformatf("channel 2: %0d probes admitted and %0d dropped, 20 sent", admitted, dropped));
+    end else begin
+      first_admitted = 20 - admitted;
+      if (first_admitted < 20) begin
+        note($sformatf("probes for A+2: first admitted probe sent %0.0f ns after strobe 8 (%0d dropped as A+3 or busy, %0d admitted)",
+                       sender_begin_ns[msg_total - 20 + first_admitted] - strobe_ns(2, 8),
+                       dropped, admitted));
+      end
+      if (admitted < 4 || dropped < 5) begin
+        error($sformatf("probes around the strobe: %0d dropped, %0d admitted; those 300 ns or more before the strobe must be dropped and those 300 ns or more after it admitted",
+                        dropped, admitted));
+      end
+    end
+    wait_windows_done(9);
+    check_windows(6, 9);
   endtask
 
   // Setup for runs that set strobe changes before the lanes are planned
@@ -1745,6 +1888,8 @@ module bw_tb;
     beat_top    = 0;
     fill_expected_lengths();
     reg_write(REG_CTRL, 32'hF);
+    compute_twiddles();
+    load_twiddles_ahead();
     load_air_all();
     plan_lanes_after_load(strobes);
     load_twiddles_behind();
@@ -1795,66 +1940,6 @@ module bw_tb;
       counter_check(n, CH_PRB_WRITTEN, PRBS, "PRB_WRITTEN");
       counter_check(n, CH_SEC_CUT, 0, "SEC_CUT");
     end
-  endtask
-
-  // review: no early section, lost strobe, long lane reset
-  task automatic run_review();
-    real release_ns;
-    for (int n = 0; n < lanes; n++) begin
-      ref_start[n] = 150 + 25 * n;
-      ref_count[n] = 10;
-    end
-    clear_expectations();
-
-    // Lane 1 loses strobe 2. Lane 3 is in reset from window 2 to after strobe 3,
-    // and its strobe 4 comes 12 cycles (110 core_clk cycles) early, outside
-    // the timer window.
-    strobe_skip[1][2]  = 1;
-    strobe_live[3][3]  = 0;
-    strobe_shift[3][4] = -12;
-    own_setup_keep(32'h6D0105, 4);
-    set_class(1, CHECK_REF);
-    set_class(2, CHECK_ZERO);
-    set_class(3, CHECK_REF);
-    set_class(4, CHECK_REF);
-    win_class[1][2] = CHECK_NONE;
-    win_class[3][2] = CHECK_NONE;
-    win_class[3][3] = CHECK_NONE;
-    send_reference(air_done_ns + 4000.0, 1);
-
-    // Symbol 3 only on time, 100 ns after the strobe that makes it A+1;
-    // symbol 4 one symbol early
-    release_ns = 0.0;
-    for (int n = 0; n < lanes; n++) begin
-      if (strobe_ns(n, 2) > release_ns) begin
-        release_ns = strobe_ns(n, 2);
-      end
-    end
-    send_reference(release_ns + 100.0, 3);
-    send_reference(release_ns + 6000.0, 4);
-    wait_until(strobe_ns(3, 2) + 2000.0);
-    fork
-      pulse_lane_reset(3, strobe_ns(3, 3) - strobe_ns(3, 2) + 3000.0);
-    join_none
-
-    wait_until(strobe_ns(0, 3) + 8000.0);
-    counter_check(1, CH_STROBE_MISSING, 1, "STROBE_MISSING");
-    counter_check(3, CH_STROBE_MISSING, 0, "STROBE_MISSING");
-    reg_check(channel_reg(1, CH_STATUS), 32'h3, 32'h3, "CH_STATUS1 after the strobe that follows the lost one");
-    for (int n = 0; n < lanes; n++) begin
-      counter_check(n, CH_SEC_ADMIT, 3, "SEC_ADMIT");
-      counter_check(n, CH_SEC_DROP, 0, "SEC_DROP");
-    end
-
-    wait_until(strobe_ns(3, 4) + 6000.0);
-    reg_check(channel_reg(3, CH_STATUS), 32'h3, 32'h3, "CH_STATUS3 after realignment");
-    for (int n = 0; n < lanes; n++) begin
-      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
-      counter_check(n, CH_UNDERFLOW, 0, "UNDERFLOW");
-    end
-    counter_check(3, CH_STROBE_MISSING, 0, "STROBE_MISSING");
-    wait_windows_done(4);
-    check_windows(1, 4);
   endtask
 
   // ==========================================================================
@@ -1911,23 +1996,17 @@ module bw_tb;
 
     case (test_name)
       "workload": run_case("workload", 1);
-      "bfp":      run_case("bfp_widths", 0);
-      "modcomp":  run_case("modcomp", 0);
-      "order": begin
-        run_case("order", 0);
-        pulse_core_reset(CORE_RESET_NS);
-        #(200.0);
-        run_case("section_gap", 0);
+      "formats": begin
+        note("scenario finding1 on channels 0 to 3 in symbol 1");
+        note("scenarios bfp (channels 0 and 1) and modcomp (channels 2 and 3) in symbol 2");
+        note("scenarios order (channels 0, 1 and 3) and section_gap (channel 2) in symbols 3 and 4");
+        note("scenario drops (channels 0 and 1, eAxC ID repeated on channel 2, channel 3 disabled) in symbols 5 and 6");
+        run_case("formats", 0);
       end
-      "finding1": run_case("finding1", 0);
-      "drops":    run_case("drops", 0);
       "smoke":    run_case("tb_smoke", 0);
-      "finding2": run_finding2();
-      "finding3": run_finding3();
       "finding7": run_finding7();
-      "finding8": run_finding8();
+      "rotation": run_rotation();
       "finding10": run_finding10();
-      "review":   run_review();
       default:    stop_run($sformatf("unknown test %s", test_name));
     endcase
     report_backpressure();

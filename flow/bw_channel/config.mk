@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the channel partition
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = bw_channel
+export DESIGN_NICKNAME = bw_channel
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/bw_channel.json'))['files']))")
+
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/bw_channel.func.sdc
+
+# ORFS unsets SDC_FILE before the clock tree hook, which reads it again
+export BW_SDC_FILE        = $(FLOW_DIR)/bw_channel.func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT. The SLVT share is
+# counted after placement.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# Only for the partition's typical timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stock adder map (FAx1, HAxp5) is slower than ABC's own adders here
+export ADDER_MAP_FILE          =
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION   = 62
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/core_size.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M3 M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Pins are placed again after global placement within their floorplan regions,
+# which hold over 400 pins in 14 um under the twiddle column at one track.
+export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/supply_connect.tcl
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

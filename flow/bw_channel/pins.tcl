@@ -1,0 +1,69 @@
+# ============================================================================
+# pins.tcl
+# Channel partition pins placed from the data flow
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common tier.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set slots [tier_slots $width]
+
+proc pin_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc slot_region {slots slot} {
+  lassign [dict get $slots $slot] x0 x1
+  return [format "%.3f-%.3f" $x0 $x1]
+}
+
+# Clock pins at the middle of the north edge
+set middle [expr {$width / 2.0}]
+set top    [expr {double([$die yMax]) / $dbu}]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle - 0.480}] $top] -pin_size {0.048 0.192}
+place_pin -pin_name smp_clk  -layer M5 -location [list [expr {$middle + 0.480}] $top] -pin_size {0.048 0.192}
+
+# Bank pins under their macro pairs, spread over the pair's whole width
+foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {
+  set region [slot_region $slots $slot]
+  set_io_pin_constraint -region top:$region    -pin_names [pin_names [list "buf${buffer}_0_*" "buf${buffer}_1_*"]]
+  set_io_pin_constraint -region bottom:$region -pin_names [pin_names [list "buf${buffer}_2_*" "buf${buffer}_3_*"]]
+}
+
+# Twiddle macros, fill port, register bus and test ports beneath the twiddle column
+set region [slot_region $slots twd]
+set_io_pin_constraint -region top:$region \
+  -pin_names [pin_names {twd* fill_* reg_* core_rst_n test_mode scan_*}]
+
+# Lane pins on the south edge, under the gap beside the twiddle column
+set_io_pin_constraint -region bottom:$region -pin_names [pin_names {dfe_* smp_rst_n}]
+
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] pins left unplaced"
+}

@@ -1,0 +1,57 @@
+# ============================================================================
+# bw_top.scan_shift.sdc
+# Top-level constraints, scan shift mode
+# ============================================================================
+
+# Times in ps, capacitances in fF
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set scan_period 10000.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode: test_mode selects scan_clk in every test multiplexer and holds
+# the reset synchronizers released, and scan_en shifts every chain.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates and port electricals
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The fakeram and fakeregfile views are typical only, so they get 10%
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_edge [at_mean_arrival scan_clk]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set shift_budget 3000.0
+
+set_input_delay  {*}$scan_edge -max $shift_budget [all_inputs -no_clocks]
+set_input_delay  {*}$scan_edge -min 0.0           [all_inputs -no_clocks]
+set_output_delay {*}$scan_edge -max $shift_budget [all_outputs]
+set_output_delay {*}$scan_edge -min 0.0           [all_outputs]

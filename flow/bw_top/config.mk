@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the top level
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+CHANNEL_DIR := $(PROJECT_DIR)/build/bw_channel/results/asap7/bw_channel/base
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = bw_top
+export DESIGN_NICKNAME = bw_top
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The partition's own sources are left out. yosys-slang hands the black box
+# the partition's localparams, and the link then fails (no parameter MACROS).
+SHARED_FILES  := rtl/bw_pkg.sv rtl/bw_sync.sv rtl/bw_clock_gate.sv
+TOP_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/bw_top.json'))['files']))")
+CHANNEL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/bw_channel.json'))['files']))")
+DESIGN_FILES  := $(filter-out $(filter-out $(SHARED_FILES),$(CHANNEL_FILES)),$(TOP_FILES))
+
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/bw_top.func.sdc
+
+# ORFS unsets SDC_FILE before the clock tree hook, which reads it again
+export BW_SDC_FILE        = $(FLOW_DIR)/bw_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries, macros and corners
+# ----------------------------------------------------------------------------
+
+# bw_channel is read as the placed partition's abstract and timing views,
+# so synthesis keeps it as a black box.
+MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(CHANNEL_DIR)/bw_channel.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(CHANNEL_DIR)/bw_channel_slow.lib
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(CHANNEL_DIR)/bw_channel_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(CHANNEL_DIR)/bw_channel_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ADDER_MAP_FILE =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/die_size.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

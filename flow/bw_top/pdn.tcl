@@ -1,0 +1,41 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid, M5/M6 over logic to an M8/M9 mesh
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid and the mesh over everything
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54   -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54   -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 25.00 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 25.00 -offset 2.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Wider cut pitches keep pdngen's via arrays within the V6 and V8 spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 supply pins are reached from M5 straps of their own grid
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.500
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M5 M7}
+
+# Partitions: their M6 strap pins are joined from the top's M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bw_channel -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

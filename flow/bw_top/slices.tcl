@@ -1,0 +1,43 @@
+# ============================================================================
+# slices.tcl
+# Partition row and macro tier positions of the top
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common tier.tcl]
+
+set ::slice_channel  6.048
+set ::west_margin    14.040
+set ::east_margin    6.048
+set ::south_margin   10.260
+set ::north_strip    36.180
+set ::tier_clearance 2.160
+set ::core_margin    1.080
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc partition_size {} {
+  set master [[ord::get_db] findMaster bw_channel]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Lower-left corners of u_channel0 to u_channel3, west to east
+proc partition_origins {} {
+  lassign [partition_size] width height
+  set y [snap [expr {$::core_margin + $::south_margin + $::tier_ram_height + $::tier_clearance}] 0.270]
+  set origins {}
+  for {set index 0} {$index < 4} {incr index} {
+    set x [snap [expr {$::core_margin + $::west_margin + $index * ($width + $::slice_channel)}] 0.054]
+    lappend origins [list $x $y]
+  }
+  return $origins
+}
+
+proc die_size {} {
+  lassign [partition_size] width height
+  set die_width  [expr {2 * $::core_margin + $::west_margin + 4 * $width + 3 * $::slice_channel + $::east_margin}]
+  set die_height [expr {2 * $::core_margin + $::south_margin + 2 * ($::tier_ram_height + $::tier_clearance) + $height + $::north_strip}]
+  return [list [snap $die_width 0.054] [snap $die_height 0.270]]
+}

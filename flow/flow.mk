@@ -1,0 +1,122 @@
+# ============================================================================
+# flow.mk
+# Physical flow targets of both levels
+# ============================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+NUM_CORES   ?= 6
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH
+# after floorplan. The platform sets DONT_USE_CELLS with '=', so the list
+# takes effect only on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+CHANNEL_WORK    := $(PROJECT_DIR)/build/bw_channel
+CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/bw_channel/base
+TOP_WORK        := $(PROJECT_DIR)/build/bw_top
+TOP_RESULTS     := $(TOP_WORK)/results/asap7/bw_top/base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+CHANNEL_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bw_channel/config.mk WORK_HOME=$(CHANNEL_WORK)
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bw_top/config.mk WORK_HOME=$(TOP_WORK)
+
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: channel-synth channel-floorplan channel-place channel-abstract channel-report channel-early channel-clean
+.PHONY: top-synth top-floorplan top-place top-report top-early top-clean
+.PHONY: check-floorplan top-check ci-flow
+
+# ----------------------------------------------------------------------------
+# Channel partition
+# ----------------------------------------------------------------------------
+
+channel-synth:
+	$(CHANNEL_ORFS) synth
+
+channel-floorplan: channel-synth
+	$(CHANNEL_ORFS) floorplan
+
+channel-place: channel-floorplan
+	$(CHANNEL_ORFS) place
+
+# One session per corner, so the fast view does not take the slow clock-to-output
+channel-abstract: channel-place
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+
+channel-report: channel-place
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place
+
+channel-early: channel-place
+	cd $(PROJECT_DIR) && signoff run signoff/bw_channel.toml -j $(NUM_CORES) --out build/signoff/bw_channel.early \
+	  --early $(CHANNEL_RESULTS)/3_place.odb
+
+channel-clean:
+	rm -rf $(CHANNEL_WORK)/results $(CHANNEL_WORK)/logs $(CHANNEL_WORK)/reports $(CHANNEL_WORK)/objects
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+top-synth: channel-abstract
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place
+
+top-early: top-synth
+	cd $(PROJECT_DIR) && signoff run signoff/bw_top.toml -j $(NUM_CORES) --out build/signoff/bw_top.early \
+	  --early $(TOP_RESULTS)/1_2_yosys.v
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: channel-place
+	cd $(PROJECT_DIR) && $(OPENROAD_RUN) -log $(CHANNEL_WORK)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+top-check: top-place
+	cd $(PROJECT_DIR) && CHECK_LEVEL=bw_top $(OPENROAD_RUN) -log $(TOP_WORK)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+# Synthesis through global placement of the channel, then the flow checks
+ci-flow:
+	$(CHANNEL_ORFS) synth
+	$(CHANNEL_ORFS) floorplan
+	$(CHANNEL_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cd $(PROJECT_DIR) && CHECK_STAGE=3_3_place_gp $(OPENROAD_RUN) -log $(CHANNEL_WORK)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS    = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS    = $(foreach name,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_LEF)/$(name).lef)
+
+.PHONY: channel-image top-image
+
+channel-image: channel-place
+	cd $(PROJECT_DIR) && echo "read_db $(CHANNEL_RESULTS)/3_place.odb; write_def $(CHANNEL_WORK)/3_place.def" | openroad -no_init -no_splash -exit
+	cd $(PROJECT_DIR) && IMAGE_DEF=$(CHANNEL_WORK)/3_place.def IMAGE_PNG=runs/bw_channel_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=320 \
+	  IMAGE_LEFS="$(IMAGE_LEFS)" python3 flow/common/save_layout.py
+
+top-image: top-place
+	cd $(PROJECT_DIR) && echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -no_splash -exit
+	cd $(PROJECT_DIR) && IMAGE_DEF=$(TOP_WORK)/3_place.def IMAGE_PNG=runs/bw_top_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=400 \
+	  IMAGE_LEFS="$(IMAGE_LEFS) $(MACRO_LEFS) $(CHANNEL_RESULTS)/bw_channel.lef" python3 flow/common/save_layout.py

@@ -1,0 +1,31 @@
+..
+   ===========================================================================
+   flow_times.rst
+   Run times of the flow targets
+   ===========================================================================
+
+Run times of the flow targets
+=============================
+
+The times below were measured on this machine with the thread count shown.
+Stage times are ORFS's own (``Elapsed/s``), and include about 25 s per stage
+for reading both corners' Liberty files.
+
+=====================================  =======  ==================  ============
+Stage                                  Threads  bw_channel (62k)    bw_top (36k)
+=====================================  =======  ==================  ============
+Synthesis (yosys and ``1_synth``)      1        4 min 30 s          4 min
+Floorplan (``2_1``, with repair)       3        221 s               66 s
+Macro, tap and grid steps (``2_2-4``)  3        90 s                77 s
+Pins and global placement (``3_1-3``)  3        625 s               643 s
+Resizing and detailed placement        3        532 s               319 s
+Whole placement target from RTL        3        29 min 42 s
+Partition views, three corners         2 or 3   about 1 min each
+Early sign-off on the placed odb       default  about 4 min
+``scripts/check_floorplan.tcl``        1        under 30 s
+=====================================  =======  ==================  ============
+
+``make -f flow/flow.mk ci-flow`` runs synthesis through ``3_3_place_gp`` of
+the partition and the floorplan check. From the stage times above it takes
+about 20 minutes on 3 threads. It was not run as one target on 6 threads.
+The top's figures are from the run against the port-stub partition views.

@@ -1,0 +1,10 @@
+run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
+channel_pdn_hang,bw_channel,floorplan,,,,,,132,1810,port stubs; grid step stopped after 30 min (two pdngen calls)
+channel_pin_slots,bw_channel,place_iop,,,,,,132,1810,port stubs; PPL-0111 at default pin spacing
+channel_stub_place,bw_channel,place,,,,,,132,1810,port stubs; early sign-off FAIL: 4 crossing exceptions match no path
+synthesis_cell_counts,bw_channel,synth,,,,,,7871,62114,BUTTERFLIES 2; SLVT 28.2%
+synthesis_cell_counts,bw_top,synth,,,,,,4385,35866,SLVT 13.8%
+top_stub_partition_place,bw_top,place,409,0,-11.3,,,4681,34173,stub partition views; hold at FF before CTS
+channel_place,bw_channel,place,-307.8,-291104,0.4,,,8456,61805,full RTL snapshot; misses start at reg_gain core_rst_n reg_shift; SLVT 22.0%; check_floorplan 0 failures; early PARTIAL
+channel_gp_supply_hook,bw_channel,global_place,,,,,,,,3_3 rerun with supply_connect hook; check_floorplan 0 failures (14402 unconnected supply pins before); 495 s on 3 threads
+top_place,bw_top,place,-252.9,-4648,-11.3,,,5020,37307,placed partition views; worst paths u_regs.gain to u_channel3/reg_gain; check_floorplan 0 failures; early PARTIAL on synthesized netlist
