@@ -7,7 +7,7 @@ SHELL    := /bin/bash
 BUILD    ?= build
 SIGNOFF  ?= signoff
 
-.PHONY: all lint bench bench-mutants early ci signoff clean-signoff
+.PHONY: all lint bench bench-mutants ci
 
 all: bench
 
@@ -28,10 +28,5 @@ bench:
 bench-mutants:
 	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
-# Constraints and taps of both levels before routing
-early: channel-place
-	$(SIGNOFF) run signoff/bw_channel.toml --early $(CHANNEL_PLACED) --out $(BUILD)/signoff/bw_channel.early
-	$(SIGNOFF) run signoff/bw_top.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/bw_top.early
-
 # Everything that CI runs
-ci: bench ci-flow early floorplan-check
+ci: bench ci-flow ci-early

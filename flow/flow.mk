@@ -120,3 +120,21 @@ top-image: top-place
 	cd $(PROJECT_DIR) && echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -no_splash -exit
 	cd $(PROJECT_DIR) && IMAGE_DEF=$(TOP_WORK)/3_place.def IMAGE_PNG=runs/bw_top_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=400 \
 	  IMAGE_LEFS="$(IMAGE_LEFS) $(MACRO_LEFS) $(CHANNEL_RESULTS)/bw_channel.lef" python3 flow/common/save_layout.py
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI stops the partition at global placement, so the top is synthesized
+# against views written from that database, one corner a session.
+ci-views:
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_3_place_gp CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_3_place_gp CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+
+ci-early: ci-views
+	cd $(PROJECT_DIR) && signoff run signoff/bw_channel.toml -j $(NUM_CORES) --out build/signoff/bw_channel.early \
+	  --early $(CHANNEL_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) synth
+	cd $(PROJECT_DIR) && signoff run signoff/bw_top.toml -j $(NUM_CORES) --out build/signoff/bw_top.early \
+	  --early $(TOP_RESULTS)/1_2_yosys.v
