@@ -18,6 +18,22 @@ plan and the budgets.
 1 Levels and units
 ==================
 
+The first synthesis of both levels (run ``synthesis_cell_counts``) gave the
+sizes below. The partition is 2.4 times the estimate of 26,000 cells. Most of
+the excess is flops that the timing needs: 1,656 output flops on the macro
+pins, 416 capture flops, 819 bits of written maps and 528 sample FIFO bits
+beside the engine's 2,273. ``BUTTERFLIES`` is kept at 2, although 1 would come
+nearer 26,000 cells (the engine alone shrinks from about 18,800 to 13,300
+cells), because at 1 a transform takes up to 25,080 cycles, over the 12,800
+that the symbol budget of section 3 and the locked goal allow.
+
+==========  ==========  ==========  =====  ======  ============
+Level       Cells       Area (um2)  Flops  SLVT    Estimate
+==========  ==========  ==========  =====  ======  ============
+bw_channel  62,114      7,871       8,285  28.2%   26,000
+bw_top      35,866      4,385       5,198  13.8%   16,000
+==========  ==========  ==========  =====  ======  ============
+
 The design has two levels. All 58 SRAM macros are instances of the top, so the
 partition holds standard cells only.
 
@@ -211,7 +227,9 @@ would leave FILL only 14,800 cycles of a symbol for the on-time sections.
 -------------
 
 The partition is a 3:1 rectangle lying east-west, sized for 62% starting
-utilization of its standard-cell area with scan flops. Its north and south long
+utilization of its standard-cell area with scan flops. The first synthesis
+gave 8,475 um2 with every flop counted at its scan flop's area, so the
+partition is 207.41 x 69.12 um at 61.7% (run ``synthesis_cell_counts``). Its north and south long
 edges face its own macros. The pins of each face-to-face macro pair are spread
 on M3 and M5 over the pair's whole 41.4-um width, because a pair brings 532
 signals and its 8-um pin channel holds only 222 M3 and 166 M5 tracks. The
@@ -231,14 +249,15 @@ Object                 Make-up                                       Width
 face-to-face pair      2 x 16.72 um + 8-um pin channel               41.4 um
 north tier             3 pairs, twiddle column of 2 stacked macros   about 140 um
 south tier             3 pairs                                       about 130 um
-partition              3:1, 62% utilization                          about 144 um
-channel slice pitch    partition + 6-um channel                      150 um
+partition              3:1, 62% utilization                          207.41 um
+channel slice pitch    partition + 6-um channel                      213.4 um
 =====================  ============================================  =========
 
-The partitions form one row across the middle of the die. The die is about
-640 x 265 um: a south margin of 10 um for the DFE lane pins, the south tier
-(84 um), the partition row (48 um), the north tier (84 um) and a north strip of
-about 20 um for the top's logic, with a few um of spacing between them. The
+The partitions form one row across the middle of the die, and each tier is
+centred on its partition, which is wider than the tier. The die is 870.05 x
+289.98 um: a south margin for the DFE lane pins, the south tier (84 um), the
+partition row (69.12 um), the north tier (84 um) and a north strip for the
+top's logic, with a few um of spacing between them (run ``top_place``). The
 ingress FIFO macros and the parser sit under the fronthaul pins at the north
 middle, the register block's crossing at the west end, and the fill-bus
 registers of each channel above that channel. The top routes to M7 and crosses
