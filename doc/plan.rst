@@ -25,7 +25,7 @@ pins, 416 capture flops, 819 bits of written maps and 528 sample FIFO bits
 beside the engine's 2,273. ``BUTTERFLIES`` is kept at 2, although 1 would come
 nearer 26,000 cells (the engine alone shrinks from about 18,800 to 13,300
 cells), because at 1 a transform takes up to 25,080 cycles, over the 12,800
-that the symbol budget of section 3 and the locked goal allow.
+that the symbol budget of section 3 and the specification's goal allow.
 
 ==========  ==========  ==========  =====  ======  ============
 Level       Cells       Area (um2)  Flops  SLVT    Estimate
