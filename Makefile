@@ -29,4 +29,4 @@ bench-mutants:
 	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 # Everything that CI runs
-ci: bench ci-flow ci-early
+ci: bench-mutants ci-flow ci-early
