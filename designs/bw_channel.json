@@ -70,7 +70,8 @@
       "+test=formats",
       "+test=rotation",
       "+test=finding7",
-      "+test=finding10"
+      "+test=finding10",
+      "+test=reload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,7 +65,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -124,7 +124,8 @@
       "+test=formats",
       "+test=rotation",
       "+test=finding7",
-      "+test=finding10"
+      "+test=finding10",
+      "+test=reload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -476,7 +476,9 @@ and the symbol is abandoned. Samples of that symbol that were already in the
 sample FIFO are discarded before the next symbol is primed, so the next window
 carries its own symbol exactly. After an early strobe within the timer window
 (section 5.4) the window that it starts carries zeros, and the window after it
-is exact again.
+is exact again. A window whose symbol is abandoned while it runs (a load of
+``AIR<n>``, or a flush) carries zeros for the rest of its cycles, and those
+cycles are neither counted in ``UNDERFLOW<n>`` nor skipped.
 
 ``SYM_ABANDONED<n>`` counts each abandoned symbol once. A symbol is abandoned
 when its window starts without its first sample, when A reaches it after its

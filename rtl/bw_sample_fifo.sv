@@ -383,6 +383,11 @@ module bw_sample_fifo
       window_left    <= window_long ? 13'(SYMBOL_LONG - 1) : 13'(SYMBOL_SHORT - 1);
     end else if (window_later) begin
       window_left    <= window_left - 13'd1;
+      // A flush abandons the window's symbol, so the rest of the window
+      // carries zeros and reports no skips to the next symbol.
+      if (flush_lane) begin
+        window_missing <= 1'b1;
+      end
     end else begin
       window_missing <= 1'b0;
     end

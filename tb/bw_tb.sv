@@ -63,6 +63,10 @@ module bw_tb;
   localparam logic [31:0] ID_VALUE   = 32'h4257_0100;
   localparam logic [31:0] GAIN_RESET = 32'h000C_8000;
 
+  localparam int          MC_ENTRIES    = 32;
+  localparam logic [31:0] MC_KEY_MASK   = 32'h8000_3FFF;
+  localparam logic [31:0] MC_SCALE_MASK = 32'h0000_FFFF;
+
   // Storage sizes
   localparam int META_LINES  = 8;
   localparam int CONFIG_MAX  = 4096;
@@ -362,6 +366,14 @@ module bw_tb;
     forever #(CFG_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
+  // Keep scan_clk running with test_mode at 0, as it may on a board, so that
+  // a clock multiplexer that lets it through disturbs the functional clocks.
+  initial begin
+    scan_clk = 0;
+    #2.3;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
   // Lane clocks start at unrelated phases
   initial begin
     lane_phase_ns[0] = 0.512;
@@ -399,7 +411,6 @@ module bw_tb;
     cfg_write = 0;
     cfg_addr  = '0;
     cfg_wdata = '0;
-    scan_clk  = 0;
     scan_en   = 0;
     test_mode = 0;
     scan_in   = '0;
@@ -1247,8 +1258,33 @@ module bw_tb;
     end
   endtask
 
-  task automatic check_id();
+  task automatic check_after_reset();
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    for (int e = 0; e < MC_ENTRIES; e++) begin
+      reg_check(REG_MC + 12'(2 * e), MC_KEY_MASK, 0, $sformatf("MC_KEY%0d after reset", e));
+      reg_check(REG_MC + 12'(2 * e + 1), MC_SCALE_MASK, 0, $sformatf("MC_SCALE%0d after reset", e));
+    end
+  endtask
+
+  // Table patterns that never match a sectionId below 0x800
+  function automatic logic [31:0] mc_key_pattern(input int e);
+    return {e[0], 17'd0, 2'(e), 1'b1, 11'((e * 'h2D5) ^ 'h555)};
+  endfunction
+
+  function automatic logic [31:0] mc_scale_pattern(input int e);
+    return {16'd0, e[1], 15'((e * 'h1F35) ^ 'h2AAA)};
+  endfunction
+
+  task automatic check_mc_table();
+    for (int e = 0; e < MC_ENTRIES; e++) begin
+      reg_write(REG_MC + 12'(2 * e), mc_key_pattern(e));
+      reg_write(REG_MC + 12'(2 * e + 1), mc_scale_pattern(e));
+    end
+    for (int e = 0; e < MC_ENTRIES; e++) begin
+      reg_check(REG_MC + 12'(2 * e), MC_KEY_MASK, mc_key_pattern(e), $sformatf("MC_KEY%0d", e));
+      reg_check(REG_MC + 12'(2 * e + 1), MC_SCALE_MASK, mc_scale_pattern(e),
+                $sformatf("MC_SCALE%0d", e));
+    end
   endtask
 
   task automatic load_air_all();
@@ -1879,6 +1915,73 @@ module bw_tb;
     check_windows(6, 9);
   endtask
 
+  localparam int RELOAD_SLACK   = 24;
+  localparam int RELOAD_SAMPLES = 600;
+
+  real reload_ns   [4];
+  bit  reload_done [4];
+
+  // reload: AIR written again with the same A just after strobe 2, so that
+  // the rest of window 2 underflows while symbol 3 is made. Symbol 3 has the
+  // sections of symbol 1 and must be exact from its first sample.
+  task automatic run_reload();
+    int lane;
+    int skipped;
+    int left;
+    for (int n = 0; n < lanes; n++) begin
+      ref_start[n]   = 30 + 50 * n;
+      ref_count[n]   = 16;
+      reload_done[n] = 0;
+    end
+    own_setup(32'h231043, 3, 1);
+    set_class(1, CHECK_REF);
+    set_class(2, CHECK_ZERO);
+    set_class(3, CHECK_REF);
+    send_reference(air_done_ns + 4000.0, 1);
+
+    // Lanes in strobe order, because one register write takes about 50 ns
+    wait_until(strobe_ns(0, 2) - 2000.0);
+    for (int k = 0; k < lanes; k++) begin
+      lane = -1;
+      for (int n = 0; n < lanes; n++) begin
+        if (!reload_done[n] && (lane < 0 || strobe_ns(n, 2) < strobe_ns(lane, 2))) begin
+          lane = n;
+        end
+      end
+      wait_until(strobe_ns(lane, 2) + 20.0);
+      reg_write(channel_reg(lane, CH_AIR), tag_to_air(tag_of(2)));
+      reload_ns[lane]   = $realtime;
+      reload_done[lane] = 1;
+    end
+    send_reference(strobe_ns(0, 2) + 4000.0, 3);
+
+    wait_windows_done(2);
+    check_windows(1, 2);
+
+    // The reload abandons window 2's symbol, so the rest of the window carries
+    // zeros that count as no underflow, apart from the cycles before the flush
+    for (int n = 0; n < lanes; n++) begin
+      counter_read(n, CH_UNDERFLOW, skipped);
+      left = symbol_len(2) + DFE_DELAY - $rtoi((reload_ns[n] - strobe_ns(n, 2)) / SMP_NS);
+      note($sformatf("lane %0d: %0d underflows after the reload, %0d lane cycles of window 2 left",
+                     n, skipped, left));
+      if (skipped > RELOAD_SLACK) begin
+        error($sformatf("UNDERFLOW%0d is %0d after the reload, expected at most %0d",
+                        n, skipped, RELOAD_SLACK));
+      end
+    end
+
+    wait_until(latest_strobe(3) + (DFE_DELAY + RELOAD_SAMPLES + 4) * SMP_NS);
+    for (int n = 0; n < lanes; n++) begin
+      if (win_seen[n][3] < RELOAD_SAMPLES) begin
+        error($sformatf("lane %0d: only %0d samples of symbol index 3 after the reload",
+                        n, win_seen[n][3]));
+      end
+      counter_check(n, CH_SYM_ABANDONED, 1, "SYM_ABANDONED");
+      counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+    end
+  endtask
+
   // Setup for runs that set strobe changes before the lanes are planned
   task automatic own_setup_keep(input int air, input int strobes);
     air_start   = air;
@@ -1905,6 +2008,7 @@ module bw_tb;
     msg_total  = 0;
     sender_msg = 0;
     beat_top   = 0;
+    check_mc_table();
     for (int n = 0; n < lanes; n++) begin
       valid_check[n] = 1;
       reg_write(REG_MC + 12'(2 * n), 32'h8000_0000 | (n << 12) | (12'h0A0 + n));
@@ -1992,7 +2096,7 @@ module bw_tb;
 
     start_resets();
     stall_ignore_until_ns = $realtime + 100.0;
-    check_id();
+    check_after_reset();
 
     case (test_name)
       "workload": run_case("workload", 1);
@@ -2007,6 +2111,7 @@ module bw_tb;
       "finding7": run_finding7();
       "rotation": run_rotation();
       "finding10": run_finding10();
+      "reload":   run_reload();
       default:    stop_run($sformatf("unknown test %s", test_name));
     endcase
     report_backpressure();
