@@ -48,7 +48,7 @@ channel-abstract: channel-place
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 
-channel-report: channel-place
+channel-report:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place
 
 channel-early: channel-place
@@ -71,7 +71,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
-top-report: top-place
+top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place
 
 top-early: top-synth
@@ -103,6 +103,8 @@ ci-flow:
 
 # ----------------------------------------------------------------------------
 # Layout pictures
+#
+# The pictures read the placed databases as they stand.
 # ----------------------------------------------------------------------------
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -111,12 +113,12 @@ MACRO_LEFS    = $(foreach name,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 
 .PHONY: channel-image top-image
 
-channel-image: channel-place
+channel-image:
 	cd $(PROJECT_DIR) && echo "read_db $(CHANNEL_RESULTS)/3_place.odb; write_def $(CHANNEL_WORK)/3_place.def" | openroad -no_init -no_splash -exit
 	cd $(PROJECT_DIR) && IMAGE_DEF=$(CHANNEL_WORK)/3_place.def IMAGE_PNG=runs/bw_channel_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=320 \
 	  IMAGE_LEFS="$(IMAGE_LEFS)" python3 flow/common/save_layout.py
 
-top-image: top-place
+top-image:
 	cd $(PROJECT_DIR) && echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -no_splash -exit
 	cd $(PROJECT_DIR) && IMAGE_DEF=$(TOP_WORK)/3_place.def IMAGE_PNG=runs/bw_top_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=400 \
 	  IMAGE_LEFS="$(IMAGE_LEFS) $(MACRO_LEFS) $(CHANNEL_RESULTS)/bw_channel.lef" python3 flow/common/save_layout.py
