@@ -14,8 +14,9 @@ fix made to the plan or the reason for none, and the testbench run or flow run
 that covers it. Runs of the top-level testbench are named by their ``+test``
 argument, and where a run holds several scenarios, the scenario is named as
 well and is printed by the run. A second round worked further cases through
-the plan and the requirements (findings 11 to 16). The status column says
-whether the cover has been run and passed at the commit named in the README.
+the plan and the requirements (findings 11 to 16). Every testbench run named
+below passes at the commit named in the README. A cover marked "not run yet"
+or "not built yet" belongs to a later stage of the flow.
 
 1 Findings
 ==========
@@ -67,8 +68,9 @@ The table lists every finding.
      - high
      - The partition's pins of a pair are spread on M3 and M5 over the pair's
        whole width, and the top lifts the nets over the macros on M5 to M7.
-     - partition pin placement script, floorplan check in CI, top-level
-       global route (not run yet)
+     - partition pin placement script (``flow/bw_channel/pins.tcl``), the
+       floorplan check in CI (pin sides and layers), top-level global route
+       (not run yet)
    * - 5
      - Macros 60 ps ahead of the partition registers and top registers 15 ps
        after them gave a top spread of 75 ps before the top's own spread, and
@@ -169,7 +171,8 @@ The table lists every finding.
      - Each synchronizer output passes through two ordinary flops in its
        domain, and every synchronous reset comes from the second, so both
        edges are timed. Reset lengths include these cycles.
-     - static timing of the reset paths, testbench run ``finding7``
+     - testbench run ``finding7``; static timing of the reset paths (not run
+       yet)
        (twiddle table intact after resets)
    * - 16
      - Balancing ``scan_clk`` to every test multiplexer pads the core leg on
