@@ -662,7 +662,7 @@ module bw_regs_tb;
   endtask
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
 
   function automatic int random_rw_address();

@@ -1,6 +1,6 @@
 // ============================================================================
 // bw_regs_tb_pkg.sv
-// Register map helpers of the bw_regs unit testbench
+// Register map functions of the bw_regs unit testbench
 // ============================================================================
 
 package bw_regs_tb_pkg;
