@@ -29,3 +29,9 @@ Early sign-off on the placed odb       default  about 4 min
 the partition and the floorplan check. From the stage times above it takes
 about 20 minutes on 3 threads. It was not run as one target on 6 threads.
 The top's figures are from the run against the port-stub partition views.
+
+The whole CI entry (``bash .ci/run`` in a fresh clone, empty ``HOME``, 4
+threads, testbench and mutants first) ended with exit code 0 in about 40
+minutes: about 12 for the testbench and mutants, 20 for the partition through
+global placement with the floorplan check, and 8 for the views, the top's
+synthesis and the early sign-off of both levels.
