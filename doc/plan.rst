@@ -347,7 +347,8 @@ analysis is 3.0 mW per ``fakeram_256x128``, 1.2 mW per ``fakeram7_256x32`` and
 Every flop but the reset synchronizers' is replaced by a scan flop (SDFH) after
 the floorplan, and chains are stitched by location after global placement. A
 chain never leaves its level or its clock domain, so no lockup latches are
-needed. Each partition has three chains on core_clk and one on smp_clk. The top
+needed. Each partition has four chains on core_clk and one on smp_clk, since its
+about 7,700 core_clk flops exceed three chains of 2,500. The top
 has two chains on core_clk, one on fh_clk and one on cfg_clk, and brings each
 partition chain to its own pins. No chain is longer than 2,500 flops, and no
 chain ends on a synchronizer's first stage. Chains are ordered by clock-tree
@@ -415,8 +416,8 @@ through a port buffer. The partition's budget is the top's 3,250 ps plus
 -------------
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
-pins get 30% of the period of their chain's clock (``scan_in[3]`` and
-``scan_out[3]`` are on ``smp_clk``, the rest on ``core_clk``). In scan shift
+pins get 30% of the period of their chain's clock (``scan_in[4]`` and
+``scan_out[4]`` are on ``smp_clk``, the rest on ``core_clk``). In scan shift
 every pin is at 3,000 ps on ``scan_clk``.
 
 8.5 Summary

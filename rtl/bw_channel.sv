@@ -15,8 +15,8 @@ module bw_channel
   // Test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [CHANNEL_CHAINS-1:0] scan_in,
+  output logic [CHANNEL_CHAINS-1:0] scan_out,
 
   // Sections and PRB beats from bw_reorder
   input  logic         fill_sop,
@@ -735,7 +735,7 @@ module bw_channel
   // ==========================================================================
 
   // Chains are stitched into the netlist, so the RTL only gates the outputs
-  assign scan_out = {4{test_mode}} & scan_in;
+  assign scan_out = {CHANNEL_CHAINS{test_mode}} & scan_in;
 
   // ==========================================================================
   // Macro pins

@@ -42,8 +42,9 @@ package bw_pkg;
   localparam int PEAK_SHIFT1      = 23170;
   localparam int TWIDDLE_DIAGONAL = 23170;
 
-  // Scan chains
-  localparam int CHANNEL_CHAINS   = 4;
+  // Scan chains: four on core_clk and one on smp_clk in each partition, so
+  // that no chain holds more than 2,500 flops
+  localparam int CHANNEL_CHAINS   = 5;
   localparam int TOP_CHAINS       = 4;
   localparam int SCAN_CHAINS      = TOP_CHAINS + 4 * CHANNEL_CHAINS;
 

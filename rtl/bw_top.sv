@@ -490,7 +490,7 @@ module bw_top
   // ==========================================================================
 
   // The top's own chains are stitched after placement and are empty here
-  logic [3:0][3:0] channel_scan_out;
+  logic [3:0][CHANNEL_CHAINS-1:0] channel_scan_out;
 
   always_comb begin
     for (int i = 0; i < TOP_CHAINS; i++) begin
@@ -806,7 +806,7 @@ module bw_top
     .smp_rst_n   (smp_reset_n0),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (scan_in[8:4]),
     .scan_out    (channel_scan_out[0]),
     .fill_sop    (fill_sop[0]),
     .fill_tag    (fill_tag[0]),
@@ -1036,7 +1036,7 @@ module bw_top
     .smp_rst_n   (smp_reset_n1),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (scan_in[13:9]),
     .scan_out    (channel_scan_out[1]),
     .fill_sop    (fill_sop[1]),
     .fill_tag    (fill_tag[1]),
@@ -1266,7 +1266,7 @@ module bw_top
     .smp_rst_n   (smp_reset_n2),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (scan_in[18:14]),
     .scan_out    (channel_scan_out[2]),
     .fill_sop    (fill_sop[2]),
     .fill_tag    (fill_tag[2]),
@@ -1496,7 +1496,7 @@ module bw_top
     .smp_rst_n   (smp_reset_n3),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[19:16]),
+    .scan_in     (scan_in[23:19]),
     .scan_out    (channel_scan_out[3]),
     .fill_sop    (fill_sop[3]),
     .fill_tag    (fill_tag[3]),

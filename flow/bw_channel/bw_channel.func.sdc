@@ -101,15 +101,15 @@ set_input_delay  {*}$smp_edge -min 0.0          [get_ports smp_rst_n]
 set core_test [expr {0.3 * $core_period}]
 set smp_test  [expr {0.3 * $smp_period}]
 
-set_input_delay  {*}$core_edge -max $core_test [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay  {*}$core_edge -min 0.0        [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay {*}$core_edge -max $core_test [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core_edge -min 0.0        [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core_edge -max $core_test [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core_edge -min 0.0        [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_edge -max $core_test [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_edge -min 0.0        [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
-set_input_delay  {*}$smp_edge  -max $smp_test  [get_ports {scan_in[3]}]
-set_input_delay  {*}$smp_edge  -min 0.0        [get_ports {scan_in[3]}]
-set_output_delay {*}$smp_edge  -max $smp_test  [get_ports {scan_out[3]}]
-set_output_delay {*}$smp_edge  -min 0.0        [get_ports {scan_out[3]}]
+set_input_delay  {*}$smp_edge  -max $smp_test  [get_ports {scan_in[4]}]
+set_input_delay  {*}$smp_edge  -min 0.0        [get_ports {scan_in[4]}]
+set_output_delay {*}$smp_edge  -max $smp_test  [get_ports {scan_out[4]}]
+set_output_delay {*}$smp_edge  -min 0.0        [get_ports {scan_out[4]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and smp_clk

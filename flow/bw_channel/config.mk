@@ -71,7 +71,10 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # Pins are placed again after global placement within their floorplan regions,
 # which hold over 400 pins in 14 um under the twiddle column at one track.
 export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+
+# Scan chains in index order: four on core_clk, then one on smp_clk
+export SCAN_CHAIN_CLOCKS      = core_clk core_clk core_clk core_clk smp_clk
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 export TNS_END_PERCENT        = 100
 

@@ -78,7 +78,11 @@ export IO_PLACER_V         = M5 M7
 
 export PLACE_DENSITY         = 0.60
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+
+# The top's own scan chains in index order; the partitions' chains pass
+# through the top from their own pins
+export SCAN_CHAIN_CLOCKS     = core_clk core_clk fh_clk cfg_clk
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
