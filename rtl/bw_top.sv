@@ -361,6 +361,40 @@ module bw_top
     .reg_rdata              (reg_rdata)
   );
 
+  // Register bus stage above each slice
+  // The bus runs from the register block at the west end across the die, so
+  // each channel takes it through a stage of its own. The stage loads only on
+  // its channel's request, which also keeps synthesis from merging the four.
+  logic [3:0]          slice_req;
+  logic [3:0]          slice_write;
+  logic [3:0][9:0]     slice_addr;
+  logic [3:0][31:0]    slice_wdata;
+  logic [3:0]          channel_ack;
+  logic [3:0][31:0]    channel_rdata;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      slice_req <= '0;
+      reg_ack   <= '0;
+    end else begin
+      slice_req <= reg_req;
+      reg_ack   <= channel_ack;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    for (int n = 0; n < 4; n++) begin
+      if (reg_req[n]) begin
+        slice_write[n] <= reg_write;
+        slice_addr[n]  <= reg_addr;
+        slice_wdata[n] <= reg_wdata;
+      end
+      if (channel_ack[n]) begin
+        reg_rdata[n] <= channel_rdata[n];
+      end
+    end
+  end
+
   // ==========================================================================
   // Parser, unpacker and reorder
   // ==========================================================================
@@ -816,12 +850,12 @@ module bw_top
     .fill_word   (fill_word[0]),
     .fill_data   (fill_data[0]),
     .fill_eop    (fill_eop[0]),
-    .reg_req     (reg_req[0]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack[0]),
-    .reg_rdata   (reg_rdata[0]),
+    .reg_req     (slice_req[0]),
+    .reg_write   (slice_write[0]),
+    .reg_addr    (slice_addr[0]),
+    .reg_wdata   (slice_wdata[0]),
+    .reg_ack     (channel_ack[0]),
+    .reg_rdata   (channel_rdata[0]),
     .reg_gain    (gain),
     .reg_shift   (gain_shift),
     .dfe_strobe  (dfe0_strobe),
@@ -1046,12 +1080,12 @@ module bw_top
     .fill_word   (fill_word[1]),
     .fill_data   (fill_data[1]),
     .fill_eop    (fill_eop[1]),
-    .reg_req     (reg_req[1]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack[1]),
-    .reg_rdata   (reg_rdata[1]),
+    .reg_req     (slice_req[1]),
+    .reg_write   (slice_write[1]),
+    .reg_addr    (slice_addr[1]),
+    .reg_wdata   (slice_wdata[1]),
+    .reg_ack     (channel_ack[1]),
+    .reg_rdata   (channel_rdata[1]),
     .reg_gain    (gain),
     .reg_shift   (gain_shift),
     .dfe_strobe  (dfe1_strobe),
@@ -1276,12 +1310,12 @@ module bw_top
     .fill_word   (fill_word[2]),
     .fill_data   (fill_data[2]),
     .fill_eop    (fill_eop[2]),
-    .reg_req     (reg_req[2]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack[2]),
-    .reg_rdata   (reg_rdata[2]),
+    .reg_req     (slice_req[2]),
+    .reg_write   (slice_write[2]),
+    .reg_addr    (slice_addr[2]),
+    .reg_wdata   (slice_wdata[2]),
+    .reg_ack     (channel_ack[2]),
+    .reg_rdata   (channel_rdata[2]),
     .reg_gain    (gain),
     .reg_shift   (gain_shift),
     .dfe_strobe  (dfe2_strobe),
@@ -1506,12 +1540,12 @@ module bw_top
     .fill_word   (fill_word[3]),
     .fill_data   (fill_data[3]),
     .fill_eop    (fill_eop[3]),
-    .reg_req     (reg_req[3]),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack[3]),
-    .reg_rdata   (reg_rdata[3]),
+    .reg_req     (slice_req[3]),
+    .reg_write   (slice_write[3]),
+    .reg_addr    (slice_addr[3]),
+    .reg_wdata   (slice_wdata[3]),
+    .reg_ack     (channel_ack[3]),
+    .reg_rdata   (channel_rdata[3]),
     .reg_gain    (gain),
     .reg_shift   (gain_shift),
     .dfe_strobe  (dfe3_strobe),

@@ -82,6 +82,8 @@ export TNS_END_PERCENT        = 100
 # Clock tree
 # ----------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
