@@ -25,8 +25,8 @@ TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bw_top/config.mk WORK_H
 
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: channel-synth channel-floorplan channel-place channel-abstract channel-report channel-early channel-clean
-.PHONY: top-synth top-floorplan top-place top-report top-early top-clean
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final channel-abstract channel-report channel-early channel-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-early top-clean
 .PHONY: check-floorplan top-check ci-flow
 
 # ----------------------------------------------------------------------------
@@ -42,11 +42,20 @@ channel-floorplan: channel-synth
 channel-place: channel-floorplan
 	$(CHANNEL_ORFS) place
 
+channel-cts: channel-place
+	$(CHANNEL_ORFS) cts
+
+channel-route: channel-cts
+	$(CHANNEL_ORFS) route
+
+channel-final: channel-route
+	$(CHANNEL_ORFS) finish
+
 # One session per corner, so the fast view does not take the slow clock-to-output
-channel-abstract: channel-place
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=3_place CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+channel-abstract: channel-final
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=6_final CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=6_final CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl VIEW_SOURCE=6_final CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 
 channel-report:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place
@@ -70,6 +79,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place

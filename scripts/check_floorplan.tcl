@@ -319,6 +319,89 @@ if {$loose} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is followed from scan_in through SI and QN to the gate ahead of
+# scan_out. Every scan flop must lie on exactly one chain of at most 2,500.
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend loads {*}[buffered_loads $out]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set chained 0
+set chain_count 0
+foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} $bterm -> index]} {
+    continue
+  }
+  incr chain_count
+  set net [[$block findBTerm $bterm] getNet]
+  set length 0
+  set last ""
+  set broken ""
+  while {1} {
+    set next ""
+    set others 0
+    foreach load [buffered_loads $net] {
+      set inst [$load getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "SI"} {
+        set next $inst
+      } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+        # functional load of the previous flop
+      } else {
+        incr others
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    incr length
+    set last [$next getName]
+    if {$length > 10000} {
+      set broken "loops"
+      break
+    }
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set broken "stops at $last"
+      break
+    }
+  }
+  incr chained $length
+  if {$broken ne ""} {
+    fail "chain $index $broken"
+  } elseif {$length == 0} {
+    fail "chain $index from $bterm reaches no scan flop"
+  } elseif {$length > 2500} {
+    fail "chain $index has $length flops, over 2,500"
+  } elseif {[regexp {sync/stage1} $last]} {
+    fail "chain $index ends on synchronizer first stage $last"
+  } else {
+    pass "chain $index has $length flops"
+  }
+}
+if {$chained != $scan} {
+  fail "$chained flops on chains from the scan inputs, $scan scan flops in all"
+} else {
+  pass "$chain_count chains hold all $scan scan flops"
+}
+
+# ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
 

@@ -40,6 +40,10 @@ MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib
 
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(CHANNEL_DIR)/bw_channel.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(CHANNEL_DIR)/bw_channel_slow.lib
+export ADDITIONAL_GDS  = $(CHANNEL_DIR)/6_final.gds
+
+# The platform's SRAM and register-file views have no layout
+export GDS_ALLOW_EMPTY = fake.*
 
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
@@ -89,6 +93,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+export BW_PROJECT_DIR         = $(PROJECT_DIR)
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_LEVELS     = 1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,8 @@
+# ============================================================================
+# pre_cts.tcl
+# Top hooks ahead of the tree builder
+# ============================================================================
+
+source $::env(BW_PROJECT_DIR)/flow/common/pre_cts.tcl
+source $::env(BW_PROJECT_DIR)/flow/bw_top/macro_clocks.tcl
+macro_clocks::disconnect

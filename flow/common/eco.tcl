@@ -1,0 +1,103 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+# Run by ORFS's run target after detailed routing. Repairs the hold and setup
+# misses left after routing against extracted parasitics of both corners,
+# legalizes only the new and resized cells, and reroutes their nets. The
+# routed database is kept as 5_2_route_pre_eco.odb and replaced.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(BW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+# Extracted parasitics for every corner
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $::env(RESULTS_DIR)/$name.spef
+  }
+}
+read_extracted eco_before
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells as routed
+set block [ord::get_db_block]
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repairs
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -verbose
+
+# Only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![info exists placed($name)] || [lindex $placed($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [info exists placed([$inst getName])]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute the nets of every cell that changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName] && [lindex $placed($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -verbose 1
+
+read_extracted eco_after
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
