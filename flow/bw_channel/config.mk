@@ -57,6 +57,7 @@ export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export IO_PLACER_H        = M4
@@ -66,7 +67,9 @@ export IO_PLACER_V        = M3 M5
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY_LB_ADDON = 0.20
+# A low addon spreads the cells over the whole core, because the middle of
+# the partition is where the buffers' read data converges (run channel_route)
+export PLACE_DENSITY_LB_ADDON = 0.08
 
 # Pins are placed again after global placement within their floorplan regions,
 # which hold over 400 pins in 14 um under the twiddle column at one track.

@@ -33,8 +33,8 @@ proc slot_region {slots slot} {
 # Clock pins at the middle of the north edge
 set middle [expr {$width / 2.0}]
 set top    [expr {double([$die yMax]) / $dbu}]
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle - 0.480}] $top] -pin_size {0.048 0.192}
-place_pin -pin_name smp_clk  -layer M5 -location [list [expr {$middle + 0.480}] $top] -pin_size {0.048 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle - 0.480}] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
+place_pin -pin_name smp_clk  -layer M5 -location [list [expr {$middle + 0.480}] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
 
 # Bank pins under their macro pairs, spread over the pair's whole width
 foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {

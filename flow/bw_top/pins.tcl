@@ -26,8 +26,8 @@ proc pin_names {patterns} {
 
 # Clocks at the north middle
 set middle [expr {$die_width / 2.0}]
-place_pin -pin_name core_clk -layer M7 -location [list [expr {$middle - 0.640}] $die_height] -pin_size {0.064 0.256}
-place_pin -pin_name scan_clk -layer M7 -location [list [expr {$middle + 0.640}] $die_height] -pin_size {0.064 0.256}
+place_pin -pin_name core_clk -layer M7 -location [list [expr {$middle - 0.640}] [expr {$die_height - 0.128}]] -pin_size {0.064 0.256}
+place_pin -pin_name scan_clk -layer M7 -location [list [expr {$middle + 0.640}] [expr {$die_height - 0.128}]] -pin_size {0.064 0.256}
 
 # Fronthaul stream and core reset over the ingress FIFO
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]] \

@@ -8,6 +8,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(BW_SDC_FILE)
 
+# scan_en is freed from here on, so that its net is buffered and the shift
+# paths get hold repair. The sign-off modes hold it again.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
