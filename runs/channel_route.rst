@@ -1,0 +1,73 @@
+..
+   ===========================================================================
+   channel_route.rst
+   Partition clock tree and first global route
+   ===========================================================================
+
+Partition clock tree and first global route
+===========================================
+
+The partition was run from its floorplan (commit 7ebad2d, five scan chains
+stitched after global placement) through the clock tree into global
+routing on 8 threads.
+
+Clock tree
+----------
+
+The tree was built with BUFx12 buffers on an M5 clock-wire estimate and
+repaired after the SDC was read again with the tree built. The builder put
+the engine's clock gate on a macro tree of its own (``CTS-0011 Clock net
+"core_clk" for macros has 1 sinks``) and built the 2,006 gated flops as a
+separate tree below it. Repair after the tree met setup (4 endpoints, 2
+cells resized) and inserted 1,939 hold buffers for 1,278 endpoints, 1.6% of
+the area.
+
+=================================  ==============
+Figure                             Value
+=================================  ==============
+placed setup WNS at SS (3_place)   +17.4 ps
+hold endpoints after the tree      1,278
+hold buffers                       1,939 (+1.6% area)
+area after the tree                8,604 um2, 63%
+=================================  ==============
+
+Global route
+------------
+
+Global routing did not converge. The router reported
+``GRT-0101 Running extra iterations to remove overflow`` and was stopped
+at its eleventh extra iteration, after about 15 minutes. Its congestion
+reports read as follows.
+
+==================  =============  ===============  ==========
+Report              Edges over     Total overflow   Horizontal
+==================  =============  ===============  ==========
+iteration 5         1,076          1,717            869
+iteration 10        749            1,208            558
+==================  =============  ===============  ==========
+
+The overflow lay in a band from x = 80 to 100 um over the partition's whole
+height, and along the north and south edges from x = 60 to 150 um. Most of
+the nets named in the band are the macro read data (``buf*_rd``, 1,286
+mentions) and their repair buffers, with the fill port's and the engine's
+nets. The buffers' read data converges on the read multiplexers in the
+middle of the partition, so the horizontal layers are crossed there by most
+of the 1,536 read bits.
+
+The router also warned ``GRT-0281 Net scan_en has a large fanout of 8314
+terminals``. The flow's SDC holds ``scan_en`` at 0 by case analysis, so
+repair never buffered it. ``GRT-0036 Pin core_clk is outside die area``
+showed that ``place_pin`` centres a pin on its location, so the clock pins
+stood half outside the die.
+
+Changes for the next run
+------------------------
+
+* The clock pins are placed half their height inside the die edge.
+* ``scan_en`` is freed after the tree is built, so repair buffers it and
+  the shift paths get hold repair. The sign-off modes hold it as before.
+* The global-route derating is 20% in place of the platform's 25%.
+* ``PLACE_DENSITY_LB_ADDON`` is 0.08 in place of 0.20, so the cells spread
+  over the whole core.
+
+Detailed routing was not started.
