@@ -522,13 +522,14 @@ Signal            Dir   Width  Meaning
 ``test_mode``     in    1      1 selects scan_clk for every clock tree and holds
                                every reset synchronizer released
 ``scan_en``       in    1      1 shifts the scan chains
-``scan_in``       in    24     chain inputs
-``scan_out``      out   24     chain outputs, 0 while ``test_mode`` is 0
+``scan_in``       in    28     chain inputs
+``scan_out``      out   28     chain outputs, 0 while ``test_mode`` is 0
 ================  ====  =====  ==================================================
 
-Chains 0 and 1 are the top's core_clk chains, chain 2 its fh_clk chain and
-chain 3 its cfg_clk chain. Chains 4 + 5n to 7 + 5n are the core_clk chains of
-channel n and chain 8 + 5n its smp_clk chain. A scan flop has only an
+Chains 0 and 1 are the top's core_clk chains, chain 2 its fh_clk chain,
+chain 3 its cfg_clk chain and chain 4 + n the two flops of lane n's reset
+pipeline on smp_clk<n>. Chains 8 + 5n to 11 + 5n are the core_clk chains of
+channel n and chain 12 + 5n its smp_clk chain. A scan flop has only an
 inverting output, so a chain inverts between consecutive flops; the number of
 flops in each chain is given with the netlist.
 

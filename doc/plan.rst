@@ -349,7 +349,8 @@ the floorplan, and chains are stitched by location after global placement. A
 chain never leaves its level or its clock domain, so no lockup latches are
 needed. Each partition has four chains on core_clk and one on smp_clk, since its
 about 7,700 core_clk flops exceed three chains of 2,500. The top
-has two chains on core_clk, one on fh_clk and one on cfg_clk, and brings each
+has two chains on core_clk, one on fh_clk, one on cfg_clk and one on each
+smp_clk<n> for the two flops of that lane's reset pipeline, and brings each
 partition chain to its own pins. No chain is longer than 2,500 flops, and no
 chain ends on a synchronizer's first stage. Chains are ordered by clock-tree
 leaf, so that consecutive flops share a leaf buffer.

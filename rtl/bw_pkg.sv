@@ -45,7 +45,9 @@ package bw_pkg;
   // Scan chains: four on core_clk and one on smp_clk in each partition, so
   // that no chain holds more than 2,500 flops
   localparam int CHANNEL_CHAINS   = 5;
-  localparam int TOP_CHAINS       = 4;
+  // The top has two core_clk chains, one on fh_clk and cfg_clk each, and
+  // one for each lane's reset pipeline on smp_clk<n>
+  localparam int TOP_CHAINS       = 8;
   localparam int SCAN_CHAINS      = TOP_CHAINS + 4 * CHANNEL_CHAINS;
 
 endpackage

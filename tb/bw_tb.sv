@@ -112,8 +112,8 @@ module bw_tb;
   logic         scan_clk;
   logic         scan_en;
   logic         test_mode;
-  logic [23:0]  scan_in;
-  logic [23:0]  scan_out;
+  logic [27:0]  scan_in;
+  logic [27:0]  scan_out;
 
   bw_top dut (
     .core_clk    (core_clk),

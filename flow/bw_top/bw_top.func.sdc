@@ -121,8 +121,9 @@ dict for {port clock} $reset_ports {
 # Test ports
 # ----------------------------------------------------------------------------
 
-# Scan chains by clock: 0 and 1 core_clk, 2 fh_clk, 3 cfg_clk, then per
-# channel four core_clk chains and one smp_clk chain
+# Scan chains by clock: 0 and 1 core_clk, 2 fh_clk, 3 cfg_clk, 4 to 7 the
+# lanes' reset pipelines on smp_clk<n>, then per channel four core_clk chains
+# and one smp_clk chain
 proc chain_clock {chain} {
   if {$chain < 2} {
     return core_clk
@@ -133,11 +134,14 @@ proc chain_clock {chain} {
   if {$chain == 3} {
     return cfg_clk
   }
-  set lane [expr {($chain - 4) / 5}]
-  return [expr {($chain - 4) % 5 == 4 ? "smp_clk$lane" : "core_clk"}]
+  if {$chain < 8} {
+    return "smp_clk[expr {$chain - 4}]"
+  }
+  set lane [expr {($chain - 8) / 5}]
+  return [expr {($chain - 8) % 5 == 4 ? "smp_clk$lane" : "core_clk"}]
 }
 
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < 28} {incr chain} {
   set clock  [chain_clock $chain]
   set edge   [at_mean_arrival $clock]
   set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]

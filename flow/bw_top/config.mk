@@ -86,7 +86,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 
 # The top's own scan chains in index order; the partitions' chains pass
 # through the top from their own pins
-export SCAN_CHAIN_CLOCKS     = core_clk core_clk fh_clk cfg_clk
+export SCAN_CHAIN_CLOCKS     = core_clk core_clk fh_clk cfg_clk smp_clk0 smp_clk1 smp_clk2 smp_clk3
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
