@@ -505,8 +505,10 @@ counted.
 After ``core_rst_n``, ``smp_rst_n<n>``, a load of ``AIR<n>``, or two misplaced
 strobes in a row (with no strobe in the window between them; a replacement by
 the timer does not break the run), the timer is unaligned (bit 1 of ``CH_STATUS<n>`` is 0), and
-the next strobe realigns it and advances A wherever it falls. An unaligned
-timer never replaces a strobe. Software should
+the next strobe realigns it and advances A wherever it falls. Once lane n is
+out of reset, an unaligned timer never replaces a strobe. It stops at P + 64
+and waits for the strobe. While lane n is in reset, the timer goes on
+advancing A at each period. Software should
 reload ``AIR<n>`` after a realignment, because the count of strobes lost in
 between is not known.
 

@@ -66,7 +66,8 @@ module bw_buffer_ctrl
   output logic                    count_sec_admit,
   output logic                    count_sec_drop,
   output logic                    count_strobe_missing,
-  output logic                    count_strobe_misplaced
+  output logic                    count_strobe_misplaced,
+  output logic                    count_fill_abandoned
 );
 
   localparam logic [2:0] STATE_FREE      = 3'd0;
@@ -188,7 +189,9 @@ module bw_buffer_ctrl
   assign strobe_seen = strobe && air_loaded && !lane_in_reset;
   assign strobe_good = strobe_seen && (!timer_aligned || window_open);
   assign strobe_bad  = strobe_seen && timer_aligned && !window_open;
-  assign replace     = air_loaded && at_replace && !strobe_good;
+  // The timer keeps A in step through a lane reset, but once the lane is out
+  // of reset an unaligned timer waits for the strobe that realigns it
+  assign replace     = air_loaded && (timer_aligned || lane_in_reset) && at_replace && !strobe_good;
   assign advance     = (strobe_good || replace) && !load_apply;
   assign cut_now     = air_loaded && at_cut && !cut_passed && !advance && !load_apply;
 
@@ -208,11 +211,12 @@ module bw_buffer_ctrl
     end else if (!air_loaded) begin
       timer_pos      <= '0;
     end else begin
+      // An unaligned timer waits at P + 64 for the strobe that realigns it
       if (strobe_good) begin
         timer_pos <= '0;
       end else if (replace) begin
         timer_pos <= 16'(STROBE_WINDOW);
-      end else begin
+      end else if (!at_replace) begin
         timer_pos <= timer_pos + 1'b1;
       end
 
@@ -278,12 +282,14 @@ module bw_buffer_ctrl
       restart                <= 1'b0;
       count_strobe_missing   <= 1'b0;
       count_strobe_misplaced <= 1'b0;
+      count_fill_abandoned   <= 1'b0;
     end else begin
       air_advance            <= advance;
       timer_replaced         <= replace && !load_apply;
       restart                <= load_apply;
       count_strobe_missing   <= replace && !lane_in_reset && !load_apply;
       count_strobe_misplaced <= strobe_bad && !load_apply;
+      count_fill_abandoned   <= leaving != '0;
     end
   end
 

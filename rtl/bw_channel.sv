@@ -253,6 +253,7 @@ module bw_channel
   logic                            count_sec_drop;
   logic                            count_strobe_missing;
   logic                            count_strobe_misplaced;
+  logic                            count_fill_abandoned;
 
   bw_buffer_ctrl u_buffer_ctrl (
     .clk                    (core_clk),
@@ -295,7 +296,8 @@ module bw_channel
     .count_sec_admit        (count_sec_admit),
     .count_sec_drop         (count_sec_drop),
     .count_strobe_missing   (count_strobe_missing),
-    .count_strobe_misplaced (count_strobe_misplaced)
+    .count_strobe_misplaced (count_strobe_misplaced),
+    .count_fill_abandoned   (count_fill_abandoned)
   );
 
   // Fill port
@@ -644,7 +646,7 @@ module bw_channel
       count_missing   <= count_missing   + 16'(count_strobe_missing);
       count_misplaced <= count_misplaced + 16'(count_strobe_misplaced);
       count_underflow <= count_underflow + 16'(skip);
-      count_abandoned <= count_abandoned + 16'(count_sym_abandoned);
+      count_abandoned <= count_abandoned + 16'(count_sym_abandoned) + 16'(count_fill_abandoned);
     end
   end
 

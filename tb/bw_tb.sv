@@ -223,6 +223,11 @@ module bw_tb;
   real   lane_quiet_ns  [4];
   bit    lane_kill      [4];
   int    lane_issued    [4];
+  int    slot_len       [4][SYM_MAX];
+  int    extra_cycle    [4][8];
+  int    extra_slot     [4][8];
+  int    extra_count    [4];
+  int    extra_next     [4];
 
   logic [31:0] ref_buf  [4][2][REF_LEN];
   int          ref_len  [4][2];
@@ -325,6 +330,10 @@ module bw_tb;
 
   function automatic int symbol_period(input int index);
     return (tag_of(index) % 14 == 0) ? PERIOD_LONG : PERIOD_SHORT;
+  endfunction
+
+  function automatic int window_len(input int n, input int index);
+    return (slot_len[n][index] > 0) ? slot_len[n][index] : symbol_len(index);
   endfunction
 
   function automatic logic [11:0] channel_reg(input int n, input int offset);
@@ -677,6 +686,14 @@ module bw_tb;
     ack_rise_ns = $realtime;
   end
 
+  bit scan_watch;
+
+  always @(negedge cfg_clk) begin
+    if (scan_watch && !test_mode && scan_out !== '0) begin
+      error($sformatf("scan_out is 0x%07h while test_mode is 0", scan_out));
+    end
+  end
+
   always @(negedge cfg_clk) begin
     for (int k = 0; k < 2; k++) begin
       if (cfg_low_from_ns[k] > 0.0 && $realtime >= cfg_low_from_ns[k]
@@ -731,10 +748,10 @@ module bw_tb;
         win_capture = 0;
         if (win_class[n][win_sym] == CHECK_REF && !ref_full[n][win_ref[n][win_sym]]) begin
           win_capture = 1;
-          ref_len[n][win_ref[n][win_sym]] = symbol_len(win_sym);
+          ref_len[n][win_ref[n][win_sym]] = window_len(n, win_sym);
         end
       end
-      expected = win_on && (win_pos < symbol_len(win_sym));
+      expected = win_on && (win_pos < window_len(n, win_sym));
 
       if (valid_check[n] && $realtime >= lane_quiet_ns[n] && lane_cycle[n] >= 0) begin
         if (dfe_valid[n] !== expected) begin
@@ -785,7 +802,7 @@ module bw_tb;
         end
         win_seen[n][win_sym]++;
         win_pos++;
-        if (win_pos == symbol_len(win_sym)) begin
+        if (win_pos == window_len(n, win_sym)) begin
           win_on = 0;
           if (win_capture) begin
             ref_full[n][win_ref[n][win_sym]] = 1;
@@ -807,6 +824,16 @@ module bw_tb;
           end
         end
         lane_index[n]++;
+      end
+
+      // Unplanned strobe, with a window slot of its own
+      if (extra_next[n] < extra_count[n] && lane_cycle[n] == extra_cycle[n][extra_next[n]]) begin
+        dfe_strobe[n] = 1;
+        lane_issued[n]++;
+        pend_on    = 1;
+        pend_cycle = lane_cycle[n] + DFE_DELAY + 1;
+        pend_sym   = extra_slot[n][extra_next[n]];
+        extra_next[n]++;
       end
     end
   end
@@ -1245,6 +1272,11 @@ module bw_tb;
         ref_full[n][r]    = 0;
         ref_nonzero[n][r] = 0;
       end
+      for (int j = 0; j < symbol_slots; j++) begin
+        slot_len[n][j] = 0;
+      end
+      extra_count[n] = 0;
+      extra_next[n]  = 0;
     end
   endtask
 
@@ -2058,6 +2090,351 @@ module bw_tb;
     end
   endtask
 
+  // timer: the symbol timer of channel 0 with no traffic, so every window
+  // carries zeros. The first strobe comes long before the cut of A+1, two
+  // misplaced strobes in a row then unalign the timer, and strobe 2 takes A
+  // across the end of frame 255. Channel 1 gets strobes without a load, and
+  // channels 2 and 3 stay idle.
+  localparam int EARLY_AFTER   = 1500;
+  localparam int MISPLACED_AT  = 800;
+  localparam int EXTRA_SLOT    = 40;
+  localparam int LATE_FIRST    = 40;
+
+  task automatic add_extra_strobe(input int n, input int cycle, input int slot, input int length,
+                                  input int seen);
+    extra_cycle[n][extra_count[n]] = cycle;
+    extra_slot[n][extra_count[n]]  = slot;
+    extra_count[n]++;
+    slot_len[n][slot]       = length;
+    win_class[n][slot]      = CHECK_ZERO;
+    win_expect_len[n][slot] = seen;
+  endtask
+
+  task automatic air_check(input int n, input int index, input string when);
+    reg_check(channel_reg(n, CH_AIR), 32'hFF_FFFF, tag_to_air(tag_of(index)),
+              $sformatf("AIR%0d %s", n, when));
+  endtask
+
+  task automatic run_timer();
+    int second;
+    clear_expectations();
+    air_start   = 32'hFF904C;
+    strobes_run = 2;
+    msg_total   = 0;
+    sender_msg  = 0;
+    beat_top    = 0;
+    fill_expected_lengths();
+    win_class[0][1] = CHECK_ZERO;
+    for (int j = 1; j <= strobes_run; j++) begin
+      strobe_live[1][j] = 0;
+    end
+
+    reg_write(channel_reg(0, CH_AIR), air_start);
+    air_ack_ns[0] = $realtime;
+    air_done_ns   = $realtime;
+    plan_lane(0, air_ack_ns[0] + EARLY_AFTER * SMP_NS, 1, strobes_run);
+    plan_lane(1, air_ack_ns[0] + 5000.0, 1, strobes_run);
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h1, "CH_STATUS0 after the load");
+
+    // Misplaced strobes in window 1
+    second = strobe_cycle[0][1] + 2 * MISPLACED_AT;
+    win_expect_len[0][1] = MISPLACED_AT;
+    add_extra_strobe(0, strobe_cycle[0][1] + MISPLACED_AT, EXTRA_SLOT, symbol_len(2),
+                     MISPLACED_AT);
+    add_extra_strobe(0, second, EXTRA_SLOT + 1, symbol_len(2), strobe_cycle[0][2] - second);
+
+    // Strobe 1 before the cut of A+1 is taken, as the timer is unaligned
+    wait_until(strobe_ns(0, 1) + 3000.0);
+    air_check(0, 1, "after a strobe before the cut");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after a strobe before the cut");
+
+    wait_until(strobe_ns(0, 1) + MISPLACED_AT * SMP_NS + 2000.0);
+    counter_check(0, CH_STROBE_MISPLACED, 1, "STROBE_MISPLACED after one misplaced strobe");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after one misplaced strobe");
+    air_check(0, 1, "after a misplaced strobe");
+
+    wait_until(lane_origin_ns[0] + second * SMP_NS + 2000.0);
+    counter_check(0, CH_STROBE_MISPLACED, 2, "STROBE_MISPLACED after two misplaced strobes");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h1, "CH_STATUS0 after two misplaced strobes in a row");
+    air_check(0, 1, "after two misplaced strobes");
+
+    // Strobe 2 realigns the timer and takes A into frame 0
+    wait_until(strobe_ns(0, 2) + 2000.0);
+    air_check(0, 2, "after the realigning strobe, in frame 0");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after the realigning strobe");
+
+    check_windows(1, 1);
+    check_windows(EXTRA_SLOT, EXTRA_SLOT + 1);
+    counter_check(0, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    counter_check(0, CH_STROBE_MISPLACED, 2, "STROBE_MISPLACED");
+    reg_check(channel_reg(1, CH_STATUS), 32'h3, 32'h0, "CH_STATUS1 with strobes and no load");
+    counter_check(1, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+    counter_check(1, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    counter_check(1, CH_UNDERFLOW, 0, "UNDERFLOW");
+    counter_check(1, CH_SYM_ABANDONED, 0, "SYM_ABANDONED");
+    counter_check(1, CH_SYM_DONE, 0, "SYM_DONE");
+  endtask
+
+  // unaligned: the two rules of an unaligned timer. Strobe 1 comes long
+  // before the cut of A+1, which frees that buffer and abandons its symbol.
+  // After a reload, strobe 2 comes 40 lane cycles after the point where an
+  // aligned timer would replace it, and must be taken where it falls.
+  task automatic run_unaligned();
+    real reload;
+    clear_expectations();
+    air_start   = 32'h2B5041;
+    strobes_run = 2;
+    msg_total   = 0;
+    sender_msg  = 0;
+    beat_top    = 0;
+    fill_expected_lengths();
+    win_class[0][1] = CHECK_ZERO;
+    reg_write(channel_reg(0, CH_AIR), air_start);
+    air_ack_ns[0] = $realtime;
+    air_done_ns   = $realtime;
+    plan_lane(0, air_ack_ns[0] + EARLY_AFTER * SMP_NS, 1, strobes_run);
+
+    wait_until(strobe_ns(0, 1) + 3000.0);
+    air_check(0, 1, "after a strobe before the cut");
+    counter_check(0, CH_SYM_ABANDONED, 1, "SYM_ABANDONED after a strobe before the cut");
+
+    reg_write(channel_reg(0, CH_AIR), tag_to_air(tag_of(1)));
+    reload = $realtime;
+    strobe_cycle[0][2] = $rtoi((reload + (symbol_period(1) - 16) * core_ns - lane_origin_ns[0]) / SMP_NS)
+                         + 1 + LATE_FIRST;
+    wait_until(strobe_ns(0, 2) - 300.0);
+    air_check(0, 1, "before the late strobe");
+    counter_check(0, CH_STROBE_MISSING, 0, "STROBE_MISSING before the late strobe");
+    wait_until(strobe_ns(0, 2) + 2000.0);
+    air_check(0, 2, "after the late strobe");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after the late strobe");
+    counter_check(0, CH_STROBE_MISSING, 0, "STROBE_MISSING after the late strobe");
+    check_windows(1, 1);
+  endtask
+
+  // registers: the register map away from the named registers, a master that
+  // lowers cfg_req late, cfg_rst_n in a twiddle write that waits for a
+  // running transform, a packet shorter than the headers, a strobe across a
+  // subframe, and a scan flush
+  localparam int  HOLD_CYCLES   = 5;
+  localparam int  SCAN_FLUSH    = 2600;
+  localparam int  SCAN_CHAINS   = 28;
+  localparam int  TWIDDLE_ENTRY = 300;
+
+  logic [11:0] unmapped [16] = '{12'h003, 12'h00E, 12'h00F, 12'h010, 12'h0FF, 12'h10C,
+                                 12'h10F, 12'h13E, 12'h140, 12'h1FF, 12'h240, 12'h3FF,
+                                 12'h600, 12'h7FF, 12'h800, 12'hFFF};
+
+  task automatic reg_access_held(input bit write, input logic [11:0] addr,
+                                 input logic [31:0] wdata, input int hold,
+                                 output logic [31:0] rdata);
+    int cycles;
+    wait (!cfg_busy);
+    cfg_busy = 1;
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    cfg_req   = 1;
+    cycles    = 0;
+    while (cfg_ack !== 1'b1) begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (cycles > ACCESS_LIMIT) begin
+        stop_run($sformatf("no cfg_ack within %0d cfg_clk cycles for a held access to 0x%03h",
+                           ACCESS_LIMIT, addr));
+      end
+    end
+    rdata = cfg_rdata;
+
+    // Acknowledge and read data stay while the request is held
+    for (int k = 0; k < hold; k++) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b1) begin
+        error($sformatf("cfg_ack fell %0d cycles into a held request to 0x%03h", k + 1, addr));
+      end else if (!write && cfg_rdata !== rdata) begin
+        error($sformatf("cfg_rdata changed from 0x%08h to 0x%08h while cfg_ack was 1",
+                        rdata, cfg_rdata));
+      end
+    end
+    cfg_req = 0;
+    cycles  = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (cycles > ACCESS_LIMIT) begin
+        stop_run($sformatf("cfg_ack stuck at 1 after a held access to 0x%03h", addr));
+      end
+    end
+    cfg_busy = 0;
+  endtask
+
+  task automatic scan_flush();
+    logic [SCAN_CHAINS-1:0] settled;
+    logic [SCAN_CHAINS-1:0] previous;
+    int                     changes [SCAN_CHAINS];
+    for (int n = 0; n < lanes; n++) begin
+      valid_check[n] = 0;
+    end
+    test_mode = 1;
+    scan_en   = 1;
+    scan_in   = '0;
+    repeat (SCAN_FLUSH) @(negedge scan_clk);
+    settled = scan_out;
+    if ($isunknown(settled)) begin
+      error($sformatf("scan_out is 0x%07h after a flush with zeros", settled));
+    end
+
+    // Every chain holds at most 2,500 flops, so each output turns exactly once
+    scan_in  = '1;
+    previous = settled;
+    foreach (changes[i]) changes[i] = 0;
+    repeat (SCAN_FLUSH) begin
+      @(negedge scan_clk);
+      for (int i = 0; i < SCAN_CHAINS; i++) begin
+        if (scan_out[i] !== previous[i]) begin
+          changes[i]++;
+        end
+      end
+      previous = scan_out;
+    end
+    for (int i = 0; i < SCAN_CHAINS; i++) begin
+      if (changes[i] != 1) begin
+        error($sformatf("scan_out[%0d] changed %0d times after scan_in[%0d] rose, expected once",
+                        i, changes[i], i));
+      end
+    end
+    scan_en   = 0;
+    scan_in   = '0;
+    test_mode = 0;
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    bit acked;
+    real cut;
+    clear_expectations();
+
+    // Unmapped addresses read 0, and writes to them and to read-only
+    // registers change nothing
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i], 32'hFFFF_FFFF, 0, "unmapped address");
+    end
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_MSG_RX, 32'h1234);
+    reg_write(REG_SEC_TRUNC, 32'h4321);
+    reg_write(channel_reg(1, CH_STATUS), 32'h3);
+    reg_write(channel_reg(2, CH_SEC_ADMIT), 32'h55);
+    reg_write(channel_reg(3, CH_XFORM_MAX), 32'h77);
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i], 32'hFFFF_FFFF, 0, "unmapped address after a write");
+    end
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_check(REG_CTRL, 32'hF, 0, "CTRL");
+    reg_check(REG_GAIN, 32'h001F_FFFF, GAIN_RESET, "GAIN");
+    for (int n = 0; n < lanes; n++) begin
+      reg_check(REG_EAXC + 12'(n), 32'hFFFF, 32'(n), $sformatf("EAXC%0d", n));
+      reg_check(channel_reg(n, CH_AIR), 32'hFF_FFFF, 0, $sformatf("AIR%0d", n));
+    end
+    reg_check(REG_MSG_RX, 32'hFFFF, 0, "MSG_RX after a write");
+    reg_check(REG_SEC_TRUNC, 32'hFFFF, 0, "SEC_TRUNC after a write");
+    reg_check(channel_reg(1, CH_STATUS), 32'h3, 0, "CH_STATUS1 after a write");
+    counter_check(2, CH_SEC_ADMIT, 0, "SEC_ADMIT after a write");
+    counter_check(3, CH_XFORM_MAX, 0, "XFORM_MAX after a write");
+
+    // A master that keeps cfg_req up after cfg_ack
+    reg_access_held(0, REG_ID, '0, HOLD_CYCLES, value);
+    if (value !== ID_VALUE) begin
+      error($sformatf("ID read with a held request returned 0x%08h", value));
+    end
+    reg_access_held(1, REG_EAXC, 32'h0ABC, HOLD_CYCLES + 1, value);
+    reg_access_held(0, REG_EAXC, '0, HOLD_CYCLES - 2, value);
+    if (value[15:0] !== 16'h0ABC) begin
+      error($sformatf("EAXC0 written with a held request reads 0x%04h", value[15:0]));
+    end
+    reg_write(REG_EAXC, 32'h0);
+
+    // Packet of 7 bytes, which ends inside the headers
+    packet.delete();
+    packet.push_back(8'h10);
+    packet.push_back(8'h00);
+    packet.push_back(8'h00);
+    packet.push_back(8'h20);
+    for (int k = 0; k < 3; k++) begin
+      packet.push_back(8'h00);
+    end
+    queue_packet($realtime + 100.0);
+    wait_sender_done(2000.0);
+    #(500.0);
+    reg_check(REG_MSG_DROP_FORMAT, 32'hFFFF, 1, "MSG_DROP_FORMAT after a 7-byte packet");
+    reg_check(REG_MSG_RX, 32'hFFFF, 0, "MSG_RX after a 7-byte packet");
+
+    // cfg_rst_n at several points of twiddle writes made while channel 0
+    // transforms; each entry keeps its old value or takes the new one
+    old_entry = 32'h1357_2468;
+    reg_write(REG_TWIDDLE + TWIDDLE_ENTRY, old_entry);
+    reg_check(REG_TWIDDLE + TWIDDLE_ENTRY, 32'hFFFF_FFFF, old_entry, "TWIDDLE300");
+    air_start = 32'h0A304D;
+    reg_write(channel_reg(0, CH_AIR), air_start);
+    air_ack_ns[0] = $realtime;
+    plan_lane(0, air_ack_ns[0] + (symbol_period(0) - 16) * core_ns, 1, 1);
+    cut = air_ack_ns[0] + (symbol_period(0) - CUT_LEAD) * core_ns;
+    wait_until(cut + 500.0);
+    for (int k = 2; k <= 32; k *= 2) begin
+      new_entry = old_entry ^ 32'(k * 'h0101_0101);
+      fork
+        reg_access(1, REG_TWIDDLE + TWIDDLE_ENTRY, new_entry, value, acked);
+        begin
+          @(posedge cfg_req);
+          repeat (k) @(negedge cfg_clk);
+          #(1.3);
+          pulse_cfg_reset(CFG_RESET_NS);
+        end
+      join
+      reg_read(REG_TWIDDLE + TWIDDLE_ENTRY, value);
+      if (acked && value !== new_entry) begin
+        error($sformatf("cfg_rst_n %0d cycles into a twiddle write: acknowledged entry reads 0x%08h, expected 0x%08h",
+                        k, value, new_entry));
+      end else if (value !== new_entry && value !== old_entry) begin
+        error($sformatf("cfg_rst_n %0d cycles into a twiddle write: entry reads 0x%08h, neither 0x%08h nor 0x%08h",
+                        k, value, old_entry, new_entry));
+      end
+      reg_write(REG_TWIDDLE + TWIDDLE_ENTRY, new_entry);
+      reg_check(REG_TWIDDLE + TWIDDLE_ENTRY, 32'hFFFF_FFFF, new_entry, "TWIDDLE300 written again");
+      old_entry = new_entry;
+    end
+    reg_check(channel_reg(0, CH_STATUS), 32'h1, 32'h1, "CH_STATUS0 after the twiddle writes");
+
+    // Strobe 1 takes A from the last symbol of subframe 3 to subframe 4
+    wait_until(strobe_ns(0, 1) + 2000.0);
+    air_check(0, 1, "after a strobe across a subframe");
+
+    // Scan flush, then every reset, since the flush leaves the state undefined
+    scan_flush();
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      pulse_fh_reset(FH_RESET_NS);
+      pulse_cfg_reset(CFG_RESET_NS);
+      pulse_lane_reset(0, SMP_RESET_NS);
+      pulse_lane_reset(1, SMP_RESET_NS);
+      pulse_lane_reset(2, SMP_RESET_NS);
+      pulse_lane_reset(3, SMP_RESET_NS);
+    join
+    for (int n = 0; n < lanes; n++) begin
+      valid_check[n] = 1;
+    end
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the scan flush");
+    reg_check(REG_MSG_DROP_FORMAT, 32'hFFFF, 0, "MSG_DROP_FORMAT after the scan flush");
+    reg_check(REG_CTRL, 32'hF, 0, "CTRL after the scan flush");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 0, "CH_STATUS0 after the scan flush");
+    #(2000.0);
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -2087,6 +2464,7 @@ module bw_tb;
     stall_run     = 0;
     stall_longest = 0;
     stall_total   = 0;
+    scan_watch    = 0;
     clear_expectations();
     for (int n = 0; n < lanes; n++) begin
       lane_quiet_ns[n] = 1000.0;
@@ -2108,6 +2486,7 @@ module bw_tb;
 
     start_resets();
     stall_ignore_until_ns = $realtime + 100.0;
+    scan_watch = 1;
     check_after_reset();
 
     case (test_name)
@@ -2124,6 +2503,9 @@ module bw_tb;
       "rotation": run_rotation();
       "finding10": run_finding10();
       "reload":   run_reload();
+      "timer":    run_timer();
+      "unaligned": run_unaligned();
+      "registers": run_registers();
       default:    stop_run($sformatf("unknown test %s", test_name));
     endcase
     report_backpressure();
