@@ -7,7 +7,7 @@ SHELL    := /bin/bash
 BUILD    ?= build
 SIGNOFF  ?= signoff
 
-.PHONY: all lint bench bench-mutants ci
+.PHONY: all lint bench bench-mutants coverage ci signoff signoff-channel signoff-top signoff-scripts
 
 all: bench
 
@@ -26,7 +26,24 @@ bench:
 	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 bench-mutants:
-	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
 
 # Everything that CI runs
 ci: bench-mutants ci-flow ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels, from RTL to GDS
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 6
+
+signoff: signoff-channel signoff-top signoff-scripts
+
+signoff-channel: channel-abstract
+	$(SIGNOFF) run signoff/bw_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bw_channel
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/bw_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bw_top

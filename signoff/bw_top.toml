@@ -39,7 +39,7 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
-# The channel partition as placed, until its routed views exist
+# The routed channel partition: abstract, GDS and one timing view per corner
 [[macro]]
 name = "bw_channel"
 lef  = "build/bw_channel/results/asap7/bw_channel/base/bw_channel.lef"

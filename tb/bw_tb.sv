@@ -688,6 +688,18 @@ module bw_tb;
 
   bit scan_watch;
 
+  // The scan inputs toggle at random whenever test_mode is 0. The functional
+  // SDC declares the paths from scan_in false, and every functional check of
+  // every run then shows that they carry nothing.
+  logic [31:0] scan_random;
+
+  always @(negedge scan_clk) begin
+    if (!test_mode) begin
+      scan_random = $urandom;
+      scan_in <= scan_random[27:0];
+    end
+  end
+
   always @(negedge cfg_clk) begin
     if (scan_watch && !test_mode && scan_out !== '0) begin
       error($sformatf("scan_out is 0x%07h while test_mode is 0", scan_out));

@@ -151,6 +151,13 @@ for {set chain 0} {$chain < 28} {incr chain} {
   set_output_delay {*}$edge -min 0.0     [get_ports "scan_out\[$chain\]"]
 }
 
+# scan_in reaches only the SI pins of scan flops and the scan_out gates,
+# neither of which is selected with scan_en and test_mode at 0. The SI setup
+# arc has no condition, so without this the timer would time the partition
+# chains' inputs across the die in this mode. The testbench drives scan_in at
+# random through every functional run.
+set_false_path -from [get_ports {scan_in[*]}]
+
 set core_test [expr {0.3 * $core_period}]
 set_input_delay {*}$core_edge -max $core_test [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -min 0.0        [get_ports {test_mode scan_en}]

@@ -8,9 +8,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(BW_SDC_FILE)
 
-# scan_en is freed from here on, so that its net is buffered and the shift
-# paths get hold repair. The sign-off modes hold it again.
+# scan_en is freed from here on, so that its net is buffered. It is constant
+# in both sign-off modes, so its own paths are not repaired.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design_helper
 repair_timing_helper
 detailed_placement
