@@ -275,6 +275,9 @@ module bw_buffer_ctrl
 
   assign air_symbol = air_fields[3:0];
 
+  // A FILL buffer that an advance of A frees (rule 6)
+  logic [BUFFERS-1:0] leaving;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       air_advance            <= 1'b0;
@@ -301,7 +304,6 @@ module bw_buffer_ctrl
   logic [BUFFERS-1:0] is_fill;
   logic [BUFFERS-1:0] holds_next1;
   logic [BUFFERS-1:0] sop_match;
-  logic [BUFFERS-1:0] leaving;
   logic               two_free;
   logic [1:0]         first_free;
   logic [1:0]         second_free;

@@ -5,7 +5,7 @@
 
 FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
-CHANNEL_DIR := $(PROJECT_DIR)/build/bw_channel/results/asap7/bw_channel/base
+CHANNEL_DIR ?= $(PROJECT_DIR)/build/bw_channel/results/asap7/bw_channel/base
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = bw_top
