@@ -47,3 +47,29 @@ signoff-channel: channel-abstract
 
 signoff-top: top-final
 	$(SIGNOFF) run signoff/bw_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bw_top
+
+# Project checks of what the sign-off command does not measure. Each one runs
+# even when an earlier one fails, and the target fails if any did.
+OPENROAD_ONE = openroad -no_init -no_splash -exit -threads 1
+FLAT_CASES  := func.slow func.fast scan_shift.slow scan_shift.fast
+
+signoff-scripts:
+	mkdir -p $(BUILD)/flat $(BUILD)/reports
+	status=0; \
+	TARGETS_ODB=$(CHANNEL_RESULTS)/2_floorplan.odb $(OPENROAD_ONE) scripts/report_targets.tcl || status=1; \
+	TARGETS_ODB=$(CHANNEL_RESULTS)/6_final.odb $(OPENROAD_ONE) scripts/report_targets.tcl || status=1; \
+	TARGETS_ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD_ONE) scripts/report_targets.tcl || status=1; \
+	python3 scripts/check_ir.py --channel $(BUILD)/signoff/bw_channel --top $(BUILD)/signoff/bw_top || status=1; \
+	for case in $(FLAT_CASES); do \
+	  MODE=$${case%.*} CORNER=$${case#*.} openroad -no_init -no_splash -exit -threads 4 \
+	    -log $(BUILD)/flat/$$case.timing.log scripts/flat_timing.tcl || status=1; \
+	  MODE=$${case%.*} CORNER=$${case#*.} openroad -no_init -no_splash -exit -threads 4 \
+	    -log $(BUILD)/flat/$$case.skew.log scripts/clock_skew.tcl || status=1; \
+	done; \
+	python3 scripts/scan_shift_sim.py --level bw_channel --netlist $(CHANNEL_RESULTS)/6_final.v \
+	  --chains $(CHANNEL_RESULTS)/scan_chains.json || status=1; \
+	python3 scripts/scan_shift_sim.py --level bw_top --netlist $(TOP_RESULTS)/6_final.v \
+	  --chains $(TOP_RESULTS)/scan_chains.json --channel-netlist $(CHANNEL_RESULTS)/6_final.v \
+	  --channel-chains $(CHANNEL_RESULTS)/scan_chains.json || status=1; \
+	python3 scripts/four_state_sim.py || status=1; \
+	exit $$status

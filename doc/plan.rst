@@ -312,14 +312,22 @@ most 83 ps, against limits of 80 and 100 ps.
 5.3 Trees
 ---------
 
-``core_clk`` is built as a planned trunk from its port and test multiplexer
-down the middle channel to the partition row, with a tap for each partition's
-clock pin. The macros of each tier hang on a separate branch whose delay is
-set from the partition's insertion as its abstract gives it, so that they meet
-the lead, and the top's registers hang on a branch balanced to their window.
-The macros' clock pins are disconnected before the tool's tree and connected to
-their branches after it. Insertion at every core_clk sink is planned at about
-320 ps and at most 350 ps.
+Each level's trees are built by the tool's tree builder with BUFx12 buffers
+on an M5 clock-wire estimate, because the platform's default estimate of 51
+ohm/um (M5 has 19) makes the builder add levels. In the partition the
+builder puts the engine's clock gate on a short branch of its own and builds
+the 2,006 gated flops below it as a separate tree.
+
+At the top, each partition's clock pin is a macro sink whose insertion is the
+``max_clock_tree_path`` of its timing view, so the builder balances the
+partition pins against the top's registers by the partition's own insertion.
+The SRAM clock pins are taken off before the tree is built and hung
+afterwards on the register tree of their own clock, one level above the
+leaves and on the net nearest each macro, so that they lead the registers by
+about one leaf buffer's delay. The lead that this gives is measured by
+``scripts/clock_skew.tcl`` against the plan's 40 ps. The specification limits
+the insertion at every core_clk sink, partition registers included, to 595
+ps. The plan's aim of about 320 ps is not a limit.
 
 ``scan_clk`` enters at the north middle beside ``core_clk``. It is balanced at
 the sinks, not at the test multiplexers. The core multiplexer is fed directly,

@@ -25,8 +25,8 @@ TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/bw_top/config.mk WORK_H
 
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final channel-abstract channel-report channel-early channel-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-early top-clean
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-eco channel-final channel-abstract channel-report channel-early channel-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report top-early top-clean
 .PHONY: check-floorplan top-check ci-flow
 
 # ----------------------------------------------------------------------------
@@ -48,8 +48,13 @@ channel-cts: channel-place
 channel-route: channel-cts
 	$(CHANNEL_ORFS) route
 
-channel-final: channel-route
-	$(CHANNEL_ORFS) finish
+# The ECO stage repairs what routing left against extracted parasitics, and
+# finish then reads its database
+channel-eco: channel-route
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+channel-final: channel-eco
+	$(CHANNEL_ORFS) do-finish
 
 # One session per corner, so the fast view does not take the slow clock-to-output
 channel-abstract: channel-final
@@ -86,8 +91,11 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
-top-final: top-route
-	$(TOP_ORFS) finish
+top-eco: top-route
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+top-final: top-eco
+	$(TOP_ORFS) do-finish
 
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place

@@ -22,6 +22,7 @@ export SDC_FILE           = $(FLOW_DIR)/bw_channel.func.sdc
 
 # ORFS unsets SDC_FILE before the clock tree hook, which reads it again
 export BW_SDC_FILE        = $(FLOW_DIR)/bw_channel.func.sdc
+export BW_PROJECT_DIR     = $(PROJECT_DIR)
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -80,6 +81,13 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 export SCAN_CHAIN_CLOCKS      = core_clk core_clk core_clk core_clk smp_clk
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Per-layer capacity for global routing only (run channel_route)
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -6,7 +6,8 @@
 # The tree builder puts SRAMs and partitions on one macro tree, which clocks
 # the SRAMs well before the registers. Their clock pins are therefore taken
 # off before the tree is built and hung afterwards on the register tree of
-# their own clock, MACRO_CLOCK_LEVELS levels above the leaves, nearest the pin.
+# their own clock, MACRO_CLOCK_LEVELS levels above the leaves, nearest the pin,
+# each through a buffer of its own.
 # That makes them lead the partition registers, as the clock plan asks.
 
 namespace eval macro_clocks {
@@ -74,8 +75,9 @@ proc macro_clocks::tree_nets {root} {
 
 proc macro_clocks::reconnect {levels} {
   variable saved
-  set block [ord::get_db_block]
-  set count 0
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set count  0
   foreach entry $saved {
     lassign $entry inst_name pin net_name
     set inst  [$block findInst $inst_name]
@@ -116,8 +118,31 @@ proc macro_clocks::reconnect {levels} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
+    # Each macro gets a buffer of its own at the tree net's driver, so that
+    # the tree buffer sees one small load and the new buffer drives the
+    # wire to the macro
+    set driver ""
+    foreach candidate [$best getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] ok bx by
+    } else {
+      set bx $px
+      set by $py
+    }
+    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
+    set net    [odb::dbNet_create $block "macro_clock_net_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
     incr count
   }
-  puts "macro_clocks: $count macro clock pins hung $levels levels above the leaves"
+  global_connect
+  puts "macro_clocks: $count macro clock pins hung $levels levels above the leaves, each through its own $::env(MACRO_CLOCK_BUFFER)"
 }

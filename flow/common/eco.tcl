@@ -15,6 +15,7 @@ read_sdc $::env(BW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+remove_fillers
 
 # Extracted parasitics for every corner
 proc read_extracted {name} {
@@ -92,6 +93,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 read_extracted eco_after
 puts "eco: after"

@@ -13,18 +13,23 @@ set stem   $::env(VIEW_SOURCE)
 
 read_db $::env(RESULTS_DIR)/$stem.odb
 
-# A routed source is timed through its tree with extracted parasitics
-set routed [file exists $::env(RESULTS_DIR)/$stem.spef]
-if {$routed} {
+# A source with a tree is timed through it, with extracted parasitics once
+# it is routed and estimated ones before
+set has_tree [regexp {^[456]_} $stem]
+set routed   [file exists $::env(RESULTS_DIR)/$stem.spef]
+if {$has_tree} {
   set ::clock_tree_built 1
 }
 set ::bw_view_model 1
 read_sdc $::env(BW_SDC_FILE)
-if {$routed} {
+if {$has_tree} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(RESULTS_DIR)/$stem.spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(BW_PROJECT_DIR)/flow/common/pre_cts.tcl
   estimate_parasitics -placement
 }
 

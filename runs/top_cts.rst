@@ -1,0 +1,49 @@
+..
+   ===========================================================================
+   top_cts.rst
+   Top clock tree with the SRAM clocks held off the builder
+   ===========================================================================
+
+Top clock tree with the SRAM clocks held off the builder
+========================================================
+
+The top was placed at commit 5487251 and its tree was built against the
+partition's views from the partition's own tree (``4_cts``, estimated
+parasitics), whose ``max_clock_tree_path`` reads 265 ps (rise) at SS and
+160 ps at FF on ``core_clk``. The 60 SRAM and register-file clock pins were
+taken off before the builder ran (``flow/bw_top/macro_clocks.tcl``), so the
+builder saw the four partition pins as macro sinks and 4,761 registers on
+``core_clock``.
+
+First attempt
+-------------
+
+Reconnecting the SRAM pins after the tree changed nets whose parasitics had
+been estimated, and the repair that followed stopped at once::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The parasitics are now estimated again after the pins are reconnected.
+
+Second attempt
+--------------
+
+Each SRAM clock pin was hung on the tree net one level above the leaves that
+lay nearest the macro. Most macros of a tier found the same net, so up to
+fourteen macros and their wire hung on one buffer. The macros were clocked
+far behind the partition registers, and repair after the tree could not
+recover::
+
+   0* | ... | -513.322 | ... | 2863 | u_channel3/buf2_2_rd[2]
+   final |       7 |   15103 |  0 | +0.8% | -583.924 | -1600648.375 | u_ch3_buf1_0.u_macro/wd_in[12]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Setup missed by 513 ps on the read data into the partitions and hold by
+584 ps on the macro write data, both from the same late macro clock.
+
+Change
+------
+
+Each macro now gets a BUFx4 of its own, placed at the driver of the tree net
+two levels above the leaves nearest it, so a tree buffer sees one small load
+and the new buffer drives the wire to its macro.
