@@ -101,3 +101,9 @@ export MACRO_CLOCK_LEVELS     = 2
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+
+# Hold repair after the tree ran out of buffers at 15,115 with the macro
+# write pins still 117 ps short (run top_cts), so the top repairs setup only
+# until its macro clocks lead as planned
+export BW_SETUP_ONLY          = 1
+export SKIP_INCREMENTAL_REPAIR = 1

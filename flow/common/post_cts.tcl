@@ -13,6 +13,11 @@ read_sdc $::env(BW_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design_helper
-repair_timing_helper
+if {[info exists ::env(BW_SETUP_ONLY)] && $::env(BW_SETUP_ONLY)} {
+  # Hold is left to sign-off's report and the ECO stage (run top_cts)
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
