@@ -47,3 +47,21 @@ Change
 Each macro now gets a BUFx4 of its own, placed at the driver of the tree net
 two levels above the leaves nearest it, so a tree buffer sees one small load
 and the new buffer drives the wire to its macro.
+
+Third attempt
+-------------
+
+With a buffer for each macro two levels above the leaves, setup after the
+tree was met but for 13 endpoints (the raw ``core_rst_n`` into its
+synchronizer's reset pins, -188.6 ps), and hold repair again ran out of
+buffers with the macro write pins 117 ps short::
+
+   final |  0 | 15115 | 0 | +0.8% | -116.800 | -89591.219 | u_ch1_buf0_2.u_macro/wd_in[96]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The macros are still clocked well after the partition registers that write
+them, so hold repair alone cannot close the write paths. For the first full
+pass the top repairs setup only after the tree (``BW_SETUP_ONLY``) and skips
+the repair after global routing, and its hold misses are left for sign-off
+to report. The macro branch needs to be built as the plan says, from the
+partition's measured insertion, before the top's hold can close.

@@ -30,6 +30,12 @@ foreach inst [$block getInsts] {
 set channel 0
 foreach origin [partition_origins] {
   lassign $origin x y
+
+  # The partition's pins lie on its own routing tracks, so its origin goes on
+  # a common multiple of the vertical (0.036, 0.048) and horizontal (0.048,
+  # 0.064) pitches, or the top finds no access point on them
+  set x [snap $x 0.144]
+  set y [snap $y 0.192]
   place_macro -macro_name u_channel$channel -location [list $x $y] -orientation R0
 
   set north [snap [expr {$y + $height + $::tier_clearance}] 0.270]

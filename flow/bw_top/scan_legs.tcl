@@ -18,7 +18,7 @@ set scan_legs {
   u_smp_clk_mux2 smp_clk2
   u_smp_clk_mux3 smp_clk3
 }
-set leg_cell  BUFx2_ASAP7_75t_R
+set ::scan_leg_cell BUFx2_ASAP7_75t_R
 set leg_probe 4
 
 # Mean register arrival of a clock at the slow corner, in ps
@@ -51,7 +51,7 @@ proc add_leg_buffers {pin count tag} {
   set dbu [$block getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
     set index [incr ::scan_leg_count]
-    insert_buffer -buffer_cell $::leg_cell -load_pins [list $pin] \
+    insert_buffer -buffer_cell $::scan_leg_cell -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name scan_leg_$index -net_name scan_leg_net_$index
   }
