@@ -69,8 +69,8 @@ The table lists every finding.
      - The partition's pins of a pair are spread on M3 and M5 over the pair's
        whole width, and the top lifts the nets over the macros on M5 to M7.
      - partition pin placement script (``flow/bw_channel/pins.tcl``), the
-       floorplan check in CI (pin sides and layers), top-level global route
-       (not run yet)
+       floorplan check in CI (pin sides and layers), partition global route
+       (run ``channel_route``). The top's global route has not completed yet.
    * - 5
      - Macros 60 ps ahead of the partition registers and top registers 15 ps
        after them gave a top spread of 75 ps before the top's own spread, and
@@ -79,15 +79,17 @@ The table lists every finding.
      - Lead of 40 ps within 8 at SS (about 22 within 5 at FF), top registers
        -25 to +5 ps, partition registers within 60 ps, partition means within
        10 ps, one or two delay cells per macro input pin.
-     - skew and insertion script, hold-buffer report by class (not built yet)
+     - ``scripts/clock_skew.tcl`` and the hold-buffer classes of
+       ``scripts/report_targets.tcl``. The top's tree does not meet the lead
+       yet (run ``top_cts``).
    * - 6
      - One source point per bump at a 50-um pitch read 2.7% of drop over the
        macro tiers, against the top's share of 2.0%.
      - high
      - Each bump is given as points along the M9 straps under its 16-um pad,
        and the bump pitch is halved over the tiers if the share is exceeded.
-     - sign-off IR check at both levels and the sum of the levels' drops
-       (not run yet)
+     - sign-off IR check at both levels and ``scripts/check_ir.py``, which
+       sums the levels' drops (partition run; the top has not been run)
    * - 7
      - During and just after ``fh_rst_n`` alone, ``fh_tready`` was 1 and beats
        were lost. ``core_rst_n`` alone reset a Gray pointer by two bits at
@@ -114,8 +116,9 @@ The table lists every finding.
      - medium
      - ``scan_clk`` enters beside ``core_clk``. Finding 16 changes how its
        distribution is balanced.
-     - skew and insertion script in scan_shift, scan shift simulation (not
-       built yet)
+     - ``scripts/clock_skew.tcl`` in scan_shift and
+       ``scripts/scan_shift_sim.py`` (partition run; the top has not been
+       routed)
    * - 10
      - The core side's drain rate was overstated for narrow formats, so a
        burst of modulation-compressed messages holds ``fh_tready`` low far
@@ -171,9 +174,8 @@ The table lists every finding.
      - Each synchronizer output passes through two ordinary flops in its
        domain, and every synchronous reset comes from the second, so both
        edges are timed. Reset lengths include these cycles.
-     - testbench run ``finding7``; static timing of the reset paths (not run
-       yet)
-       (twiddle table intact after resets)
+     - testbench run ``finding7`` (twiddle table intact after resets);
+       static timing of the reset paths in the partition's sign-off run
    * - 16
      - Balancing ``scan_clk`` to every test multiplexer pads the core leg on
        top of the planned 320 ps of insertion, which leaves about 30 ps for
@@ -182,4 +184,6 @@ The table lists every finding.
      - ``scan_clk`` is balanced at the sinks, not at the multiplexers. The
        core multiplexer is fed directly, and the smp_clk, fh_clk and cfg_clk
        trees are shortened by the delay of their scan legs.
-     - skew and insertion script in scan_shift (not built yet)
+     - scan-leg delays after the top's tree (``flow/bw_top/scan_legs.tcl``)
+       and ``scripts/clock_skew.tcl`` in scan_shift (the top has not been
+       routed)

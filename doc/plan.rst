@@ -330,11 +330,12 @@ the insertion at every core_clk sink, partition registers included, to 595
 ps. The plan's aim of about 320 ps is not a limit.
 
 ``scan_clk`` enters at the north middle beside ``core_clk``. It is balanced at
-the sinks, not at the test multiplexers. The core multiplexer is fed directly,
-with no padding, and the ``smp_clk``, ``fh_clk`` and ``cfg_clk`` trees are
-shortened by the delay of their scan legs, so that every sink meets 350 ps of
-insertion and the skew limits in shift mode. ``smp_clk<n>`` enters beneath
-partition n and its insertion into the partition stays within 595 ps.
+the sinks, not at the test multiplexers. After the top's tree is built, the
+core multiplexer is fed directly, and the scan input of every other
+multiplexer is delayed by a chain of buffers (``flow/bw_top/scan_legs.tcl``)
+by the difference between the core_clk registers' mean arrival and that
+domain's, at SS. ``smp_clk<n>`` enters beneath partition n and its insertion
+into the partition must stay within 595 ps.
 
 6 Power grid
 ============
