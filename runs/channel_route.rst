@@ -71,3 +71,36 @@ Changes for the next run
   over the whole core.
 
 Detailed routing was not started.
+
+Second and third global routes
+------------------------------
+
+The partition was run again from synthesis (commit 70b14ec) with the
+changes above. Placement reached +1.8 ps of setup slack at SS (placement
+inflation +15.5% against +25.5% before), and repair after the tree buffered
+``scan_en`` (``RSZ-0038 Inserted 394 buffers in 1 nets``), met setup within
+0.07 ps and inserted 1,903 hold buffers.
+
+Global routing at the 20% derating again left overflow, now along the north
+and south edges at x = 60 to 150 um, where the pins of the macro pairs and
+of the twiddle column sit. It stayed near 560 edges from the 15th to the 25th
+extra iteration and was stopped. The derating was then set per layer for
+global routing only (``PRE_GLOBAL_ROUTE_TCL``), and lowered on the vertical
+pin layers M3 and M5.
+
+=====================  ===========  ===========  ===========  ==============
+Run                    M3, M5       M2           M4, M6       Final overflow
+=====================  ===========  ===========  ===========  ==============
+platform               25%          25%          25%          1,208 (stopped)
+all layers             20%          20%          20%          about 560
+                                                              (stopped)
+per layer              10%          20%          15%          50
+per layer              5%           20%          15%          0
+=====================  ===========  ===========  ===========  ==============
+
+The run at 10% ended with ``GRT-0116 Global routing finished with
+congestion``, 16 edges over on M3 and 31 on M5, every one in the outermost
+row of gcells at the pins, and the router suggested 6%. At 5% the route
+converged with no overflow (usage 42.2%, 644,302 um of wire), and repair
+after global routing inserted 110 hold buffers. Detailed routing started
+from that database.

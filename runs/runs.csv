@@ -11,3 +11,4 @@ top_place,bw_top,place,-252.9,-4648,-11.3,,,5020,37307,placed partition views; w
 channel_place_registered,bw_channel,place,21.0,0,0.3,,,8319,60243,edge pins registered; SLVT 22.1%; 6 threads
 top_place_registered,bw_top,place,4.0,0,-11.3,,,5007,37376,registered partition views; worst u_regs to u_channel3 reg_wdata; check_floorplan 0 failures; 5 threads
 channel_route,bw_channel,global_route,17.4,0,,1208,,8604,,stopped at extra iteration 11; band x 80-100 um; scan_en unbuffered; clock pins outside die
+channel_grt_per_layer,bw_channel,global_route,,,,0,,,,M3/M5 derated 5%; 110 hold buffers after global route; commit 6b6bea1
