@@ -41,3 +41,18 @@ its ``scan_in`` through SI and QN to the gate ahead of ``scan_out``. On the
 partition's floorplan database, before stitching, it failed with ``chain 0
 from scan_in[0] reaches no scan flop`` for every chain, and on the stitched
 ``3_3_place_gp`` it passed with every flop on a chain.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim.py`` flushed random data through every chain of the
+partition's netlist after its tree and global route (``5_1_grt``, written
+from the database, hold buffers on the shift paths included), with Verilator
+and cell models read from the Liberty files::
+
+   scan_shift_sim: PASS 5 chains, 8313 flops
+   scan_shift_sim: 356 s
+
+On a netlist with two SI pins reconnected and a chain record with wrong
+lengths it failed every chain and named the first flop off the pattern. The
+top's final netlist does not exist yet.
