@@ -65,3 +65,32 @@ pass the top repairs setup only after the tree (``BW_SETUP_ONLY``) and skips
 the repair after global routing, and its hold misses are left for sign-off
 to report. The macro branch needs to be built as the plan says, from the
 partition's measured insertion, before the top's hold can close.
+
+Latencies after the third attempt
+---------------------------------
+
+The top was placed again with the partitions on the routing pitches and its
+tree rebuilt (commit 6b6bea1 flow, setup-only repair). Clock latencies were
+read from ``4_cts`` with estimated parasitics, midway between early and late
+arrival, in ps.
+
+=================================  ===========  ===========
+Sink                               SS           FF
+=================================  ===========  ===========
+``u_channel1/core_clk`` (earliest) 416.5        256.4
+``u_channel3/core_clk`` (latest)   602.2        429.5
+top registers (sampled)            714 to 776   413 to 471
+SRAM clock pins (sampled)          823 to 905   488 to 560
+=================================  ===========  ===========
+
+The partition pins lie 186 ps apart, and the partition registers (about 265
+ps behind their pin at SS) then span 680 to 870 ps. The SRAMs arrive 80 to
+170 ps after the top registers instead of 40 ps ahead of the partition
+registers, because a macro's own buffer drives 100 to 200 um of wire from a
+tree net that is itself deep in a tree of 735 ps mean insertion. The tool's
+tree is too slow for this die, so the plan's trunk with one tap per
+partition and separate macro branches has to be built by script.
+
+The scan legs were set on this tree (``flow/bw_top/scan_legs.tcl``): 126
+buffers in all, from 12 on ``smp_clk1`` and ``smp_clk2`` to 39 on
+``cfg_clk``, against a core_clk register arrival of 733.5 ps.
