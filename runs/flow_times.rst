@@ -35,3 +35,22 @@ threads, testbench and mutants first) ended with exit code 0 in about 40
 minutes: about 12 for the testbench and mutants, 20 for the partition through
 global placement with the floorplan check, and 8 for the views, the top's
 synthesis and the early sign-off of both levels.
+
+Stages after placement
+----------------------
+
+The stages below were measured in the first full pass (commit 6b6bea1 flow
+settings) on the partition, with other runs sharing the machine.
+
+=====================================  =======  ====================
+Stage (partition)                      Threads  Time
+=====================================  =======  ====================
+Clock tree with repair (``4_1_cts``)   8        about 9 min
+Global route, per-layer derating       8        20 min 20 s
+Detailed route, pass 0                 8        23 min 33 s
+Detailed route, pass 1                 8        about 40 min
+=====================================  =======  ====================
+
+Detailed routing did not finish in the pass, so the time to GDS is not known.
+The top's tree with setup-only repair took 6 to 15 minutes on 6 threads.
+

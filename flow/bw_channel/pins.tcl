@@ -51,7 +51,11 @@ set_io_pin_constraint -region top:$region \
 # Lane pins on the south edge, under the gap beside the twiddle column
 set_io_pin_constraint -region bottom:$region -pin_names [pin_names {dfe_* smp_rst_n}]
 
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+# Other pins keep 1 um clear of the clock pins. A bank pin placed 45 nm from
+# smp_clk had no access point at the top (run top_cts).
+set clock_clear [format "top:%.3f-%.3f" [expr {$middle - 1.5}] [expr {$middle + 1.5}]]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks \
+  -exclude $clock_clear
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
