@@ -104,3 +104,25 @@ row of gcells at the pins, and the router suggested 6%. At 5% the route
 converged with no overflow (usage 42.2%, 644,302 um of wire), and repair
 after global routing inserted 110 hold buffers. Detailed routing started
 from that database.
+
+Detailed routing
+----------------
+
+Detailed routing of that database reported 49,918 violations after pass 0
+(23 min 33 s on 8 threads) and 21,545 after pass 1 (about 40 min). Most
+were on M2 and M3.
+
+===================  =====  =====  =====  =====  =====
+Pass 0 (violations)  M2     M3     M4     M5     M6
+===================  =====  =====  =====  =====  =====
+eolKeepOut           12,603 3,896  2,864  499    27
+Short                5,416  2,625  1,259  288    157
+Recheck              4,589  3,279  1,002  280    35
+Metal Spacing        1,365  2,687  639    92     17
+EOL                  2,756  1,213  522    81     4
+===================  =====  =====  =====  =====  =====
+
+The run was stopped after pass 1 for lack of time in this pass, so no routed
+database, GDS or ECO exists. At two passes an hour the partition needs a
+routing run of several hours, or a lighter M2 load (GRT usage on M2 was
+65.4%, against 42% over all layers).

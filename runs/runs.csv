@@ -12,3 +12,7 @@ channel_place_registered,bw_channel,place,21.0,0,0.3,,,8319,60243,edge pins regi
 top_place_registered,bw_top,place,4.0,0,-11.3,,,5007,37376,registered partition views; worst u_regs to u_channel3 reg_wdata; check_floorplan 0 failures; 5 threads
 channel_route,bw_channel,global_route,17.4,0,,1208,,8604,,stopped at extra iteration 11; band x 80-100 um; scan_en unbuffered; clock pins outside die
 channel_grt_per_layer,bw_channel,global_route,,,,0,,,,M3/M5 derated 5%; 110 hold buffers after global route; commit 6b6bea1
+channel_route,bw_channel,detail_route,0.07,,,0,21545,8792,63810,stopped after pass 1 of detailed routing (49918 then 21545 violations, about 40 min a pass); hold buffers 1.67%
+top_cts,bw_top,cts,,,-584,,,,,macros on one shared tree net; RSZ-0060 at 15115 hold buffers
+top_cts,bw_top,cts,-188.6,,-116.8,,,,38642,own buffer per macro two levels above leaves; RSZ-0060; core_clk insertion 745 ps mean at SS
+top_cts,bw_top,global_route,,,,,,,,DRT-0073 no access point for u_channel0/buf1_0_rd[2]
