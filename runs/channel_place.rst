@@ -49,13 +49,13 @@ Every violating endpoint starts at one of three input pins that the
 partition uses without a register at its edge. Internal paths and the macro
 paths meet timing.
 
-=============  ==========  =========  ======================================  ======
-Start point    Endpoints   WNS (ps)   Worst end point                         Levels
-=============  ==========  =========  ======================================  ======
-``reg_gain``   111         -307.8     ``u_output/prod_hh[0][14]``             18
-``core_rst_n`` 1,503       -269.0     ``u_buffer_ctrl/written_map[364]``      16
-``reg_shift``  6           -113.2     ``u_output/shift_amount[1]``            11
-=============  ==========  =========  ======================================  ======
+===============  ==========  =========  ======================================  ======
+Start point      Endpoints   WNS (ps)   Worst end point                         Levels
+===============  ==========  =========  ======================================  ======
+``reg_gain``     111         -307.8     ``u_output/prod_hh[0][14]``             18
+``core_rst_n``   1,503       -269.0     ``u_buffer_ctrl/written_map[364]``      16
+``reg_shift``    6           -113.2     ``u_output/shift_amount[1]``            11
+===============  ==========  =========  ======================================  ======
 
 * ``reg_gain`` feeds the first partial-product stage of the output gain
   multiplier in ``bw_output`` directly (AND, five XOR/XNOR levels, then the

@@ -112,15 +112,15 @@ Detailed routing of that database reported 49,918 violations after pass 0
 (23 min 33 s on 8 threads) and 21,545 after pass 1 (about 40 min). Most
 were on M2 and M3.
 
-===================  =====  =====  =====  =====  =====
-Pass 0 (violations)  M2     M3     M4     M5     M6
-===================  =====  =====  =====  =====  =====
-eolKeepOut           12,603 3,896  2,864  499    27
-Short                5,416  2,625  1,259  288    157
-Recheck              4,589  3,279  1,002  280    35
-Metal Spacing        1,365  2,687  639    92     17
-EOL                  2,756  1,213  522    81     4
-===================  =====  =====  =====  =====  =====
+===================  ======  ======  ======  ======  ======
+Pass 0 (violations)  M2      M3      M4      M5      M6
+===================  ======  ======  ======  ======  ======
+eolKeepOut           12,603  3,896   2,864   499     27
+Short                5,416   2,625   1,259   288     157
+Recheck              4,589   3,279   1,002   280     35
+Metal Spacing        1,365   2,687   639     92      17
+EOL                  2,756   1,213   522     81      4
+===================  ======  ======  ======  ======  ======
 
 The run was stopped after pass 1 for lack of time in this pass, so no routed
 database, GDS or ECO exists. At two passes an hour the partition needs a

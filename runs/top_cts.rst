@@ -74,14 +74,14 @@ tree rebuilt (commit 6b6bea1 flow, setup-only repair). Clock latencies were
 read from ``4_cts`` with estimated parasitics, midway between early and late
 arrival, in ps.
 
-=================================  ===========  ===========
-Sink                               SS           FF
-=================================  ===========  ===========
-``u_channel1/core_clk`` (earliest) 416.5        256.4
-``u_channel3/core_clk`` (latest)   602.2        429.5
-top registers (sampled)            714 to 776   413 to 471
-SRAM clock pins (sampled)          823 to 905   488 to 560
-=================================  ===========  ===========
+====================================  ===========  ===========
+Sink                                  SS           FF
+====================================  ===========  ===========
+``u_channel1/core_clk`` (earliest)    416.5        256.4
+``u_channel3/core_clk`` (latest)      602.2        429.5
+top registers (sampled)               714 to 776   413 to 471
+SRAM clock pins (sampled)             823 to 905   488 to 560
+====================================  ===========  ===========
 
 The partition pins lie 186 ps apart, and the partition registers (about 265
 ps behind their pin at SS) then span 680 to 870 ps. The SRAMs arrive 80 to
