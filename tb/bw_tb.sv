@@ -1962,7 +1962,8 @@ module bw_tb;
   localparam int  RELOAD_SLACK   = 24;
   localparam int  RELOAD_SAMPLES = 600;
   localparam real RELOAD_LATE_NS = 100.0;
-  localparam real PROBE_NS       = 111.5;
+  localparam real RELOAD_LAST_NS = 150.0;
+  localparam real PROBE_NS       = 160.14;
 
   real reload_ns   [4];
   bit  reload_done [4];
@@ -1988,13 +1989,16 @@ module bw_tb;
     // Probe for A+2 on channel 3. Its header is timed to reach the channel in
     // the first cycle after the reload of AIR3, when rule 1 also acts, so
     // rule 2 must give it the second FREE buffer. The delay holds for this
-    // bench's clock phases and register timing only.
+    // bench's clock phases and register timing only; one cycle earlier the
+    // header meets the load itself.
     build_packet(3, tag_of(4), 'h3E0, 250, 1, 9, 1, 0, -1, -1, 0);
     queue_packet(strobe_ns(3, 2) + PROBE_NS);
 
     // Lanes in strobe order, because one register write takes about 50 ns.
     // Lane 1 is loaded about 12 samples into window 2, so that its sample
     // FIFO is flushed empty at another pointer than on the other lanes.
+    // Lane 3, the last, is loaded 150 ns later still, so that its write no
+    // longer waits on lane 1's and the probe keeps its cycle.
     wait_until(strobe_ns(0, 2) - 2000.0);
     for (int k = 0; k < lanes; k++) begin
       lane = -1;
@@ -2003,7 +2007,8 @@ module bw_tb;
           lane = n;
         end
       end
-      wait_until(strobe_ns(lane, 2) + 20.0 + (lane == 1 ? RELOAD_LATE_NS : 0.0));
+      wait_until(strobe_ns(lane, 2) + 20.0 + (lane == 1 ? RELOAD_LATE_NS : 0.0)
+                 + (lane == 3 ? RELOAD_LAST_NS : 0.0));
       reg_write(channel_reg(lane, CH_AIR), tag_to_air(tag_of(2)));
       reload_ns[lane]   = $realtime;
       reload_done[lane] = 1;
