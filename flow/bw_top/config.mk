@@ -96,9 +96,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 export BW_PROJECT_DIR         = $(PROJECT_DIR)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# SLVT clock buffers, because an LVT stage costs about 35 ps at SS and the
+# top's register tree alone is seven stages deep (run top_trunk)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_LEVELS     = 2
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_STEP         = 18
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 

@@ -1,0 +1,378 @@
+# ============================================================================
+# clock_trunk.tcl
+# Planned core_clk trunk, taps and branches
+# ============================================================================
+
+# The tool's own tree put the partitions, the SRAMs and the top registers of
+# core_clk on one balanced tree and clocked the SRAMs after the registers. The
+# trunk is built here instead, from the root multiplexer along the north strip
+# to a tap above each partition's clock pin. Each tap has four branches: the
+# partition pin, the top registers nearest it, and the north and south macro
+# tiers. The tree builder is then given only the branch nets. After it the
+# branches are padded so that the macros lead the partition's mean register
+# arrival by the plan's 40 ps and the top registers sit 10 ps ahead of it,
+# with the partition's insertion taken from its slow timing view.
+
+namespace eval clock_trunk {
+  variable regions {}
+  variable padding 0
+  variable created 0
+}
+
+# ----------------------------------------------------------------------------
+# Placement helpers
+# ----------------------------------------------------------------------------
+
+proc clock_trunk::add_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  variable created
+  incr created
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net   [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc clock_trunk::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# ----------------------------------------------------------------------------
+# Build, ahead of the tree builder
+# ----------------------------------------------------------------------------
+
+proc clock_trunk::build {} {
+  variable regions
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set buffer $::env(CTS_BUF_LIST)
+
+  # Root and taps
+  set root_mux [$block findInst u_core_clk_mux.u_mux]
+  set root     [output_net $root_mux]
+  lassign [[$root_mux findITerm Y] getAvgXY] ok root_x root_y
+  set root_x [expr {double($root_x) / $dbu}]
+  set die    [$block getDieArea]
+  set trunk_y [expr {double([$die yMax]) / $dbu - 22.0}]
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bw_channel"} {
+      lassign [[$inst findITerm core_clk] getAvgXY] ok px py
+      lappend partitions [list [$inst getName] [expr {double($px) / $dbu}] $inst]
+    }
+  }
+  set partitions [lsort -real -index 1 $partitions]
+  if {[llength $partitions] != 4} {
+    error "clock_trunk: expected 4 partitions, found [llength $partitions]"
+  }
+  set tap_x {}
+  foreach entry $partitions {
+    lappend tap_x [lindex $entry 1]
+  }
+
+  # Sinks of the root before they move
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend sinks $iterm
+  }
+
+  # Trunk: a root buffer, a repeater and a midpoint buffer on each side. The
+  # midpoint drives the branch buffers at its two taps directly, because every
+  # stage costs about 35 ps at the slow corner.
+  set west_mid [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}]
+  set east_mid [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]
+  set trunk [add_buffer clock_trunk_root $buffer $root_x $trunk_y $root]
+  foreach {side mid} [list west $west_mid east $east_mid] {
+    set half [add_buffer clock_trunk_${side}_half $buffer [expr {($root_x + $mid) / 2.0}] $trunk_y $trunk]
+    set mid_net($side) [add_buffer clock_trunk_${side}_mid $buffer $mid $trunk_y $half]
+  }
+
+  # Branches at each tap
+  set regions {}
+  set clock_nets {}
+  for {set n 0} {$n < 4} {incr n} {
+    set x   [lindex $tap_x $n]
+    set tap $mid_net([expr {$n < 2 ? "west" : "east"}])
+    foreach branch {pin registers north south} {
+      set net [add_buffer clock_${branch}_$n $buffer $x $trunk_y $tap]
+      dict set regions $n $branch $net
+      if {$branch ne "pin"} {
+        lappend clock_nets [$net getName]
+      }
+    }
+  }
+
+  # Partition pins
+  for {set n 0} {$n < 4} {incr n} {
+    set iterm [[lindex $partitions $n 2] findITerm core_clk]
+    $iterm disconnect
+    $iterm connect [dict get $regions $n pin]
+  }
+
+  # Top registers and other sinks to the nearest tap
+  set moved 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "bw_channel" || [$inst getName] eq "clock_trunk_root"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok sx sy
+    set sx [expr {double($sx) / $dbu}]
+    set nearest 0
+    for {set n 1} {$n < 4} {incr n} {
+      if {abs($sx - [lindex $tap_x $n]) < abs($sx - [lindex $tap_x $nearest])} {
+        set nearest $n
+      }
+    }
+    $iterm disconnect
+    $iterm connect [dict get $regions $nearest registers]
+    incr moved
+  }
+
+  # core_clk macro pins, taken off the tree builder by macro_clocks, to the
+  # tier branch of the partition under which they stand
+  set kept {}
+  set hung 0
+  foreach entry $::macro_clocks::saved {
+    lassign $entry inst_name pin net_name
+    if {$net_name ne [$root getName]} {
+      lappend kept $entry
+      continue
+    }
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] ok mx my
+    set mx [expr {double($mx) / $dbu}]
+    set my [expr {double($my) / $dbu}]
+    set target ""
+    for {set n 0} {$n < 4} {incr n} {
+      set box [[lindex $partitions $n 2] getBBox]
+      if {$mx * $dbu >= [$box xMin] && $mx * $dbu <= [$box xMax]} {
+        set tier [expr {$my * $dbu > [$box yMax] ? "north" : "south"}]
+        set target [dict get $regions $n $tier]
+      }
+    }
+    if {$target eq ""} {
+      # Macros outside every partition's span (the ingress FIFO read side)
+      # serve top logic, so they hang with the nearest top registers
+      set nearest 0
+      for {set n 1} {$n < 4} {incr n} {
+        if {abs($mx - [lindex $tap_x $n]) < abs($mx - [lindex $tap_x $nearest])} {
+          set nearest $n
+        }
+      }
+      set target [dict get $regions $nearest registers]
+    }
+    $iterm connect $target
+    incr hung
+  }
+  set ::macro_clocks::saved $kept
+
+  # The other clocks keep the tool's tree. Inverters are cloned here so that
+  # their output nets can be named to the builder.
+  repair_clock_inverters
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_\w+_clk_mux\d*\.u_mux$} [$inst getName]] || [$inst getName] eq "u_core_clk_mux.u_mux"} {
+      continue
+    }
+    set net [output_net $inst]
+    lappend clock_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^INV} $master]} {
+        lappend clock_nets [[output_net [$iterm getInst]] getName]
+      }
+    }
+  }
+
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $buffer -clk_nets [join $clock_nets " "]]
+  variable created
+  puts "clock_trunk: $created trunk, tap and branch buffers, $moved register sinks and $hung macro clock pins on tap branches"
+  puts "clock_trunk: tree builder nets: $clock_nets"
+}
+
+# ----------------------------------------------------------------------------
+# Balance, after the tree with the SDC read
+# ----------------------------------------------------------------------------
+
+# Partition insertion at the slow corner, midway between the view's shortest
+# and longest clock tree paths to its registers
+proc clock_trunk::partition_insertion {} {
+  set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *bw_channel_slow.lib]
+  if {$view eq ""} {
+    error "clock_trunk: no slow partition view in SLOW_LIB_FILES"
+  }
+  set stream [open $view]
+  set in_pin 0
+  set kind ""
+  set found {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} {
+      set in_pin [expr {$name eq "core_clk"}]
+    } elseif {$in_pin && [regexp {timing_type : (min|max)_clock_tree_path} $line -> kind]} {
+      continue
+    } elseif {$in_pin && $kind ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+      dict set found $kind $value
+      set kind ""
+    }
+  }
+  close $stream
+  if {![dict exists $found min] || ![dict exists $found max]} {
+    error "clock_trunk: no clock tree paths on core_clk in $view"
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+}
+
+# Slow-corner core_clk arrival at a pin, in ps
+proc clock_trunk::arrival {iterm} {
+  set block [ord::get_db_block]
+  set name  [$block getName]
+  set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found [clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found core_clk slow]} {
+    error "clock_trunk: core_clk does not reach [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at the slow corner ($found)"
+  }
+  return [expr {[dict get $found core_clk slow] * 1e12}]
+}
+
+# Mean slow-corner arrival at the sinks below a branch net
+proc clock_trunk::branch_mean {net} {
+  set total 0.0
+  set count 0
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      if {$current eq "NULL"} {
+        continue
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
+          lappend next [output_net $inst]
+        } else {
+          set total [expr {$total + [arrival $iterm]}]
+          incr count
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {!$count} {
+    error "clock_trunk: no sinks below [$net getName]"
+  }
+  return [expr {$total / $count}]
+}
+
+proc clock_trunk::measure {} {
+  variable regions
+  sta::worst_slack_cmd max
+  set found {}
+  dict for {n branches} $regions {
+    dict for {branch net} $branches {
+      dict set found $n $branch [branch_mean $net]
+    }
+  }
+  return $found
+}
+
+# Delay buffers at the branch buffer's input
+proc clock_trunk::pad {n branch count} {
+  variable padding
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set inst   [$block findInst clock_${branch}_$n]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr padding
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [list clock_${branch}_$n/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pad_$padding -net_name clock_pad_net_$padding
+  }
+}
+
+proc clock_trunk::report_arrivals {label arrivals insertion} {
+  dict for {n branches} $arrivals {
+    set mean [expr {[dict get $branches pin] + $insertion}]
+    puts [format "clock_trunk: %s partition %d: pin %.1f, partition registers %.1f, top registers %+.1f, north macros %+.1f, south macros %+.1f ps" \
+      $label $n [dict get $branches pin] $mean \
+      [expr {[dict get $branches registers] - $mean}] \
+      [expr {[dict get $branches north] - $mean}] \
+      [expr {[dict get $branches south] - $mean}]]
+  }
+}
+
+proc clock_trunk::balance {} {
+  set insertion [partition_insertion]
+  set offsets   [dict create pin 0.0 registers -10.0 north -40.0 south -40.0]
+  estimate_parasitics -placement
+  set arrivals  [measure]
+  report_arrivals before $arrivals $insertion
+
+  # The common pin arrival that every branch can reach by padding alone
+  set common 0.0
+  dict for {n branches} $arrivals {
+    dict for {branch value} $branches {
+      set offset [dict get $offsets $branch]
+      set reference [expr {$branch eq "pin" ? $value : $value - $insertion - $offset}]
+      set common [expr {max($common, $reference)}]
+    }
+  }
+
+  # Each round pads the branches still short of their targets, with the
+  # delay of one pad measured on that branch in the round before. The first
+  # round pads 70% of the gap, because padding can't be taken back.
+  set steps {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set added {}
+    dict for {n branches} $arrivals {
+      dict for {branch value} $branches {
+        set offset [dict get $offsets $branch]
+        set target [expr {$branch eq "pin" ? $common : $common + $insertion + $offset}]
+        set step   [expr {[dict exists $steps $n $branch] ? [dict get $steps $n $branch] : $::env(CLOCK_PAD_STEP)}]
+        set share  [expr {$round == 1 ? 0.7 : 1.0}]
+        set count  [expr {int(round($share * ($target - $value) / $step))}]
+        if {$count > 0} {
+          pad $n $branch $count
+          dict set added $n $branch $count
+        }
+      }
+    }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    set before   $arrivals
+    set arrivals [measure]
+    dict for {n branches} $added {
+      dict for {branch count} $branches {
+        set gained [expr {[dict get $arrivals $n $branch] - [dict get $before $n $branch]}]
+        if {$gained > 0} {
+          dict set steps $n $branch [expr {$gained / $count}]
+        }
+      }
+    }
+    report_arrivals "round $round" $arrivals $insertion
+  }
+  variable padding
+  puts [format "clock_trunk: %d padding buffers, partition insertion %.1f ps from its slow view, common pin arrival %.1f ps" \
+    $padding $insertion $common]
+}

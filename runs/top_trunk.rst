@@ -1,0 +1,103 @@
+..
+   ===========================================================================
+   top_trunk.rst
+   Planned core_clk trunk and padded branches at the top
+   ===========================================================================
+
+Planned core_clk trunk and padded branches at the top
+======================================================
+
+The tool's tree had clocked the SRAMs after the top registers and the
+partition pins 185 ps apart (run ``top_cts``). The trunk of the clock plan
+is now built by ``flow/bw_top/clock_trunk.tcl`` before the tree builder
+runs. A root buffer at the root multiplexer feeds a repeater and a midpoint
+buffer on each side of the north strip, and each midpoint drives, above
+each of its two partitions, four branch buffers: the partition's
+``core_clk`` pin, the top registers nearest that partition, and the north
+and south macro tiers. The tree builder is given only the branch nets and
+the other clocks' roots (``-clk_nets``). After the tree, each branch is
+padded with BUFx4 cells at its input until the macros lead the partition's
+mean register arrival by 40 ps and the top registers sit 10 ps ahead of it.
+The partition's insertion is read from its slow timing view.
+
+Development runs
+----------------
+
+Two runs on the earlier top placement (commit 6b6bea1, partition views of
+the earlier partition run) shaped the script. Figures are at SS with
+estimated parasitics.
+
+========================================  ===============  ====================
+Trunk                                     Partition pin    Partition mean
+========================================  ===============  ====================
+seven LVT stages to each branch           397 to 400 ps    642 to 645 ps
+four LVT stages, midpoints drive taps     353 to 391 ps    598 to 636 ps
+========================================  ===============  ====================
+
+Each LVT BUFx12 stage with its 70 to 105 um of wire cost 35 to 45 ps, and
+the 100 um drop from the strip to the partition pin another 43 ps at a slew
+of 146 ps. The first run also showed that one padding step of 18 ps was too
+small a guess (top registers overshot by 23 to 30 ps), and a second round
+that raised the common target after an overshoot moved every branch 49 ps
+later. The script now fixes the common target once, pads 70% of each gap in
+its first round and measures the step on each branch.
+
+Run on the new partition
+------------------------
+
+The top was synthesized and placed again against views written from the
+partition's new ``4_cts`` database (partition insertion 248.7 ps at SS from
+the view), with the clock buffers changed to SLVT (``BUFx12_ASAP7_75t_SL``)
+and hold repair still off after the tree. The script's own report::
+
+   clock_trunk: before partition 0: pin 311.2, partition registers 559.9, top registers -126.6, north macros -144.9, south macros -127.1 ps
+   clock_trunk: before partition 1: pin 346.6, partition registers 595.3, top registers -61.5, north macros -165.9, south macros -136.0 ps
+   clock_trunk: round 2 partition 0: pin 341.8, partition registers 590.4, top registers -9.4, north macros -29.5, south macros -33.6 ps
+   clock_trunk: round 2 partition 2: pin 367.2, partition registers 615.9, top registers -20.6, north macros -54.9, south macros -62.9 ps
+   clock_trunk: 61 padding buffers, partition insertion 248.7 ps from its slow view, common pin arrival 346.6 ps
+
+The table compares the arrivals at SS, relative to each partition's mean
+register arrival, with the plan's windows.
+
+=========================  ===============  ==================  ================
+Sinks                      Window           Before padding      After padding
+=========================  ===============  ==================  ================
+partition means            595 ps at most   559 to 595 ps       589 to 616 ps
+top registers              -25 to +5 ps     -134 to -62 ps      -21 to +8 ps
+north macro tiers          -48 to -32 ps    -166 to -144 ps     -55 to -28 ps
+south macro tiers          -48 to -32 ps    -136 to -123 ps     -63 to -28 ps
+=========================  ===============  ==================  ================
+
+The macro tiers moved from about 100 ps behind their window to within 15 ps
+of it, and the top registers into or next to theirs. A BUFx4 pad costs
+25 to 30 ps in front of a branch buffer, too coarse for the 16 ps macro
+window, and one pad added in the second round moved partition 2's pin 30 ps
+late, which took its mean to 616 ps.
+
+After the tree, setup missed by 93.6 ps and hold by 426.9 ps at FF (TNS
+-26,739 ps), with hold repair off. The worst ``core_clk`` hold path runs
+between two ``u_reorder`` registers on the branch of partition 2::
+
+   92.2  462.8 ^ clkbuf_4_10_0_clock_registers_2_net/Y (BUFx12_ASAP7_75t_SL)
+  119.9  582.7 ^ clkbuf_leaf_102_clock_registers_2_net/Y (BUFx12_ASAP7_75t_SL)
+ -172.9   slack (VIOLATED)
+
+The builder strung two 92 ps and 120 ps stages out to registers far from
+the rest of their branch, because the registers are given to the branch of
+the nearest tap by x alone, and a branch then spans the strip, the gaps
+between the macro pairs and the channels. Repair also inserted 303 buffers
+on 18 long nets, the midpoint nets of the trunk among them
+(``wire16255``, ``max_length16257``).
+
+Still to do
+-----------
+
+* Give the top registers branches by location (clusters of a few hundred
+  registers each), so that no leaf stage carries a long wire.
+* Pad with a smaller cell (about 10 ps a step) and place the trunk buffers
+  where legalization keeps them, so that the pins of the four partitions
+  arrive within 10 ps.
+* Cut the trunk's own delay (pins arrive at 310 to 347 ps before padding),
+  since the partition's register mean is the pin arrival plus 249 ps and the
+  limit is 595 ps.
+* Then turn hold repair back on after the tree.
