@@ -54,3 +54,23 @@ Detailed route, pass 1                 8        about 40 min
 Detailed routing did not finish in the pass, so the time to GDS is not known.
 The top's tree with setup-only repair took 6 to 15 minutes on 6 threads.
 
+Second full pass
+----------------
+
+The partition was run again from synthesis on 11 threads (commit 0efccee
+settings), with the top on 4 threads beside it. Times are the chain's own
+stage stamps.
+
+=====================================  =======  ====================
+Stage                                  Threads  Time
+=====================================  =======  ====================
+Partition synthesis                    11       5 min
+Partition floorplan                    11       4 min
+Partition placement                    11       24 min
+Partition clock tree with repair       11       12 min
+Partition global route with repair     11       23 min 30 s
+Partition detailed route, pass 0       11       26 min 35 s
+Top synthesis and floorplan            4        6 min
+Top placement                          4        34 min
+Top clock tree with the trunk script   4        17 min 30 s
+=====================================  =======  ====================

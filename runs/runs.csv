@@ -17,3 +17,4 @@ top_cts,bw_top,cts,,,-584,,,,,macros on one shared tree net; RSZ-0060 at 15115 h
 top_cts,bw_top,cts,-188.6,,-116.8,,,,38642,own buffer per macro two levels above leaves; RSZ-0060; core_clk insertion 745 ps mean at SS
 top_cts,bw_top,global_route,,,,,,,,DRT-0073 no access point for u_channel0/buf1_0_rd[2]
 top_trunk,bw_top,cts,-93.6,-225.1,-426.9,,,6444,75446,planned trunk and padded branches (SLVT tree); hold repair off; partition register means 589 to 616 ps at SS
+top_trunk,bw_top,global_route,,,,,,,,DRT-0073 no access point for u_channel0/core_clk: clock pins 15 nm off the M5 tracks

@@ -89,6 +89,22 @@ between the macro pairs and the channels. Repair also inserted 303 buffers
 on 18 long nets, the midpoint nets of the trunk among them
 (``wire16255``, ``max_length16257``).
 
+Global route
+------------
+
+Global routing of this database stopped in pin access, now on the clock pin
+itself::
+
+   [ERROR DRT-0073] No access point for u_channel0/core_clk (bw_channel).
+
+The partition's clock pins were placed with ``place_pin -location`` at
+103.227 um and 104.187 um, which lie 15 nm off the M5 tracks (offset 0.012 um,
+pitch 0.048 um), and ``place_pin`` keeps the location it is given. Every
+other M5 pin lies on a track. The pin script now centres both clock pins on
+the nearest M5 track (103.212 um and 104.172 um in a floorplan-only run of
+the partition). The partition must be run again from its floorplan before
+the top can route.
+
 Still to do
 -----------
 

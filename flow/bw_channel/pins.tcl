@@ -30,11 +30,26 @@ proc slot_region {slots slot} {
   return [format "%.3f-%.3f" $x0 $x1]
 }
 
-# Clock pins at the middle of the north edge
+# Clock pins at the middle of the north edge, centred on M5 tracks. place_pin
+# keeps the location it is given, and an off-track clock pin had no access
+# point at the top (run top_trunk).
+proc on_track {layer x} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set best  ""
+  foreach track [$grid getGridX] {
+    if {$best eq "" || abs($track - $x * $dbu) < abs($best - $x * $dbu)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / $dbu}]
+}
+
 set middle [expr {$width / 2.0}]
 set top    [expr {double([$die yMax]) / $dbu}]
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle - 0.480}] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
-place_pin -pin_name smp_clk  -layer M5 -location [list [expr {$middle + 0.480}] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$middle - 0.480}]] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
+place_pin -pin_name smp_clk  -layer M5 -location [list [on_track M5 [expr {$middle + 0.480}]] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
 
 # Bank pins under their macro pairs, spread over the pair's whole width
 foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {
