@@ -126,3 +126,44 @@ The run was stopped after pass 1 for lack of time in this pass, so no routed
 database, GDS or ECO exists. At two passes an hour the partition needs a
 routing run of several hours, or a lighter M2 load (GRT usage on M2 was
 65.4%, against 42% over all layers).
+
+Second full pass
+----------------
+
+The partition was run again from synthesis on 11 threads (commit 0efccee
+settings: pins kept 1.5 um clear of the clock pins). Repair after the tree
+met setup and inserted 1,948 hold buffers for 1,317 endpoints. Global
+routing converged with no overflow after 15 extra iterations, again with M2
+the fullest layer::
+
+   M2              359406        245539           68.32%             0 /  0 /  0
+   Total          2113658        894216           42.31%             0 /  0 /  0
+
+Repair after global routing ended at +0.56 ps of setup and +6.7 ps of hold
+at its 10 ps margin (``RSZ-0064``). Detailed routing made the same start as
+before and then stalled.
+
+=====  ===========  ==========
+Pass   Violations   Time
+=====  ===========  ==========
+0      49,120       26 min 35 s
+1      20,957       28 min 59 s
+2      22,038       31 min 5 s
+=====  ===========  ==========
+
+Pass 2 ended with eolKeepOut (4,518 on M2, 2,302 on M3, 2,518 on M4) and
+shorts (1,761 on M2, 1,600 on M3) still the largest classes.
+
+Global route with less M2
+-------------------------
+
+To see whether the detailed router's M2 load could move up, the same tree
+database was routed globally in a scratch run with M2 derated by 45% in
+place of 20% (M6 10%, the rest unchanged). It did not converge: 729 gcell
+edges were over after five extra iterations and 558 after twenty, when it
+was stopped. Almost all were horizontal, and 492 of the 558 lay between
+x = 80 and 100 um, where the buffers' read data converges on the read
+multiplexers. Horizontal capacity in that band, not M2 alone, is what binds,
+so the next attempt must spread the cells of that band or lower the local
+density there rather than shift layers.
+

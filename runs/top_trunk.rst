@@ -74,9 +74,11 @@ of it, and the top registers into or next to theirs. A BUFx4 pad costs
 window, and one pad added in the second round moved partition 2's pin 30 ps
 late, which took its mean to 616 ps.
 
-After the tree, setup missed by 93.6 ps and hold by 426.9 ps at FF (TNS
--26,739 ps), with hold repair off. The worst ``core_clk`` hold path runs
-between two ``u_reorder`` registers on the branch of partition 2::
+The stage's own metrics (setup -93.6 ps, hold -426.9 ps) are reported by
+ORFS before its post-tree hook, so they show the tree before padding. The
+padded database was timed again with both corners, estimated parasitics and
+hold repair still off. The worst ``core_clk`` hold path runs between two
+``u_reorder`` registers on the branch of partition 2::
 
    92.2  462.8 ^ clkbuf_4_10_0_clock_registers_2_net/Y (BUFx12_ASAP7_75t_SL)
   119.9  582.7 ^ clkbuf_leaf_102_clock_registers_2_net/Y (BUFx12_ASAP7_75t_SL)
@@ -88,6 +90,45 @@ the nearest tap by x alone, and a branch then spans the strip, the gaps
 between the macro pairs and the channels. Repair also inserted 303 buffers
 on 18 long nets, the midpoint nets of the trunk among them
 (``wire16255``, ``max_length16257``).
+
+Clustered register branches and finer pads
+------------------------------------------
+
+The registers of each tap are now split by location (k-means, about 500 a
+branch), which gave 12 register branches (1, 6, 4 and 1 for the four taps),
+and the pads are BUFx2 SLVT cells with a first guess of 12 ps. The script's
+report after its second round::
+
+   clock_trunk: round 2 partition 0: pin 334.9, partition registers 583.5, top registers -14.5 to -14.5, north macros -43.7, south macros -31.1 ps
+   clock_trunk: round 2 partition 1: pin 329.8, partition registers 578.5, top registers -10.0 to +1.7, north macros -40.7, south macros -29.0 ps
+   clock_trunk: round 2 partition 2: pin 342.1, partition registers 590.8, top registers -22.8 to -13.1, north macros -53.3, south macros -51.3 ps
+   clock_trunk: round 2 partition 3: pin 329.6, partition registers 578.3, top registers -8.1 to -8.1, north macros -28.3, south macros -27.1 ps
+   clock_trunk: 189 padding buffers, partition insertion 248.7 ps from its slow view, common pin arrival 334.9 ps
+
+The table compares both runs after padding, at SS, with hold repair off.
+Slacks are from the padded database with estimated parasitics.
+
+=================================  ===============  ===============  ===============
+Figure                             Window or limit  Branch per tap   Clustered
+=================================  ===============  ===============  ===============
+partition register means           595 ps at most   589 to 616 ps    577 to 591 ps
+top registers on partition mean    -25 to +5 ps     -21 to +8 ps     -23 to +2 ps
+macro tiers on partition mean      -48 to -32 ps    -63 to -28 ps    -53 to -27 ps
+core_clk hold (FF)                 0 ps             -172.9 ps        -32.9 ps
+core_clk setup (SS)                0 ps             +4.5 ps          +1.9 ps
+core_rst_n into its synchronizer   0 ps             -6.6 ps          -12.5 ps
+dfe_strobe into the partitions     0 ps             -156.2 ps        -156.2 ps
+(hold, FF)
+=================================  ===============  ===============  ===============
+
+Every partition mean is now within 595 ps and every top register branch in
+its window. Four of the eight macro tiers are in their window, two lead by
+5 ps too little and two (partition 2) by 5 ps too much, since one pad added
+to partition 2's pin in the second round moved it 14 ps. The remaining
+``core_clk`` hold misses are short scan shift paths (``SI`` pins), which
+hold repair is meant to take. The ``dfe_strobe`` misses are the lane inputs
+against the partition's ``smp_clk`` insertion with a minimum input delay of
+0, and need hold buffers at the top as well.
 
 Global route
 ------------
@@ -108,12 +149,11 @@ the top can route.
 Still to do
 -----------
 
-* Give the top registers branches by location (clusters of a few hundred
-  registers each), so that no leaf stage carries a long wire.
-* Pad with a smaller cell (about 10 ps a step) and place the trunk buffers
-  where legalization keeps them, so that the pins of the four partitions
-  arrive within 10 ps.
+* Bring the last four macro tiers into their window, by padding the pin
+  branch last and in smaller steps.
 * Cut the trunk's own delay (pins arrive at 310 to 347 ps before padding),
   since the partition's register mean is the pin arrival plus 249 ps and the
-  limit is 595 ps.
-* Then turn hold repair back on after the tree.
+  limit is 595 ps, and the routed partition's insertion will differ from
+  its tree-stage view.
+* Turn hold repair back on after the tree, and route the top against the
+  partition with on-track clock pins.

@@ -47,6 +47,50 @@ proc clock_trunk::output_net {inst} {
   return "NULL"
 }
 
+# k-means of {item x y} points into count groups, seeded along x
+proc clock_trunk::clusters {points count} {
+  if {![llength $points]} {
+    return {}
+  }
+  set sorted  [lsort -real -index 1 $points]
+  set centres {}
+  for {set c 0} {$c < $count} {incr c} {
+    set seed [lindex $sorted [expr {int(($c + 0.5) * [llength $sorted] / $count)}]]
+    lappend centres [lrange $seed 1 2]
+  }
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    set groups {}
+    foreach point $points {
+      lassign $point item px py
+      set best 0
+      set best_distance ""
+      for {set c 0} {$c < $count} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $c
+          set best_distance $distance
+        }
+      }
+      dict lappend groups $best $point
+    }
+    set centres {}
+    set kept {}
+    foreach group [dict values $groups] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      lappend kept $group
+    }
+    set count [llength $centres]
+  }
+  return $kept
+}
+
 # ----------------------------------------------------------------------------
 # Build, ahead of the tree builder
 # ----------------------------------------------------------------------------
@@ -101,17 +145,53 @@ proc clock_trunk::build {} {
     set mid_net($side) [add_buffer clock_trunk_${side}_mid $buffer $mid $trunk_y $half]
   }
 
+  # Top registers and other sinks by the nearest tap, then in clusters of
+  # about CLOCK_REGISTER_CLUSTER by location, so that no branch of the tree
+  # builder spans the strip, the gaps between the macro pairs and the channels
+  set members {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "bw_channel"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok sx sy
+    set sx [expr {double($sx) / $dbu}]
+    set sy [expr {double($sy) / $dbu}]
+    set nearest 0
+    for {set n 1} {$n < 4} {incr n} {
+      if {abs($sx - [lindex $tap_x $n]) < abs($sx - [lindex $tap_x $nearest])} {
+        set nearest $n
+      }
+    }
+    dict lappend members $nearest [list $iterm $sx $sy]
+  }
+
   # Branches at each tap
   set regions {}
   set clock_nets {}
+  set moved 0
   for {set n 0} {$n < 4} {incr n} {
     set x   [lindex $tap_x $n]
     set tap $mid_net([expr {$n < 2 ? "west" : "east"}])
-    foreach branch {pin registers north south} {
+    foreach branch {pin north south} {
       set net [add_buffer clock_${branch}_$n $buffer $x $trunk_y $tap]
       dict set regions $n $branch $net
       if {$branch ne "pin"} {
         lappend clock_nets [$net getName]
+      }
+    }
+    set points [expr {[dict exists $members $n] ? [dict get $members $n] : {}}]
+    set count  [expr {max(1, int(ceil([llength $points] / double($::env(CLOCK_REGISTER_CLUSTER)))))}]
+    set groups [clusters $points $count]
+    for {set c 0} {$c < [llength $groups]} {incr c} {
+      set net [add_buffer clock_registers${c}_$n $buffer $x $trunk_y $tap]
+      dict set regions $n registers$c $net
+      lappend clock_nets [$net getName]
+      foreach point [lindex $groups $c] {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
       }
     }
   }
@@ -121,26 +201,6 @@ proc clock_trunk::build {} {
     set iterm [[lindex $partitions $n 2] findITerm core_clk]
     $iterm disconnect
     $iterm connect [dict get $regions $n pin]
-  }
-
-  # Top registers and other sinks to the nearest tap
-  set moved 0
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "bw_channel" || [$inst getName] eq "clock_trunk_root"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok sx sy
-    set sx [expr {double($sx) / $dbu}]
-    set nearest 0
-    for {set n 1} {$n < 4} {incr n} {
-      if {abs($sx - [lindex $tap_x $n]) < abs($sx - [lindex $tap_x $nearest])} {
-        set nearest $n
-      }
-    }
-    $iterm disconnect
-    $iterm connect [dict get $regions $nearest registers]
-    incr moved
   }
 
   # core_clk macro pins, taken off the tree builder by macro_clocks, to the
@@ -175,7 +235,7 @@ proc clock_trunk::build {} {
           set nearest $n
         }
       }
-      set target [dict get $regions $nearest registers]
+      set target [dict get $regions $nearest registers0]
     }
     $iterm connect $target
     incr hung
@@ -312,17 +372,29 @@ proc clock_trunk::pad {n branch count} {
 proc clock_trunk::report_arrivals {label arrivals insertion} {
   dict for {n branches} $arrivals {
     set mean [expr {[dict get $branches pin] + $insertion}]
-    puts [format "clock_trunk: %s partition %d: pin %.1f, partition registers %.1f, top registers %+.1f, north macros %+.1f, south macros %+.1f ps" \
+    set registers {}
+    dict for {branch value} $branches {
+      if {[string match registers* $branch]} {
+        lappend registers [expr {$value - $mean}]
+      }
+    }
+    puts [format "clock_trunk: %s partition %d: pin %.1f, partition registers %.1f, top registers %+.1f to %+.1f, north macros %+.1f, south macros %+.1f ps" \
       $label $n [dict get $branches pin] $mean \
-      [expr {[dict get $branches registers] - $mean}] \
+      [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
       [expr {[dict get $branches north] - $mean}] \
       [expr {[dict get $branches south] - $mean}]]
   }
 }
 
+proc clock_trunk::offset {branch} {
+  if {[string match registers* $branch]} {
+    return -10.0
+  }
+  return [dict get {pin 0.0 north -40.0 south -40.0} $branch]
+}
+
 proc clock_trunk::balance {} {
   set insertion [partition_insertion]
-  set offsets   [dict create pin 0.0 registers -10.0 north -40.0 south -40.0]
   estimate_parasitics -placement
   set arrivals  [measure]
   report_arrivals before $arrivals $insertion
@@ -331,7 +403,7 @@ proc clock_trunk::balance {} {
   set common 0.0
   dict for {n branches} $arrivals {
     dict for {branch value} $branches {
-      set offset [dict get $offsets $branch]
+      set offset [offset $branch]
       set reference [expr {$branch eq "pin" ? $value : $value - $insertion - $offset}]
       set common [expr {max($common, $reference)}]
     }
@@ -345,7 +417,7 @@ proc clock_trunk::balance {} {
     set added {}
     dict for {n branches} $arrivals {
       dict for {branch value} $branches {
-        set offset [dict get $offsets $branch]
+        set offset [offset $branch]
         set target [expr {$branch eq "pin" ? $common : $common + $insertion + $offset}]
         set step   [expr {[dict exists $steps $n $branch] ? [dict get $steps $n $branch] : $::env(CLOCK_PAD_STEP)}]
         set share  [expr {$round == 1 ? 0.7 : 1.0}]

@@ -101,8 +101,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_LEVELS     = 2
 export MACRO_CLOCK_BUFFER     = BUFx4_ASAP7_75t_L
-export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_L
-export CLOCK_PAD_STEP         = 18
+export CLOCK_PAD_BUFFER       = BUFx2_ASAP7_75t_SL
+export CLOCK_PAD_STEP         = 12
+export CLOCK_REGISTER_CLUSTER = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
