@@ -141,7 +141,8 @@ the fullest layer::
 
 Repair after global routing ended at +0.56 ps of setup and +6.7 ps of hold
 at its 10 ps margin (``RSZ-0064``). Detailed routing made the same start as
-before and then stalled.
+before, held at about 21,000 violations over passes 1 and 2, and then fell
+to 7,332 by pass 4, when it was stopped for lack of time.
 
 =====  ===========  ==========
 Pass   Violations   Time
@@ -149,10 +150,17 @@ Pass   Violations   Time
 0      49,120       26 min 35 s
 1      20,957       28 min 59 s
 2      22,038       31 min 5 s
+3      9,601        24 min 50 s
+4      7,332        20 min 16 s
 =====  ===========  ==========
 
 Pass 2 ended with eolKeepOut (4,518 on M2, 2,302 on M3, 2,518 on M4) and
-shorts (1,761 on M2, 1,600 on M3) still the largest classes.
+shorts (1,761 on M2, 1,600 on M3) still the largest classes. After pass 4
+end-of-line keep-out (3,185) and shorts (2,222) were still most of the
+7,332. At 20 minutes a pass and a fall of about a quarter a pass, the
+partition needs a detailed routing run of several more hours on this
+placement. The clock pins of this run are also off the M5 tracks (run
+``top_trunk``), so the next run starts again from the floorplan.
 
 Global route with less M2
 -------------------------

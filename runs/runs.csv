@@ -18,7 +18,7 @@ top_cts,bw_top,cts,-188.6,,-116.8,,,,38642,own buffer per macro two levels above
 top_cts,bw_top,global_route,,,,,,,,DRT-0073 no access point for u_channel0/buf1_0_rd[2]
 top_trunk,bw_top,cts,-93.6,-225.1,-426.9,,,6444,75446,planned trunk (SLVT tree) as ORFS reports it before the post-tree hook pads the branches; partition register means 589 to 616 ps at SS after padding
 top_trunk,bw_top,global_route,,,,,,,,DRT-0073 no access point for u_channel0/core_clk: clock pins 15 nm off the M5 tracks
-channel_route,bw_channel,detail_route,0.56,,6.7,0,22038,,,second pass: 49120 / 20957 / 22038 violations after passes 0-2 (about 30 min each on 11 threads); stopped
+channel_route,bw_channel,detail_route,0.56,,6.7,0,7332,,,second pass: 49120 / 20957 / 22038 / 9601 / 7332 violations after passes 0-4 (20 to 31 min each on 11 threads); stopped for time
 channel_route,bw_channel,global_route,,,,558,,,,scratch: M2 derated 45%; horizontal overflow at x = 80-100 um after 20 extra iterations; stopped
 top_trunk,bw_top,cts,-6.6,,-172.9,,,6444,75446,after padding (estimated; hold repair off): branch per tap; core_clk hold -172.9 ps on a register branch leaf
 top_trunk,bw_top,cts,-12.5,,-156.2,,,6450,75490,clustered register branches and BUFx2 SLVT pads: partition means 577-591 ps; core_clk hold -32.9 ps; dfe_strobe hold -156.2 ps
