@@ -411,17 +411,26 @@ proc clock_trunk::balance {} {
 
   # Each round pads the branches still short of their targets, with the
   # delay of one pad measured on that branch in the round before. The first
-  # round pads 70% of the gap, because padding can't be taken back.
+  # round pads 70% of the gap, because padding can't be taken back. The pins
+  # are padded towards the common arrival; the other branches of a partition
+  # are padded towards their offsets from that partition's own pin once the
+  # pin is within half a pad of the common arrival, since their windows are
+  # set from the partition's own mean and a pin can miss the common arrival
+  # by up to half a pad. A gap is padded only from 0.6 of a pad up, since two
+  # pads measured 29 ps where one had measured 13.4 (run top_trunk).
   set steps {}
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set added {}
+    set share [expr {$round == 1 ? 0.7 : 1.0}]
     dict for {n branches} $arrivals {
+      set pin_step [expr {[dict exists $steps $n pin] ? [dict get $steps $n pin] : $::env(CLOCK_PAD_STEP)}]
+      set pin [dict get $branches pin]
+      set pin_reference [expr {$common - $pin > $pin_step / 2.0 ? $common : $pin}]
       dict for {branch value} $branches {
         set offset [offset $branch]
-        set target [expr {$branch eq "pin" ? $common : $common + $insertion + $offset}]
+        set target [expr {$branch eq "pin" ? $common : $pin_reference + $insertion + $offset}]
         set step   [expr {[dict exists $steps $n $branch] ? [dict get $steps $n $branch] : $::env(CLOCK_PAD_STEP)}]
-        set share  [expr {$round == 1 ? 0.7 : 1.0}]
-        set count  [expr {int(round($share * ($target - $value) / $step))}]
+        set count  [expr {int(floor($share * ($target - $value) / $step + 0.4))}]
         if {$count > 0} {
           pad $n $branch $count
           dict set added $n $branch $count

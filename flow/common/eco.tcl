@@ -13,6 +13,10 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(BW_SDC_FILE)
 set_propagated_clock [all_clocks]
+# As after the tree: scan_en is freed so that shift paths get hold repair,
+# and its own paths are not repaired, since both sign-off modes hold it
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 remove_fillers
