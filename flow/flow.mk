@@ -54,7 +54,7 @@ channel-eco: channel-route
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 channel-final: channel-eco
-	$(CHANNEL_ORFS) do-finish
+	$(CHANNEL_ORFS) do-finish do-gds
 
 # One session per corner, so the fast view does not take the slow clock-to-output
 channel-abstract: channel-final
@@ -95,7 +95,7 @@ top-eco: top-route
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-final: top-eco
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-finish do-gds
 
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place

@@ -107,8 +107,8 @@ export CLOCK_REGISTER_CLUSTER = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
-# Hold repair after the tree ran out of buffers at 15,115 with the macro
-# write pins still 117 ps short (run top_cts), so the top repairs setup only
-# until its macro clocks lead as planned
-export BW_SETUP_ONLY          = 1
+# Hold is repaired after the tree. It ran out of buffers at 15,115 while the
+# macro write pins were 117 ps short (run top_cts); with the planned trunk
+# the macros lead and repair ended with 2,380 buffers (run top_trunk)
+export BW_SETUP_ONLY          = 0
 export SKIP_INCREMENTAL_REPAIR = 1
