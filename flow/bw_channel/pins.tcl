@@ -32,7 +32,9 @@ proc slot_region {slots slot} {
 
 # Clock pins at the middle of the north edge, centred on M5 tracks. place_pin
 # keeps the location it is given, and an off-track clock pin had no access
-# point at the top (run top_trunk).
+# point at the top (run top_trunk). They are one track wide: M5's width table
+# allows 0.024, 0.120 and wider steps, and a pin 0.048 wide left the top's
+# router no legal access either (run top_route).
 proc on_track {layer x} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -48,8 +50,8 @@ proc on_track {layer x} {
 
 set middle [expr {$width / 2.0}]
 set top    [expr {double([$die yMax]) / $dbu}]
-place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$middle - 0.480}]] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
-place_pin -pin_name smp_clk  -layer M5 -location [list [on_track M5 [expr {$middle + 0.480}]] [expr {$top - 0.096}]] -pin_size {0.048 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$middle - 0.480}]] [expr {$top - 0.096}]] -pin_size {0.024 0.192}
+place_pin -pin_name smp_clk  -layer M5 -location [list [on_track M5 [expr {$middle + 0.480}]] [expr {$top - 0.096}]] -pin_size {0.024 0.192}
 
 # Bank pins under their macro pairs, spread over the pair's whole width
 foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {

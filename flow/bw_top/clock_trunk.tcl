@@ -140,9 +140,18 @@ proc clock_trunk::build {} {
   set west_mid [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}]
   set east_mid [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]
   set trunk [add_buffer clock_trunk_root $buffer $root_x $trunk_y $root]
+  set trunk_nets {}
   foreach {side mid} [list west $west_mid east $east_mid] {
     set half [add_buffer clock_trunk_${side}_half $buffer [expr {($root_x + $mid) / 2.0}] $trunk_y $trunk]
     set mid_net($side) [add_buffer clock_trunk_${side}_mid $buffer $mid $trunk_y $half]
+    lappend trunk_nets $half $mid_net($side)
+  }
+
+  # The trunk's own nets get no max-length buffers from the tree builder's
+  # clock net repair: one on three of the four midpoint nets put those pins
+  # about 22 ps behind the fourth (run top_trunk)
+  foreach net [concat [list $trunk] $trunk_nets] {
+    set_dont_touch [get_nets [$net getName]]
   }
 
   # Top registers and other sinks by the nearest tap, then in clusters of

@@ -36,6 +36,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Block pins of an illegal width are narrowed, and their nets rerouted
+source $::env(BW_PROJECT_DIR)/flow/common/pin_width.tcl
+set narrowed_nets {}
+foreach name [pin_width::narrow] {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    lappend narrowed_nets $net
+  }
+}
+
 # Cells as routed
 set block [ord::get_db_block]
 array set placed {}
@@ -83,6 +93,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $narrowed_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
