@@ -175,3 +175,51 @@ multiplexers. Horizontal capacity in that band, not M2 alone, is what binds,
 so the next attempt must spread the cells of that band or lower the local
 density there rather than shift layers.
 
+
+Third pass, and where the violations lie
+----------------------------------------
+
+The partition was run again from its floorplan (commit c2911fc pin script:
+clock pins on M5 tracks) on 11 threads. Placement met setup with +21.0 ps at
+SS, repair after the tree inserted 2,041 hold buffers, and global routing
+converged with no overflow (usage 41.8%). Repair after global routing ended
+at +0.60 ps of setup and +10.0 ps of hold (at its 10 ps margin), with 135
+more hold buffers; the design then held 65,362 cells at 64.3% utilization.
+Detailed routing followed the second pass's course and then slowed down:
+
+=====  ===========  ==========
+Pass   Violations   Time
+=====  ===========  ==========
+0      52,309       24 min 13 s
+1      24,275       30 min 37 s
+2      23,638       24 min 35 s
+3      10,913       23 min 51 s
+4      7,965        14 min 4 s
+5      6,660        13 min 6 s
+6      5,914        12 min 37 s
+7      5,514        11 min 50 s
+=====  ===========  ==========
+
+After pass 7 the classes were end-of-line keep-out (2,391, spread over M2
+to M5), shorts (1,667, most on M3 and M2), spacing, end-of-line and cut
+spacing on V3 and V4 (406). The router's report after pass 5
+(``5_route_drc.rpt-5``, 6,660 markers) was binned by location:
+
+==========================================  ========  ==============================
+Where                                       Markers   Main layers
+==========================================  ========  ==============================
+within 5 um of the north or south edge      3,376     M3 1,203, M4 801, M5 609
+middle rows, x = 70 to 120 um               3,259     (the read multiplexers)
+elsewhere                                   25
+==========================================  ========  ==============================
+
+The edge markers follow the pins. The abstract places all of the
+partition's 3,657 north and south pins between x = 60 and 150 um (2,026 on
+the north edge, 1,631 on the south), up to 360 pins in 10 um: a pin on
+nearly every M3 and every M5 track in the fullest stretches (pitches 0.036 and 0.048 um), with M4 the
+only way out between them. The edges from 0 to 60 um and from 150 to 207 um
+hold no pins. The middle markers lie where the read data converges, as the
+global-route experiment above found. At about 400 fewer markers a pass and
+12 minutes a pass, this placement would need many more hours of detailed
+routing, so the next partition run spreads the edge pins over more of each
+edge and at a wider pitch, and lowers the cell density in the middle band.

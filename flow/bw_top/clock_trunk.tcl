@@ -15,6 +15,7 @@
 
 namespace eval clock_trunk {
   variable regions {}
+  variable trunk_names {}
   variable padding 0
   variable created 0
 }
@@ -147,11 +148,9 @@ proc clock_trunk::build {} {
     lappend trunk_nets $half $mid_net($side)
   }
 
-  # The trunk's own nets get no max-length buffers from the tree builder's
-  # clock net repair: one on three of the four midpoint nets put those pins
-  # about 22 ps behind the fourth (run top_trunk)
+  variable trunk_names
   foreach net [concat [list $trunk] $trunk_nets] {
-    set_dont_touch [get_nets [$net getName]]
+    lappend trunk_names [$net getName]
   }
 
   # Top registers and other sinks by the nearest tap, then in clusters of
@@ -268,10 +267,27 @@ proc clock_trunk::build {} {
     }
   }
 
+  protect 1
+
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $buffer -clk_nets [join $clock_nets " "]]
   variable created
   puts "clock_trunk: $created trunk, tap and branch buffers, $moved register sinks and $hung macro clock pins on tap branches"
   puts "clock_trunk: tree builder nets: $clock_nets"
+}
+
+# The trunk's own nets get no max-length buffers from the clock net repair:
+# one on three of the four midpoint nets put those pins about 22 ps behind
+# the fourth (run top_route). They are protected once every sink is on its
+# branch, opened for the padding, and protected again for the repairs.
+proc clock_trunk::protect {on} {
+  variable trunk_names
+  foreach name $trunk_names {
+    if {$on} {
+      set_dont_touch [get_nets $name]
+    } else {
+      unset_dont_touch [get_nets $name]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

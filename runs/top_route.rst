@@ -1,0 +1,87 @@
+..
+   ===========================================================================
+   top_route.rst
+   Top global route: the partition's clock pins had no legal access
+   ===========================================================================
+
+Top global route: the partition's clock pins had no legal access
+=================================================================
+
+The partition was run again from its floorplan with its clock pins centred
+on M5 tracks (commit c2911fc), and its views were written from the tree
+database, one corner a session. The top was placed against them and its
+tree built with the trunk script (commit 8be7a62, hold repair on). Global
+routing stopped again in pin access::
+
+   [INFO DRT-0076]   Complete 6000 pins.
+   [ERROR DRT-0073] No access point for u_channel0/core_clk (bw_channel).
+   Error: global_route.tcl, 121 DRT-0073
+
+Diagnosis
+---------
+
+Three things were tried on the placed top with OpenROAD's ``pin_access``
+command alone (about four minutes a try, scripts kept outside the
+repository):
+
+=============================================  ===========================
+Try                                            Result
+=============================================  ===========================
+as placed                                      DRT-0073 on u_channel0/core_clk
+M5 to M7 straps in front of the clock pins     DRT-0073 on u_channel0/core_clk
+removed (56 shapes)
+clock pins shortened to 0.084 um in the        DRT-0073 on u_channel0/core_clk
+top's copy of the partition master
+=============================================  ===========================
+
+The third try printed the pin as the top's database held it::
+
+   core_clk box M5 103203 68928 103251 69120
+
+that is x = 103.203 to 103.251 um, the off-track pin of the earlier
+partition run, not the on-track pin of the views that the top was placed
+with. ORFS writes the partition's master into the top's synthesis
+database (``1_synth.odb``) from the abstract of that moment, and the
+floorplan reads that database. The top's synthesis results had been copied
+from the earlier top run to save the synthesis step, so every top run since
+the pin fix still carried the earlier partition's pins: the clock pins off
+track, and every other pin where the earlier partition's pin placer had put
+it. In ``make`` the top's synthesis database depends on the partition's
+abstract (ORFS lists ``ADDITIONAL_LEFS`` among its inputs), so a build from
+a clean checkout does not have this fault.
+
+Two more findings came out of the search. The partition's clock pins were
+0.048 um wide, while the technology's M5 width table allows only these
+widths::
+
+   PROPERTY LEF58_WIDTHTABLE
+   " WIDTHTABLE 0.024 0.12 0.216 0.312 0.408 0.504 0.6 0.696 0.792 0.888 0.984 ; " ;
+
+Every pin that the pin placer put on M5 is 0.024 um wide (for instance
+``buf0_2_addr[5]`` at x = 71.520 to 71.544 um). Whether the width alone
+blocks access was not tried. And 768 of the 6,024 M5 pins have a top strap
+on their track within 5 um of the partition's edge, which is not an error
+in itself.
+
+Fix
+---
+
+* ``flow/bw_channel/pins.tcl`` places both clock pins 0.024 um wide (length
+  unchanged). The pin width doesn't change the pin's centre, so placement
+  is unaffected.
+* ``flow/common/pin_width.tcl`` narrows any block pin on a vertical layer
+  whose width the layer's width table does not allow, about its own centre.
+  The ECO stage sources it, so the partition run that was already in
+  detailed routing with the wide pins is mended on its routed database, and
+  the nets of the narrowed pins are rerouted there. The top was placed
+  against views written from the partition's tree database with the pins
+  narrowed by that script (``4_cts_pins``).
+* The top's synthesis database was written again against those views
+  before its floorplan.
+
+The trunk script was also changed for that run: the trunk's own nets are
+set dont-touch, because the tree builder's clock-net repair had put a
+max-length buffer on three of the four midpoint nets, which put those
+partitions' pins about 22 ps behind the fourth (340.6, 348.7 and 337.9 ps
+against 316.2 ps before padding, at SS with estimated parasitics), and
+partition 1's mean at 596 ps before any padding.
