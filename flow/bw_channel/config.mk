@@ -73,10 +73,10 @@ export IO_PLACER_V        = M3 M5
 export PLACE_DENSITY_LB_ADDON = 0.08
 
 # Pins are placed again after global placement within their floorplan regions,
-# which hold over 400 pins in 14 um under the twiddle column at one track.
+# two tracks apart as in the floorplan's pin script (run channel_route).
 # The pins stay 1.5 um either side of the middle of the north edge clear for
 # the clock pins, as in the floorplan's pin script (die 207.414 um wide)
-export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks -exclude top:102.207-105.207
+export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -exclude top:102.207-105.207
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 
 # Scan chains in index order: four on core_clk, then one on smp_clk

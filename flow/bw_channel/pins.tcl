@@ -60,18 +60,24 @@ foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {
   set_io_pin_constraint -region bottom:$region -pin_names [pin_names [list "buf${buffer}_2_*" "buf${buffer}_3_*"]]
 }
 
-# Twiddle macros, fill port, register bus and test ports beneath the twiddle column
-set region [slot_region $slots twd]
+# Twiddle macros, fill port, register bus and test ports beneath the twiddle
+# column and 7 um into the pair slots either side of it, since its 428 pins
+# don't fit its own 14.4 um at two tracks apart
+lassign [dict get $slots twd] twd_x0 twd_x1
+set region [format "%.3f-%.3f" [expr {$twd_x0 - 7.0}] [expr {$twd_x1 + 7.0}]]
 set_io_pin_constraint -region top:$region \
   -pin_names [pin_names {twd* fill_* reg_* core_rst_n test_mode scan_*}]
 
 # Lane pins on the south edge, under the gap beside the twiddle column
-set_io_pin_constraint -region bottom:$region -pin_names [pin_names {dfe_* smp_rst_n}]
+set_io_pin_constraint -region bottom:[slot_region $slots twd] -pin_names [pin_names {dfe_* smp_rst_n}]
 
 # Other pins keep 1 um clear of the clock pins. A bank pin placed 45 nm from
 # smp_clk had no access point at the top (run top_cts).
 set clock_clear [format "top:%.3f-%.3f" [expr {$middle - 1.5}] [expr {$middle + 1.5}]]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks \
+# Pins stand two tracks apart: at one track they filled nearly every M3 and
+# M5 track where they stood, and half of the detailed router's markers lay
+# within 5 um of those edges (run channel_route)
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
   -exclude $clock_clear
 
 set unplaced {}
