@@ -79,9 +79,14 @@ Fix
 * The top's synthesis database was written again against those views
   before its floorplan.
 
-The trunk script was also changed for that run: the trunk's own nets are
-set dont-touch, because the tree builder's clock-net repair had put a
-max-length buffer on three of the four midpoint nets, which put those
-partitions' pins about 22 ps behind the fourth (340.6, 348.7 and 337.9 ps
-against 316.2 ps before padding, at SS with estimated parasitics), and
-partition 1's mean at 596 ps before any padding.
+The trunk's own nets were also set dont-touch for that run, because the
+tree builder's clock-net repair had put a max-length buffer on three of the
+four midpoint nets, which put those partitions' pins about 22 ps behind the
+fourth (340.6, 348.7 and 337.9 ps against 316.2 ps before padding, at SS
+with estimated parasitics) and partition 1's mean at 596 ps before any
+padding. The builder does not skip such a net; it stops::
+
+   [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'clock_trunk_west_mid_net' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net clock_trunk_west_mid_net
+
+The change was taken back, and the trunk's delay stays an open item.

@@ -158,17 +158,20 @@ if {$level eq "bw_channel"} {
     {buf1_3_*     bottom pair1}
     {buf2_2_*     bottom pair2}
     {buf2_3_*     bottom pair2}
-    {twd*         top    twd}
-    {fill_*       top    twd}
-    {reg_*        top    twd}
-    {core_rst_n   top    twd}
-    {test_mode    top    twd}
-    {scan_*       top    twd}
+    {twd*         top    twd_north}
+    {fill_*       top    twd_north}
+    {reg_*        top    twd_north}
+    {core_rst_n   top    twd_north}
+    {test_mode    top    twd_north}
+    {scan_*       top    twd_north}
     {dfe_*        bottom twd}
     {smp_rst_n    bottom twd}
   }
   set slots [tier_slots $die_width]
   dict set slots clock [list [expr {$die_width / 2 - 2.0}] [expr {$die_width / 2 + 2.0}]]
+  dict set slots twd_north [list \
+    [expr {[lindex [dict get $slots pair1] 1] - $::tier_twd_pin_share}] \
+    [expr {[lindex [dict get $slots pair2] 0] + $::tier_twd_pin_share}]]
   set vertical_layers {M3 M5}
 } else {
   set pin_rules {

@@ -53,19 +53,25 @@ set top    [expr {double([$die yMax]) / $dbu}]
 place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 [expr {$middle - 0.480}]] [expr {$top - 0.096}]] -pin_size {0.024 0.192}
 place_pin -pin_name smp_clk  -layer M5 -location [list [on_track M5 [expr {$middle + 0.480}]] [expr {$top - 0.096}]] -pin_size {0.024 0.192}
 
-# Bank pins under their macro pairs, spread over the pair's whole width
+# Bank pins under their macro pairs, spread over the pair's whole width. On
+# the north edge the twiddle column's 428 pins don't fit its own 14.4 um at
+# two tracks apart, so its region takes 7 um from each neighbouring pair's.
+set twd_share $::tier_twd_pin_share
 foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {
-  set region [slot_region $slots $slot]
-  set_io_pin_constraint -region top:$region    -pin_names [pin_names [list "buf${buffer}_0_*" "buf${buffer}_1_*"]]
-  set_io_pin_constraint -region bottom:$region -pin_names [pin_names [list "buf${buffer}_2_*" "buf${buffer}_3_*"]]
+  lassign [dict get $slots $slot] x0 x1
+  set north_x0 [expr {$slot eq "pair2" ? $x0 + $twd_share : $x0}]
+  set north_x1 [expr {$slot eq "pair1" ? $x1 - $twd_share : $x1}]
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $north_x0 $north_x1] \
+    -pin_names [pin_names [list "buf${buffer}_0_*" "buf${buffer}_1_*"]]
+  set_io_pin_constraint -region bottom:[slot_region $slots $slot] \
+    -pin_names [pin_names [list "buf${buffer}_2_*" "buf${buffer}_3_*"]]
 }
 
 # Twiddle macros, fill port, register bus and test ports beneath the twiddle
-# column and 7 um into the pair slots either side of it, since its 428 pins
-# don't fit its own 14.4 um at two tracks apart
-lassign [dict get $slots twd] twd_x0 twd_x1
-set region [format "%.3f-%.3f" [expr {$twd_x0 - 7.0}] [expr {$twd_x1 + 7.0}]]
-set_io_pin_constraint -region top:$region \
+# column, with the gaps and the shares of its neighbours
+set north_x0 [expr {[lindex [dict get $slots pair1] 1] - $twd_share}]
+set north_x1 [expr {[lindex [dict get $slots pair2] 0] + $twd_share}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $north_x0 $north_x1] \
   -pin_names [pin_names {twd* fill_* reg_* core_rst_n test_mode scan_*}]
 
 # Lane pins on the south edge, under the gap beside the twiddle column

@@ -15,7 +15,6 @@
 
 namespace eval clock_trunk {
   variable regions {}
-  variable trunk_names {}
   variable padding 0
   variable created 0
 }
@@ -141,16 +140,9 @@ proc clock_trunk::build {} {
   set west_mid [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}]
   set east_mid [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]
   set trunk [add_buffer clock_trunk_root $buffer $root_x $trunk_y $root]
-  set trunk_nets {}
   foreach {side mid} [list west $west_mid east $east_mid] {
     set half [add_buffer clock_trunk_${side}_half $buffer [expr {($root_x + $mid) / 2.0}] $trunk_y $trunk]
     set mid_net($side) [add_buffer clock_trunk_${side}_mid $buffer $mid $trunk_y $half]
-    lappend trunk_nets $half $mid_net($side)
-  }
-
-  variable trunk_names
-  foreach net [concat [list $trunk] $trunk_nets] {
-    lappend trunk_names [$net getName]
   }
 
   # Top registers and other sinks by the nearest tap, then in clusters of
@@ -267,27 +259,10 @@ proc clock_trunk::build {} {
     }
   }
 
-  protect 1
-
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $buffer -clk_nets [join $clock_nets " "]]
   variable created
   puts "clock_trunk: $created trunk, tap and branch buffers, $moved register sinks and $hung macro clock pins on tap branches"
   puts "clock_trunk: tree builder nets: $clock_nets"
-}
-
-# The trunk's own nets get no max-length buffers from the clock net repair:
-# one on three of the four midpoint nets put those pins about 22 ps behind
-# the fourth (run top_route). They are protected once every sink is on its
-# branch, opened for the padding, and protected again for the repairs.
-proc clock_trunk::protect {on} {
-  variable trunk_names
-  foreach name $trunk_names {
-    if {$on} {
-      set_dont_touch [get_nets $name]
-    } else {
-      unset_dont_touch [get_nets $name]
-    }
-  }
 }
 
 # ----------------------------------------------------------------------------

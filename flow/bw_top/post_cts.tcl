@@ -3,7 +3,6 @@
 # Branch balance, SRAM clocks and scan legs, then repair
 # ============================================================================
 
-clock_trunk::protect 0
 macro_clocks::reconnect $::env(MACRO_CLOCK_LEVELS)
 estimate_parasitics -placement
 
@@ -13,7 +12,6 @@ set ::clock_tree_built 1
 read_sdc $::env(BW_SDC_FILE)
 set_propagated_clock [all_clocks]
 clock_trunk::balance
-clock_trunk::protect 1
 detailed_placement
 
 source $::env(BW_PROJECT_DIR)/flow/common/post_cts.tcl

@@ -14,6 +14,11 @@ set ::tier_pair_channel   8.000
 set ::tier_twd_channel    6.000
 set ::tier_gap            1.000
 
+# The twiddle column's north-edge pins also take this much of each
+# neighbouring pair's width, since 428 pins don't fit its own slot at two
+# tracks apart
+set ::tier_twd_pin_share  7.000
+
 set ::tier_pair_width [expr {2 * $::tier_ram_width + $::tier_pair_channel}]
 set ::tier_twd_slot   [expr {$::tier_twd_channel + $::tier_twd_width}]
 set ::tier_width      [expr {3 * $::tier_pair_width + $::tier_twd_slot + 3 * $::tier_gap}]
