@@ -223,3 +223,28 @@ global-route experiment above found. At about 400 fewer markers a pass and
 12 minutes a pass, this placement would need many more hours of detailed
 routing, so the next partition run spreads the edge pins over more of each
 edge and at a wider pitch, and lowers the cell density in the middle band.
+
+Fourth pass: pins two tracks apart
+----------------------------------
+
+The partition was run again from its floorplan with its pins two tracks
+apart and the twiddle column's north region widened into its neighbours
+(commit b6c6e03). A first try let that region overlap the pair slots, and
+the pin placer then left the twiddle pins outside their region
+(``PPL-0092 Pin twd1_wd[12] is not placed in its constraint edge``); the
+regions now abut. The floorplan check passed on the placed database and
+failed on a copy with ``twd0_rd[0]`` moved 2 um outside its new range.
+
+The pins per 10 um of edge, from the placed databases:
+
+==========  ============================  ============================
+Edge        Third pass (one track)        Fourth pass (two tracks)
+==========  ============================  ============================
+north       x = 60 to 150 um, up to 335   x = 50 to 160 um, up to 244
+south       x = 60 to 150 um, up to 363   x = 50 to 160 um, up to 243
+==========  ============================  ============================
+
+Placement met setup with +33.6 ps at SS, repair after the tree inserted
+1,863 hold buffers, and global routing converged with no overflow (usage
+42.8%, M2 68.5%). Repair after global routing ended at +0.09 ps of setup
+and +10.0 ps of hold with 107 more hold buffers (65,316 cells, 64.3%).

@@ -90,3 +90,50 @@ padding. The builder does not skip such a net; it stops::
    [ERROR RSZ-3006] Failed to insert buffer before loads for net clock_trunk_west_mid_net
 
 The change was taken back, and the trunk's delay stays an open item.
+
+Tree and global route against the fresh master
+----------------------------------------------
+
+The top was synthesized into its database again against the partition's
+views from the tree database with narrowed pins, placed, and its tree
+built with hold repair on (commit 1e20712 scripts with the trunk as at
+8be7a62). OpenROAD's ``pin_access`` on the new floorplan completed all
+7,573 pins, and global routing then passed pin access.
+
+The trunk script's report after its third round, at SS with estimated
+parasitics::
+
+   clock_trunk: round 3 partition 0: pin 334.7, partition registers 582.5, top registers -9.0 to -9.0, north macros -44.1, south macros -34.3 ps
+   clock_trunk: round 3 partition 1: pin 327.9, partition registers 575.7, top registers -7.2 to +1.4, north macros -34.1, south macros -26.1 ps
+   clock_trunk: round 3 partition 2: pin 341.4, partition registers 589.1, top registers -17.5 to -6.2, north macros -37.6, south macros -35.3 ps
+   clock_trunk: round 3 partition 3: pin 328.8, partition registers 576.6, top registers -7.4 to -7.4, north macros -41.7, south macros -40.4 ps
+   clock_trunk: 177 padding buffers, partition insertion 247.8 ps from its slow view, common pin arrival 334.8 ps
+
+Seven of the eight macro tiers now lead by 32 to 48 ps. Partition 1's pin
+stayed 6.9 ps short of the common arrival, under the 0.6 of a pad that the
+script pads, and its south tier then leads by only 26.1 ps: the script
+should pad the pin once more when a branch of that partition is later than
+its window. Repair after the tree inserted 2,700 hold buffers and ended at
+its 10 ps margin. Timed again on the tree database (both corners,
+estimated parasitics):
+
+=========================================  ==========================
+Figure                                     Value
+=========================================  ==========================
+worst hold (FF)                            +6.6 ps (a macro write pin)
+worst setup (SS)                           -5.2 ps, ``core_rst_n`` into
+                                           its synchronizer's reset
+next setup endpoint                        +4.0 ps
+partition register means (SS)              575.7 to 589.1 ps
+top registers on partition mean            -17.5 to +1.4 ps
+macro tiers on partition mean              -44.1 to -26.1 ps (7 of 8
+                                           within -48 to -32)
+=========================================  ==========================
+
+Global routing did not converge. After five extra iterations its report
+listed 18,727 congested gcells, all in the band y = 150 to 200 um: the
+2.1 um gap between each partition's north edge (y = 166.66 um) and its north
+macro tier (y = 168.77 um) and the macros' lower part, where every bank
+signal turns from the pair's pin channel towards its partition pin. Each
+extra iteration took about five minutes on this design, and the run was
+stopped.
