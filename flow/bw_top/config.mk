@@ -109,6 +109,6 @@ export HOLD_SLACK_MARGIN      = 10
 
 # Hold is repaired after the tree. It ran out of buffers at 15,115 while the
 # macro write pins were 117 ps short (run top_cts); with the planned trunk
-# the macros lead and repair ended with 2,380 buffers (run top_trunk)
+# the macros lead and repair met hold with 2,700 buffers (run top_route)
 export BW_SETUP_ONLY          = 0
 export SKIP_INCREMENTAL_REPAIR = 1
