@@ -32,9 +32,10 @@ proc slot_region {slots slot} {
 
 # Clock pins at the middle of the north edge, centred on M5 tracks. place_pin
 # keeps the location it is given, and an off-track clock pin had no access
-# point at the top (run top_trunk). They are one track wide: M5's width table
-# allows 0.024, 0.120 and wider steps, and a pin 0.048 wide left the top's
-# router no legal access either (run top_route).
+# point at the top (run top_trunk). They are one track wide, like the pins
+# that the pin placer puts on M5, because M5's width table allows 0.024,
+# 0.120 and wider steps only, not the 0.048 that they once had (run
+# top_route).
 proc on_track {layer x} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
