@@ -5,12 +5,11 @@
 
 # The partition's clock pins were once placed 0.048 um wide on M5, whose
 # width table allows 0.024, 0.120 and wider steps only (run top_route).
-# pin_width::narrow makes
-# every block pin on a vertical routing layer whose width the table does not
-# allow one wire wide (the layer's width) about its own centre, keeps its
-# length, and returns the names of the pins it narrowed. The ECO stage
-# sources it, so a routed database placed with the wide pins is mended
-# before its views are written.
+# pin_width::narrow makes every block pin on a vertical routing layer whose
+# width the table does not allow one wire wide (the layer's width) about its
+# own centre, keeps its length, and returns the names of the pins it
+# narrowed. The ECO stage sources it, so a routed database placed with the
+# wide pins is mended before its views are written.
 
 namespace eval pin_width {}
 
