@@ -248,3 +248,6 @@ Placement met setup with +33.6 ps at SS, repair after the tree inserted
 1,863 hold buffers, and global routing converged with no overflow (usage
 42.8%, M2 68.5%). Repair after global routing ended at +0.09 ps of setup
 and +10.0 ps of hold with 107 more hold buffers (65,316 cells, 64.3%).
+Its detailed routing reported 43,371 violations after pass 0 (about 38
+minutes on 11 threads, with a CI trial sharing the machine), against 52,309
+for the third pass; it was stopped there for time.

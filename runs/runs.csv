@@ -23,6 +23,6 @@ channel_route,bw_channel,global_route,,,,558,,,,scratch: M2 derated 45%; horizon
 top_trunk,bw_top,cts,-6.6,,-172.9,,,6444,75446,after padding (estimated; hold repair off): branch per tap; core_clk hold -172.9 ps on a register branch leaf
 top_trunk,bw_top,cts,-12.5,,-156.2,,,6450,75490,clustered register branches and BUFx2 SLVT pads: partition means 577-591 ps; core_clk hold -32.9 ps; dfe_strobe hold -156.2 ps
 channel_route,bw_channel,detail_route,0.60,,10.0,0,5514,,65362,third pass (clock pins on track): 52309 / 24275 / 23638 / 10913 / 7965 / 6660 / 5914 / 5514 violations after passes 0-7; half the markers within 5 um of the pin edges; stopped
-channel_route,bw_channel,global_route,0.09,,10.0,0,,,65316,fourth pass: pins two tracks apart (up to 244 per 10 um of edge against 363); 1863 + 107 hold buffers
+channel_route,bw_channel,detail_route,0.09,,10.0,0,43371,,65316,fourth pass: pins two tracks apart (up to 244 per 10 um of edge against 363); 1863 + 107 hold buffers; 43371 violations after pass 0 (third pass 52309); stopped
 top_route,bw_top,global_route,,,,18727,,,,pin access passes with the synthesis database written against the current partition views; overflow along the partitions' north edges after 5 extra iterations; stopped
 top_route,bw_top,cts,-5.2,,6.6,,,,,hold repair on (2700 hold buffers); partition means 575.7-589.1 ps; 7 of 8 macro tiers in window; core_rst_n recovery -5.2 ps
