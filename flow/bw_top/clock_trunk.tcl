@@ -393,6 +393,16 @@ proc clock_trunk::offset {branch} {
   return [dict get {pin 0.0 north -40.0 south -40.0} $branch]
 }
 
+# How late a branch may arrive after its target, in ps: the macro window is
+# 8 ps either side of the lead, the top registers' window reaches 15 ps past
+# their offset
+proc clock_trunk::late_limit {branch} {
+  return [expr {[string match registers* $branch] ? 15.0 : 8.0}]
+}
+
+# Latest partition mean register arrival that the plan allows at SS, in ps
+set ::clock_trunk::mean_limit 595.0
+
 proc clock_trunk::balance {} {
   set insertion [partition_insertion]
   estimate_parasitics -placement
@@ -426,9 +436,34 @@ proc clock_trunk::balance {} {
       set pin_step [expr {[dict exists $steps $n pin] ? [dict get $steps $n pin] : $::env(CLOCK_PAD_STEP)}]
       set pin [dict get $branches pin]
       set pin_reference [expr {$common - $pin > $pin_step / 2.0 ? $common : $pin}]
+      # A branch that already arrives after its window can't be padded back:
+      # the pin is padded further instead, by whole pads, as long as the
+      # partition mean stays within its limit. Partition 1's south tier led
+      # by only 26.1 ps when its pin stayed short of the common arrival
+      # (run top_route).
+      set pin_target $common
+      set late 0.0
+      dict for {branch value} $branches {
+        if {$branch ne "pin"} {
+          set excess [expr {$value - ($pin_reference + $insertion + [offset $branch]) - [late_limit $branch]}]
+          set late [expr {max($late, $excess)}]
+        }
+      }
+      if {$late > 0.0} {
+        set pads   [expr {int(ceil($late / $pin_step))}]
+        set raised [expr {$pin_reference + $pads * $pin_step}]
+        if {$raised + $insertion <= $::clock_trunk::mean_limit} {
+          set pin_target [expr {max($common, $raised)}]
+          set pin_reference $raised
+          puts [format "clock_trunk: partition %d: a branch is %.1f ps after its window, pin target %.1f ps" $n $late $pin_target]
+        } else {
+          puts [format "clock_trunk: partition %d: a branch is %.1f ps after its window, and %d more pads would put the mean at %.1f ps" \
+            $n $late $pads [expr {$raised + $insertion}]]
+        }
+      }
       dict for {branch value} $branches {
         set offset [offset $branch]
-        set target [expr {$branch eq "pin" ? $common : $pin_reference + $insertion + $offset}]
+        set target [expr {$branch eq "pin" ? $pin_target : $pin_reference + $insertion + $offset}]
         set step   [expr {[dict exists $steps $n $branch] ? [dict get $steps $n $branch] : $::env(CLOCK_PAD_STEP)}]
         set count  [expr {int(floor($share * ($target - $value) / $step + 0.4))}]
         if {$count > 0} {

@@ -38,8 +38,8 @@ foreach origin [partition_origins] {
   set y [snap $y 0.192]
   place_macro -macro_name u_channel$channel -location [list $x $y] -orientation R0
 
-  set north [snap [expr {$y + $height + $::tier_clearance}] 0.270]
-  set south [snap [expr {$y - $::tier_clearance - $::tier_ram_height}] 0.270]
+  set north [snap [expr {$y + $height + $::tier_clearance_north}] 0.270]
+  set south [snap [expr {$y - $::tier_clearance_south - $::tier_ram_height}] 0.270]
 
   # Face-to-face pairs: bank 0 or 2 mirrored on the west, bank 1 or 3 on the east
   foreach {slot buffer} {pair0 0 pair1 1 pair2 2} {

@@ -10,7 +10,13 @@ set ::west_margin    14.040
 set ::east_margin    6.048
 set ::south_margin   10.260
 set ::north_strip    36.180
-set ::tier_clearance 2.160
+# Gaps between the partition row and its macro tiers. Every bank signal
+# turns in them from its pair's pin channel toward its partition pin, and over
+# the macros only M6 runs east-west. At 2.16 um both gaps overflowed in global
+# route, the north one more, since the fill, register and twiddle nets also
+# cross it (run top_route).
+set ::tier_clearance_north 8.640
+set ::tier_clearance_south 6.480
 set ::core_margin    1.080
 
 proc snap {value pitch} {
@@ -26,7 +32,7 @@ proc partition_size {} {
 # Lower-left corners of u_channel0 to u_channel3, west to east
 proc partition_origins {} {
   lassign [partition_size] width height
-  set y [snap [expr {$::core_margin + $::south_margin + $::tier_ram_height + $::tier_clearance}] 0.270]
+  set y [snap [expr {$::core_margin + $::south_margin + $::tier_ram_height + $::tier_clearance_south}] 0.270]
   set origins {}
   for {set index 0} {$index < 4} {incr index} {
     set x [snap [expr {$::core_margin + $::west_margin + $index * ($width + $::slice_channel)}] 0.054]
@@ -38,6 +44,6 @@ proc partition_origins {} {
 proc die_size {} {
   lassign [partition_size] width height
   set die_width  [expr {2 * $::core_margin + $::west_margin + 4 * $width + 3 * $::slice_channel + $::east_margin}]
-  set die_height [expr {2 * $::core_margin + $::south_margin + 2 * ($::tier_ram_height + $::tier_clearance) + $height + $::north_strip}]
+  set die_height [expr {2 * $::core_margin + $::south_margin + 2 * $::tier_ram_height + $::tier_clearance_south + $::tier_clearance_north + $height + $::north_strip}]
   return [list [snap $die_width 0.054] [snap $die_height 0.270]]
 }

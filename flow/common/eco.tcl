@@ -25,8 +25,9 @@ remove_fillers
 proc read_extracted {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/$name.spef
+  # The corners are those that the flow's Liberty reader defined
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
 read_extracted eco_before
@@ -97,6 +98,54 @@ foreach inst [$block getInsts] {
 foreach net $narrowed_nets {
   dict set touched [$net getName] $net
 }
+
+# With BW_ECO_RIPUP_DRC set, the nets named in the detailed router's last
+# report are routed again from scratch as well
+set drc_nets 0
+if {[info exists ::env(BW_ECO_RIPUP_DRC)] && $::env(BW_ECO_RIPUP_DRC)} {
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $report]} {
+    error "eco: no detailed-route report $report"
+  }
+  set unresolved {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      # The router prints names unescaped; the database escapes the
+      # brackets of a bus bit in a flattened module, and the hierarchy
+      # separator of a name made inside one
+      set net "NULL"
+      foreach map {{} {[ \\[ ] \\]} {[ \\[ ] \\] / \\/}} {
+        set net [$block findNet [string map $map $name]]
+        if {$net ne "NULL"} {
+          break
+        }
+      }
+      if {$net eq "NULL"} {
+        lappend unresolved $name
+        continue
+      }
+      if {[$net isSpecial]} {
+        continue
+      }
+      if {![dict exists $touched [$net getName]]} {
+        incr drc_nets
+      }
+      dict set touched [$net getName] $net
+    }
+  }
+  close $stream
+  if {[llength $unresolved]} {
+    error "eco: [llength $unresolved] nets of the report not found, first [lindex $unresolved 0]"
+  }
+}
+puts "eco: $drc_nets nets from the detailed-route report"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -106,10 +155,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -verbose 1
+  -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect
