@@ -251,3 +251,62 @@ and +10.0 ps of hold with 107 more hold buffers (65,316 cells, 64.3%).
 Its detailed routing reported 43,371 violations after pass 0 (about 38
 minutes on 11 threads, with a CI trial sharing the machine), against 52,309
 for the third pass; it was stopped there for time.
+
+Fourth pass: detailed routing
+-----------------------------
+
+Detailed routing was run again from the fourth pass's global route (commit
+f348eb1 flow) on 13 threads, ended after seven passes
+(``DETAILED_ROUTE_END_ITERATION = 6``, passes 0 to 6), and took 1 h 42 min::
+
+   [INFO DRT-0199]   Number of violations = 43371.
+   [INFO DRT-0199]   Number of violations = 15979.
+   [INFO DRT-0199]   Number of violations = 15124.
+   [INFO DRT-0199]   Number of violations = 3840.
+   [INFO DRT-0199]   Number of violations = 1967.
+   [INFO DRT-0199]   Number of violations = 1279.
+   [INFO DRT-0199]   Number of violations = 919.
+
+=========  ==================  ==================
+Pass       Third pass          Fourth pass
+=========  ==================  ==================
+0          52,309              43,371
+1          24,275              15,979
+3          10,913              3,840
+6          5,914               919
+=========  ==================  ==================
+
+The 919 left were spread over M2 to M6: 459 end-of-line keep-out, 182
+shorts, 110 end-of-line, 104 metal spacing and 64 cut spacing markers.
+The antenna check after routing found no net or pin violations, so the
+router was not run again for antennas.
+
+Fourth pass: ECO stage
+----------------------
+
+The ECO stage (``flow/common/eco.tcl``) ran for the first time on the
+routed database, on 11 threads. Two first tries stopped on the script's own
+faults, mended since: ``invalid command name "sta::corners"`` (it now reads
+the corners that the flow defined) and ``DRT-0509 -bottom_routing_layer is
+deprecated`` (the router now takes the layers that the floorplan set).
+Before repair, with extracted parasitics of both corners::
+
+   eco: before
+   worst slack max -36.96
+   worst slack min 0.23
+   tns max -5656.15
+
+so the routed partition is 37 ps worse in setup than its global route had
+estimated (+0.09 ps). Hold repair inserted 160 buffers and reached its
+10 ps margin; setup repair inserted 80 buffers and resized 6 cells and
+ended at +2.2 ps (estimated on the extracted parasitics before rerouting).
+The script then destroyed the wires of 923 nets (those of new, resized or
+moved cells and the 382 nets that the router's last report named). Its
+detailed route then counted::
+
+   Completing 50% with 1279902 violations.
+
+after 11 minutes of its first pass, against 919 before the stage, and was
+stopped. The cause was not found. The partition went on to fill and GDS from
+the routed database as it stood before the ECO, so its setup miss of
+-37 ps and its 919 violations stand.

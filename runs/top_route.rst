@@ -137,3 +137,34 @@ macro tier (y = 168.77 um) and the macros' lower part, where every bank
 signal turns from the pair's pin channel towards its partition pin. Each
 extra iteration took about five minutes on this design, and the run was
 stopped.
+
+Wider gaps between the partitions and their tiers
+-------------------------------------------------
+
+Over the macros only M6 runs east-west, so the turns of the bank signals
+from each pair's pin channel towards their partition pins must be made in
+the gap below the tier or on M6 over it. Each pair brings 532 signals; at
+2.16 um the gap held about four gcell rows. The gaps were widened to
+8.64 um on the north side, which also carries the fill, register and
+twiddle nets, and 6.48 um on the south side (die 870.0 x 300.8 um), and the
+top was synthesized into its database again against views written from
+the fourth partition pass's tree database, one corner a session, placed and
+its tree built (run ``top7``, commit 71ccceb). The router's congestion
+reports during the extra iterations:
+
+==================  ==================  =============================
+Extra iteration     Congested gcells    of them with no capacity at all
+==================  ==================  =============================
+5 (2.16 um gaps)    18,727              7,826
+5                   5,160               4,571
+10                  3,937               3,499
+15                  1,967               1,734
+20                  603                 506
+==================  ==================  =============================
+
+The gcells with no capacity at all lay mostly over the partitions, where
+only M7 runs north-south: nets of cells that the placer had put into the
+gaps crossed the partitions there. Counted on the tree database, the north
+gaps held about 9,900 top cells (1,346 flops, 4,280 other logic, 3,815
+resizer buffers, 357 clock buffers and 112 hold buffers) and the south gaps
+555. The next run cuts the rows in both gaps.

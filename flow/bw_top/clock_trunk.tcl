@@ -134,9 +134,13 @@ proc clock_trunk::build {} {
     lappend sinks $iterm
   }
 
-  # Trunk: a root buffer, a repeater and a midpoint buffer on each side. The
-  # midpoint drives the branch buffers at its two taps directly, because every
-  # stage costs about 35 ps at the slow corner.
+  # Trunk: a root buffer, a repeater and a midpoint buffer on each side, and a
+  # tap buffer above each partition that drives that partition's branch
+  # buffers. When the midpoint drove all the branch buffers of its two taps
+  # directly, the tree builder's clock-net repair put repeaters on those long,
+  # heavily loaded nets unevenly, and partition 1's pin came 50 ps after
+  # partition 0's before padding; without that repair the taps' pins came
+  # 400 to 470 ps late (run top_route).
   set west_mid [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}]
   set east_mid [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]
   set trunk [add_buffer clock_trunk_root $buffer $root_x $trunk_y $root]
@@ -172,7 +176,7 @@ proc clock_trunk::build {} {
   set moved 0
   for {set n 0} {$n < 4} {incr n} {
     set x   [lindex $tap_x $n]
-    set tap $mid_net([expr {$n < 2 ? "west" : "east"}])
+    set tap [add_buffer clock_tap_$n $buffer $x $trunk_y $mid_net([expr {$n < 2 ? "west" : "east"}])]
     foreach branch {pin north south} {
       set net [add_buffer clock_${branch}_$n $buffer $x $trunk_y $tap]
       dict set regions $n $branch $net
