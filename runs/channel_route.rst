@@ -310,3 +310,40 @@ after 11 minutes of its first pass, against 919 before the stage, and was
 stopped. The cause was not found. The partition went on to fill and GDS from
 the routed database as it stood before the ECO, so its setup miss of
 -37 ps and its 919 violations stand.
+
+Fourth pass: GDS, views and whole sign-off
+------------------------------------------
+
+The routed database before the ECO went through fill, the final stage and
+the GDS (``do-finish do-gds``, 10 minutes on 8 threads). The partition's
+abstract and its three timing views were written from ``6_final`` with its
+extracted parasitics, each corner in a session of its own. The LEF's 3,659
+pins match those of the tree-stage abstract that the top was placed with.
+
+``signoff run signoff/bw_channel.toml -j 6`` ran whole on that GDS and
+database in 67 minutes (tree at commit e4d5c45)::
+
+   SIGNOFF FAIL bw_channel (not signed off): 18 passed; failed: mutants, rtl, crossings, drc, lvs, slack, electrical, record; open: routing; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+=================================  =======================================
+Figure                             Value
+=================================  =======================================
+setup, func, SS / TT / FF          -37.0 / +179.3 / +230.1 ps
+hold, func, SS / TT / FF           +20.5 / +12.8 / +4.2 ps
+hold, scan shift, SS / TT / FF     -100.9 / -81.1 / -73.0 ps
+IR drop                            0.389% (2.72 mV; 1.0% allowed)
+power                              22.2 mW
+DRC                                11 judged markers; 21,622 more in
+                                   rules that stock blocks break too
+LVS                                65 shorts
+=================================  =======================================
+
+The scan-shift hold misses are the first stages of the synchronizers in
+``u_sample_fifo`` fed from the core side, and the output hold misses are on
+``dfe_iq``. The rtl check's 3,600 differing registers were not diagnosed.
+``report_targets.tcl`` on ``6_final``: starting utilization 61.39%, SLVT
+20.84% of cells, hold buffers 1.63% of cell area (cross-level 0.53%, scan
+shift 1.00%, other 0.10%). ``scan_shift_sim.py`` on ``6_final.v`` flushed
+all five chains (8,313 flops)::
+
+   scan_shift_sim: PASS 5 chains, 8313 flops

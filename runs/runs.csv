@@ -26,3 +26,9 @@ channel_route,bw_channel,detail_route,0.60,,10.0,0,5514,,65362,third pass (clock
 channel_route,bw_channel,detail_route,0.09,,10.0,0,43371,,65316,fourth pass: pins two tracks apart (up to 244 per 10 um of edge against 363); 1863 + 107 hold buffers; 43371 violations after pass 0 (third pass 52309); stopped
 top_route,bw_top,global_route,,,,18727,,,,pin access passes with the synthesis database written against the current partition views; overflow along the partitions' north edges after 5 extra iterations; stopped
 top_route,bw_top,cts,-5.2,,6.6,,,,,hold repair on (2700 hold buffers); partition means 575.7-589.1 ps; 7 of 8 macro tiers in window; core_rst_n recovery -5.2 ps
+channel_route,bw_channel,detail_route,,,,0,919,,63820,fourth pass: 7 passes (DETAILED_ROUTE_END_ITERATION=6) 43371 / 15979 / 15124 / 3840 / 1967 / 1279 / 919; antenna clean
+channel_route,bw_channel,eco,-37.0,-5656,0.2,,,,,ECO first run: before repair on extracted parasitics; its reroute of 923 nets counted 1279902 violations halfway through pass 0 and was stopped
+channel_route,bw_channel,signoff,-37.0,-5656,-100.9,0,919,8799.6,63820,whole signoff run on the fourth pass GDS without ECO: SIGNOFF FAIL (routing open; slack electrical lvs drc crossings rtl mutants record failed); IR 0.389%; scan shift sim 5 chains pass
+top_route,bw_top,global_route,,,,628,,,,top7: gaps 8.64 um north and 6.48 um south; 5160 / 3937 / 1967 / 603 / 628 congested gcells after 5 / 10 / 15 / 20 / 25 extra iterations; stopped
+top_route,bw_top,cts,-17.7,-35.4,10.0,,,,,top8: tap buffer per partition; means 587.8-594.8 ps; 8 of 8 macro tiers in window; 1235 hold buffers
+top_route,bw_top,cts,,,,,,,,top9: rows cut in the gaps; south macro branches late; means 670.7-680.6 ps; not kept

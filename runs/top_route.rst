@@ -167,4 +167,51 @@ only M7 runs north-south: nets of cells that the placer had put into the
 gaps crossed the partitions there. Counted on the tree database, the north
 gaps held about 9,900 top cells (1,346 flops, 4,280 other logic, 3,815
 resizer buffers, 357 clock buffers and 112 hold buffers) and the south gaps
-555. The next run cuts the rows in both gaps.
+555. Iteration 25 still listed 628 (503 with no capacity). After its 30th
+iteration the router printed::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: smp_clock1
+
+and began another 30 extra iterations, at about five minutes each, and the
+run was stopped there. The top was not detailed-routed.
+
+Tap buffers on the trunk
+------------------------
+
+On run top7's placement, the trunk script's report before padding put
+partition 1's pin at 372.9 ps and the others at 322.2 to 340.3 ps, and
+every partition mean over 595 ps after padding (614.7 to 627.6 ps). A walk
+of the tree database showed why: the west midpoint drove the branch
+buffers of both its taps, thirteen loads over 214 um, and the tree
+builder's clock-net repair had put two repeaters (``max_length16423``,
+``wire16421``) in front of partition 1's branches and one or none in front
+of the others'. Without that repair (``-repair_clock_nets`` left out) the
+pins came 400.8 to 469.7 ps. With a tap buffer above each partition that
+drives only that partition's branch buffers, and the repair on (run
+top8, commit e4d5c45):
+
+=========================================  ==========================
+Figure (SS, estimated)                     Value
+=========================================  ==========================
+pins before padding                        338.3 to 345.3 ps
+partition register means                   587.8 to 594.8 ps
+top registers on partition mean            -15.8 to +1.7 ps
+macro tiers on partition mean              -47.9 to -34.1 ps (8 of 8)
+hold after repair (FF)                     +10.0 ps, 1,235 buffers
+worst setup                                -17.7 ps, ``core_rst_n`` into
+                                           its synchronizer's reset
+=========================================  ==========================
+
+The means now sit within 0.2 ps of the 595 ps limit, so the trunk's own
+delay stays open.
+
+Rows cut in the gaps
+--------------------
+
+A third run (top9, not committed) cut the rows in both gaps around each
+partition, 228 rows in all. A first try with placement blockages instead
+stopped the detailed placer (``DPL-0033``, 1,056 tap cells outside rows).
+With the rows cut, the south macro branches had no room near their tier:
+before padding they arrived 2.2 to 56.9 ps after the partition means, and
+padding the pins to match put the means at 670.7 to 680.6 ps. The south
+gap needs rows for the south branches' tree, so the change was not kept.
