@@ -317,8 +317,9 @@ Fourth pass: GDS, views and whole sign-off
 The routed database before the ECO went through fill, the final stage and
 the GDS (``do-finish do-gds``, 10 minutes on 8 threads). The partition's
 abstract and its three timing views were written from ``6_final`` with its
-extracted parasitics, each corner in a session of its own. The LEF's 3,659
-pins match those of the tree-stage abstract that the top was placed with.
+extracted parasitics, each corner in a session of its own. The LEF has the
+same 3,659 pins as the tree-stage abstract that the top was placed with, and
+its first 30,000 PIN and RECT lines are the same; the rest was not compared.
 
 ``signoff run signoff/bw_channel.toml -j 6`` ran whole on that GDS and
 database in 67 minutes (tree at commit e4d5c45)::
