@@ -71,7 +71,10 @@
       "+test=rotation",
       "+test=finding7",
       "+test=finding10",
-      "+test=reload"
+      "+test=reload",
+      "+test=timer",
+      "+test=unaligned",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -83,3 +83,27 @@ output_ns = [0.0, 3.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings between core_clk and smp_clk (u_sample_fifo)
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_output.flush_req", "u_output.next_long", "u_sample_fifo.enable_core", "u_sample_fifo.flush_done", "u_sample_fifo.missed_toggle", "u_sample_fifo.strobe_toggle"]
+reason = "single-bit levels and toggles, each registered in its own domain and taken through a bw_sync two-stage synchronizer; a toggle is read as an event by comparing the synchronizer's output with its last value"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.skip_gray"]
+reason = "Gray-coded FIFO pointers and the two-bit skip count, registered in their own domain and taken through bw_sync; one bit changes per step"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_sample_fifo.core_reset_flag", "u_sample_fifo.lane_reset_flag"]
+reason = "each domain's reset, registered as a flag in its own domain, reaches the other domain only through a bw_sync chain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.entries"]
+reason = "FIFO words written on core_clk and read on smp_clk at read_ptr only while the synchronized write pointer (u_write_gray_sync) shows them written"

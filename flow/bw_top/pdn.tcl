@@ -28,13 +28,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: their M4 supply pins are reached from M5 straps of their own grid
+# SRAMs: their M4 supply pins are reached from M5 straps of their own grid,
+# which join the core grid's M6 straps. They are not joined to M7 directly:
+# where an M5 strap ran under an M7 strap, pdngen filled the whole overlap
+# with vias and an M6 landing 84 um long, and 36 such upright M6 walls cut
+# every east-west M6 track over their macros (capacity 0 in global route,
+# run top_route)
 define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.500
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M5 M7}
 
 # Partitions: their M6 strap pins are joined from the top's M7 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bw_channel -halo {0.5 0.5 0.5 0.5}
