@@ -107,4 +107,4 @@ reason = "scan inputs pass straight to the partitions' scan_in pins and are not 
 # ----------------------------------------------------------------------------
 
 [timing]
-max_delay_ns = 8.138
+max_delay_ns = 8.5

@@ -102,18 +102,31 @@ foreach lane {0 1 2 3} {
 
 # Each reset port has 30% of its domain's period as budget. It is asserted
 # asynchronously into its own reset synchronizer, so its paths are bounded
-# to one period of the domain, and the raw reset has no hold check because
-# the synchronizer retimes the release.
+# to one period of the domain after the registers' mean clock arrival, and
+# the raw reset has no hold check because the synchronizer retimes the
+# release. The bound adds the mean arrival because the port's input delay
+# counts from it while -ignore_clock_latency drops it at the capture side;
+# a bound of one period alone left about 30 ps for the port's wire.
 set reset_ports [dict create \
   core_rst_n core_clk fh_rst_n fh_clk cfg_rst_n cfg_clk \
   smp_rst_n0 smp_clk0 smp_rst_n1 smp_clk1 smp_rst_n2 smp_clk2 smp_rst_n3 smp_clk3]
+
+# The latest corner's mean where a session holds several corners
+proc latest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latest 0.0
+  dict for {corner mean} $means {
+    set latest [expr {max($latest, [sta::time_sta_ui $mean])}]
+  }
+  return $latest
+}
 
 # Reset synchronizer inputs, bounded with no hold check
 dict for {port clock} $reset_ports {
   set period [get_property [get_clocks $clock] period]
   set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.3 * $period}] [get_ports $port]
   set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
-  set_max_delay $period -ignore_clock_latency -from [get_ports $port]
+  set_max_delay [expr {[latest_mean_arrival $clock] + $period}] -ignore_clock_latency -from [get_ports $port]
   set_false_path -hold -from [get_ports $port]
 }
 
