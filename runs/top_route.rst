@@ -215,3 +215,88 @@ With the rows cut, the south macro branches had no room near their tier:
 before padding they arrived 2.2 to 56.9 ps after the partition means, and
 padding the pins to match put the means at 670.7 to 680.6 ps. The south
 gap needs rows for the south branches' tree, so the change was not kept.
+
+Upright M6 walls over the macros
+--------------------------------
+
+With the wider gaps, most of the congested gcells that remained after
+25 extra iterations (run top7) had no east-west capacity at all, over the
+macro tiers (503 of 628)::
+
+   violation type: Horizontal congestion
+        srcs: net:ch2_buf1_1_wd\[74\] net:ch2_buf1_1_wd\[84\]
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (531.2400, 188.1000) - (531.8100, 188.6700) on Layer -
+
+Over a macro only M6 runs east-west. Listing the special wires at five of
+those gcells found at each an M6 shape 0.12 um wide and 84 um tall, the
+whole height of the macro, on top of an SRAM grid strap::
+
+   inst u_ch2_buf1_0.u_macro fakeram_256x128 MY 517.374 179.568 534.094 263.568
+   swire VSS M5 531.314 179.568 531.434 263.568
+   swire VSS M6 531.314 179.598 531.434 263.538
+
+The SRAM grid joined its M5 straps to M7 directly. Where an M5 strap ran
+under an M7 strap of the same net, pdngen filled the whole overlap with
+vias and put an M6 landing under them, so each such pair left an upright
+M6 wall that cut every east-west M6 track over its macro. The floorplan
+held 36 of them. The grid now joins its M5 straps only to the core grid's
+M6 straps, which connect to M7 in turn. Rebuilt on the tapcell database,
+the grid has no upright M6 shape and pdngen removes no floating strap (36
+before).
+
+The top was then synthesized against the partition's views from its
+final database (fourth pass, one corner a session), placed and its tree
+built (run top10, commit 6a18b67). Congested gcells during global routing:
+
+==================  ===========================  =====================
+Extra iteration     top7 (walls, 71ccceb)        top10 (no walls)
+==================  ===========================  =====================
+5                   5,160                        10,184
+10                  3,937                        6,718
+15                  1,967                        1,766
+20                  603                          26
+25                  628                          24
+==================  ===========================  =====================
+
+The early iterations list more gcells than before. Most of them are
+north-south gcells over the partitions, where only M7 is free, and they
+clear by iteration 20. The 24 left at iteration 25 lie in the pin
+channels of the ``buf0`` pairs of channels 1 and 2. A second run of the
+same database (top10b) was given 20 extra iterations and
+``-allow_congestion`` so that detailed routing could start.
+
+Trunk on the final partition views
+----------------------------------
+
+The partition's slow view from its final database gives 253.0 ps of
+insertion (249.5 ps from the tree database). The trunk script's last round
+at SS with estimated parasitics (run top10)::
+
+   clock_trunk: round 2 partition 0: pin 333.0, partition registers 586.1, top registers -9.2 to -9.2, north macros -38.4, south macros -35.5 ps
+   clock_trunk: round 2 partition 1: pin 336.4, partition registers 589.4, top registers -14.5 to -3.0, north macros -39.3, south macros -39.1 ps
+   clock_trunk: round 2 partition 2: pin 339.7, partition registers 592.8, top registers -11.9 to -3.5, north macros -41.7, south macros -32.1 ps
+   clock_trunk: round 2 partition 3: pin 334.4, partition registers 587.4, top registers -14.9 to -14.9, north macros -36.6, south macros -42.1 ps
+   clock_trunk: 163 padding buffers, partition insertion 253.0 ps from its slow view, common pin arrival 339.7 ps
+
+Hold repair after the tree inserted 1,598 buffers. Timed again on the
+tree database with one corner loaded at a time (estimated parasitics),
+hold at FF misses by 56.3 ps on write and address pins of channel 2's
+SRAMs (``u_ch2_buf1_2.u_macro/addr_in[4]``), which the repair, run with
+both corners loaded, had left at its margin; at SS hold is met (+12.6 ps).
+
+Reset bound
+-----------
+
+On the same database ``core_rst_n`` missed its bound by 149.1 ps at SS::
+
+   u_core_rst_sync.stage2$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_L)  909.04 1058.17 -149.13 (VIOLATED)
+
+Each reset port's input delay counts from the registers' mean clock
+arrival (about 590 ps at SS for core_clk), as the port budgets require,
+while its ``set_max_delay -ignore_clock_latency`` of one period drops the
+latency at the capture side, so the port's wire was left about 30 ps. The
+bound now adds the mean arrival of the slowest corner loaded, and the path
+has +209.3 ps (commit c04a730). The longest bound is now a lane reset's
+(8.138 ns plus its lane's mean arrival), so the configuration's
+``max_delay_ns`` is 8.5.

@@ -750,8 +750,13 @@ module bw_tb;
         lane_kill[n] = 0;
       end
 
-      // Window start, 8 edges after the strobe edge
+      // Window start, 8 edges after the strobe edge. A reference window that
+      // an early strobe cuts short is kept as far as it went.
       if (pend_on && lane_cycle[n] == pend_cycle) begin
+        if (win_on && win_capture) begin
+          ref_len[n][win_ref[n][win_sym]]  = win_pos;
+          ref_full[n][win_ref[n][win_sym]] = 1;
+        end
         pend_on     = 0;
         win_on      = 1;
         win_start   = lane_cycle[n];
@@ -791,8 +796,10 @@ module bw_tb;
               if (dfe_iq[n] != 0) begin
                 ref_nonzero[n][win_ref[n][win_sym]]++;
               end
-            end else begin
+            end else if (win_pos < ref_len[n][win_ref[n][win_sym]]) begin
               want = ref_buf[n][win_ref[n][win_sym]][win_pos];
+            end else begin
+              compare = 0;
             end
           end
           default: compare = 0;
@@ -1007,14 +1014,20 @@ module bw_tb;
     end
   endfunction
 
-  // A code pattern that differs between seeds; seed -1 sends zeros
+  // A code pattern that differs between seeds; seed -1 sends zeros. With a
+  // wide_slot of 0 to 3 (for widths of 9 bits and more), only the I codes of
+  // resource elements 4j + wide_slot are large, 192 to 255, and every other
+  // code lies in 0 to 127.
   function automatic int pattern_code(input int seed, input int prb, input int element,
-                                      input int width);
+                                      input int width, input int wide_slot = -1);
     int value;
     if (seed < 0) begin
       return 0;
     end
     value = prb * 37 + element * 11 + seed * 101 + (prb * element) % 7;
+    if (wide_slot >= 0) begin
+      return (element % 2 == 0 && (element / 2) % 4 == wide_slot) ? 192 + (value & 63) : value & 127;
+    end
     return value & ((1 << width) - 1);
   endfunction
 
@@ -1027,7 +1040,8 @@ module bw_tb;
   function automatic void build_packet(input int eaxc, input int tag, input int section_id,
                                        input int start, input int num, input int width,
                                        input int method, input int exponent, input int seed,
-                                       input int keep_prbs, input int extra_bytes);
+                                       input int keep_prbs, input int extra_bytes,
+                                       input int wide_slot = -1);
     int payload;
     int t;
     int frame;
@@ -1073,7 +1087,7 @@ module bw_tb;
         packet.push_back(8'(exponent & 'hF));
       end
       for (int e = 0; e < prb_elements; e++) begin
-        push_code(pattern_code(seed, start + p, e, width), width);
+        push_code(pattern_code(seed, start + p, e, width, wide_slot), width);
       end
     end
 
@@ -1516,7 +1530,13 @@ module bw_tb;
     return strobe_ns(0, index - 1) + (symbol_period(index - 1) - CUT_LEAD) * core_ns;
   endfunction
 
-  // finding7: resets of one domain alone, together, and within a transfer
+  // finding7: resets of one domain alone, together, and within a transfer.
+  // Lane 0 also gets strobe 2 six lane cycles (55 core_clk cycles) early,
+  // inside the timer window and close to the planned write of the first
+  // sample of symbol 2: window 2 carries zeros, and window 3 must be exact.
+  localparam int  EARLY_STROBE = 6;
+  localparam int  STALE_START  = 100;
+
   task automatic run_finding7();
     logic [31:0] value;
     bit acked;
@@ -1530,7 +1550,10 @@ module bw_tb;
       ref_start[n] = 20 + 60 * n;
       ref_count[n] = 48;
     end
-    own_setup(32'h4B1041, 5, 1);
+    clear_expectations();
+    strobe_shift[0][2]   = -EARLY_STROBE;
+    win_expect_len[0][1] = symbol_len(1) - EARLY_STROBE;
+    own_setup_keep(32'h4B1041, 5);
     set_class(1, CHECK_REF);
     set_class(2, CHECK_ZERO);
     set_class(3, CHECK_REF);
@@ -1623,10 +1646,21 @@ module bw_tb;
       reg_write(channel_reg(n, CH_AIR), tag_to_air(tag_of(4)));
       plan_lane(n, $realtime + (symbol_period(4) - 16) * core_ns, 5, 5);
     end
+
+    // AIR0 loaded again while a section for symbol 5 is still arriving. The
+    // load puts the same buffer back into FILL for symbol 5, and none of the
+    // section's PRBs may be left in it.
+    build_packet(0, tag_of(5), 'h1E0, STALE_START, PRBS - STALE_START, 9, 1, 3, 11, -1, 0);
+    queue_packet($realtime + 100.0);
+    wait (sender_msg == msg_total - 1 && !sender_idle && sender_beat >= 100);
+    reg_write(channel_reg(0, CH_AIR), tag_to_air(tag_of(4)));
+    plan_lane(0, $realtime + (symbol_period(4) - 16) * core_ns, 5, 5);
+    wait_sender_done(20000.0);
+
     send_reference($realtime + 2000.0, 5);
     wait_windows_done(5);
     check_windows(4, 5);
-    reg_check(REG_MSG_RX, 32'hFFFF, 4, "MSG_RX after the reload");
+    reg_check(REG_MSG_RX, 32'hFFFF, 5, "MSG_RX after the reload");
 
     // cfg_rst_n at each cycle of a register write
     reg_write(REG_EAXC + 2, 32'h2);
@@ -1801,7 +1835,6 @@ module bw_tb;
         win_ref[n][j]   = 1;
       end
     end
-    win_class[0][7] = CHECK_NONE;
 
     // Messages are queued in time order, because the sender takes them in turn.
     // Symbol 3 only on time, 100 ns after the strobe that makes it A+1, and
@@ -1834,8 +1867,10 @@ module bw_tb;
     send_reference_to(strobe_ns(0, 6) + 7000.0, 8, 4'hC);
 
     // 273 PRBs at 16-bit BFP take about 2.1 us at line rate, and start 1 us
-    // before the cut so that about half reach the buffer.
-    build_packet(0, tag_of(7), 'h2A0, 0, PRBS, 16, 1, 0, 7, -1, 0);
+    // before the cut so that about half reach the buffer. Their codes are
+    // zero, so window 7 of lane 0 carries zeros however many PRBs are kept:
+    // a PRB dropped at the cut must not bring in what its buffer held before.
+    build_packet(0, tag_of(7), 'h2A0, 0, PRBS, 16, 1, 0, -1, -1, 0);
     queue_packet(cut_ns(7) - 1000.0);
 
     // Symbol 7 after its cut: first in TRANSFORM, then just before its strobe
@@ -1965,12 +2000,32 @@ module bw_tb;
   localparam real RELOAD_LAST_NS = 150.0;
   localparam real PROBE_NS       = 160.14;
 
+  localparam int  RELOAD_EXPONENT = 6;
+
   real reload_ns   [4];
   bit  reload_done [4];
 
+  // Reference sections at a given BFP exponent, with the large codes of
+  // channel n in the I values of resource elements 4j + n
+  task automatic send_scaled_reference(input real start_ns, input int index, input int exponent);
+    for (int n = 0; n < lanes; n++) begin
+      build_packet(n, tag_of(index), 16'h100 + n, ref_start[n], ref_count[n], 9, 1, exponent, n,
+                   -1, 0, n);
+      queue_packet(start_ns + 300.0 * n);
+    end
+  endtask
+
   // reload: AIR written again with the same A just after strobe 2, so that
-  // the rest of window 2 underflows while symbol 3 is made. Symbol 3 has the
-  // sections of symbol 1 and must be exact from its first sample.
+  // the rest of window 2 underflows while symbol 3 is made. Symbol 3 must be
+  // exact from its first sample.
+  //
+  // Symbol 1 has 9-bit BFP codes at exponent 6, so that its peak lies between
+  // 11,585 and 23,170 and pass 0 halves every value exactly. Symbol 3 has the
+  // same codes at exponent 5, so its pass 0 keeps them: from there both
+  // transforms are equal, and E of symbol 3 is one less. SH is lowered by one
+  // while window 2 carries zeros, and window 3 must then equal window 1.
+  // Only I values exceed 11,585, and on channel n only those of resource
+  // elements 4j + n, so each channel's peak comes from one sample of a beat.
   task automatic run_reload();
     int lane;
     int skipped;
@@ -1984,7 +2039,7 @@ module bw_tb;
     set_class(1, CHECK_REF);
     set_class(2, CHECK_ZERO);
     set_class(3, CHECK_REF);
-    send_reference(air_done_ns + 4000.0, 1);
+    send_scaled_reference(air_done_ns + 4000.0, 1, RELOAD_EXPONENT);
 
     // Probe for A+2 on channel 3. Its header is timed to reach the channel in
     // the first cycle after the reload of AIR3, when rule 1 also acts, so
@@ -2013,7 +2068,8 @@ module bw_tb;
       reload_ns[lane]   = $realtime;
       reload_done[lane] = 1;
     end
-    send_reference(strobe_ns(0, 2) + 4000.0, 3);
+    send_scaled_reference(strobe_ns(0, 2) + 4000.0, 3, RELOAD_EXPONENT - 1);
+    reg_write(REG_GAIN, GAIN_RESET - 32'h0001_0000);
 
     wait_windows_done(2);
     check_windows(1, 2);
@@ -2195,7 +2251,76 @@ module bw_tb;
   // unaligned: the two rules of an unaligned timer. Strobe 1 comes long
   // before the cut of A+1, which frees that buffer and abandons its symbol.
   // After a reload, strobe 2 comes 40 lane cycles after the point where an
-  // aligned timer would replace it, and must be taken where it falls.
+  // aligned timer would replace it, and must be taken where it falls. Then
+  // smp_rst_n0 is pulsed with a strobe 1 to 9 lane cycles after its release.
+  localparam int RESET_STROBE_LAST = 9;
+
+  // A strobe after smp_rst_n0 is either ignored, or it starts a window and,
+  // as the first strobe after the reset, realigns the timer and advances A.
+  // The lane is out of reset 8 cycles after the release at the latest.
+  //
+  // A+1 is in FILL at each strobe, so a strobe that advances A frees that
+  // buffer and abandons its symbol (rule 6). A section for A+2 sent first
+  // fills the third buffer, so that rule 6 meets each of the three.
+  task automatic strobes_after_lane_reset();
+    logic [31:0] air_before;
+    logic [31:0] air_after;
+    logic [31:0] status;
+    int          abandoned_before;
+    int          abandoned_after;
+    bit          opened;
+    int          first_taken;
+    reg_write(REG_CTRL, 32'h1);
+    build_packet(0, tag_of(4), 'h1D0, 0, 1, 9, 1, 0, -1, -1, 0);
+    queue_packet($realtime + 100.0);
+    wait_sender_done(2000.0);
+    #(500.0);
+    counter_check(0, CH_SEC_ADMIT, 1, "SEC_ADMIT for A+2");
+
+    // The symbol on air is abandoned here, so that the count then moves with
+    // rule 6 alone
+    valid_check[0] = 0;
+    pulse_lane_reset(0, SMP_RESET_NS);
+    first_taken = 0;
+    for (int k = 1; k <= RESET_STROBE_LAST; k++) begin
+      reg_read(channel_reg(0, CH_AIR), air_before);
+      counter_read(0, CH_SYM_ABANDONED, abandoned_before);
+      pulse_lane_reset(0, SMP_RESET_NS);
+
+      // Strobe driven after the lane block has cleared it on this edge
+      repeat (k) @(negedge smp_clk[0]);
+      #(1.0);
+      dfe_strobe[0] = 1;
+      opened = 0;
+      repeat (DFE_DELAY + 4) begin
+        @(negedge smp_clk[0]);
+        opened |= dfe_valid[0];
+      end
+
+      reg_read(channel_reg(0, CH_STATUS), status);
+      reg_read(channel_reg(0, CH_AIR), air_after);
+      counter_read(0, CH_SYM_ABANDONED, abandoned_after);
+      if (opened && first_taken == 0) begin
+        first_taken = k;
+      end
+      if (abandoned_after - abandoned_before != 32'(opened)) begin
+        error($sformatf("strobe %0d lane cycles after smp_rst_n0, with A+1 in FILL, %s: SYM_ABANDONED0 went up by %0d",
+                        k, opened ? "started a window" : "was ignored", abandoned_after - abandoned_before));
+      end
+      if (opened && (air_after[23:0] !== 24'(tag_to_air(air_to_tag(air_before[23:0]) + 1)) || !status[1])) begin
+        error($sformatf("strobe %0d lane cycles after smp_rst_n0 started a window, but AIR0 went from 0x%06h to 0x%06h and CH_STATUS0 reads 0x%0h",
+                        k, air_before[23:0], air_after[23:0], status[1:0]));
+      end else if (!opened && (air_after[23:0] !== air_before[23:0] || status[1])) begin
+        error($sformatf("strobe %0d lane cycles after smp_rst_n0 started no window, but AIR0 went from 0x%06h to 0x%06h and CH_STATUS0 reads 0x%0h",
+                        k, air_before[23:0], air_after[23:0], status[1:0]));
+      end
+    end
+    note($sformatf("first strobe taken %0d lane cycles after smp_rst_n0", first_taken));
+    if (first_taken == 0) begin
+      error($sformatf("no strobe up to %0d lane cycles after smp_rst_n0 was taken", RESET_STROBE_LAST));
+    end
+  endtask
+
   task automatic run_unaligned();
     real reload;
     clear_expectations();
@@ -2227,6 +2352,7 @@ module bw_tb;
     reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after the late strobe");
     counter_check(0, CH_STROBE_MISSING, 0, "STROBE_MISSING after the late strobe");
     check_windows(1, 1);
+    strobes_after_lane_reset();
   endtask
 
   // registers: the register map away from the named registers, a master that
