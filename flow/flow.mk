@@ -89,7 +89,8 @@ top-cts: top-place
 	$(TOP_ORFS) cts
 
 top-route: top-cts
-	$(TOP_ORFS) route
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-eco: top-route
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

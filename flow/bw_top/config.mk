@@ -112,3 +112,11 @@ export HOLD_SLACK_MARGIN      = 10
 # the macros lead and repair met hold with 2,700 buffers (run top_route)
 export BW_SETUP_ONLY          = 0
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Global route (flow/bw_top/global_route.tcl)
+# ----------------------------------------------------------------------------
+
+# Overflow stops the flow unless a run is given BW_GRT_ALLOW_CONGESTION = 1
+export BW_GRT_ITERATIONS       ?= 30
+export BW_GRT_ALLOW_CONGESTION ?= 0

@@ -1,0 +1,37 @@
+# ============================================================================
+# global_route.tcl
+# Top global route without clock rules
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# The tree's non-default rules are taken off. With them, the router gave up
+# a clock net's rule after its last extra iteration and began all of them
+# again, twice in one run (run top_route)
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "global_route: non-default rule taken off $ruled nets"
+
+pin_access
+
+set route_args [list -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations $::env(BW_GRT_ITERATIONS) -congestion_report_iter_step 5 -verbose]
+if {$::env(BW_GRT_ALLOW_CONGESTION)} {
+  lappend route_args -allow_congestion
+}
+global_route {*}$route_args
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
