@@ -348,3 +348,65 @@ shift 1.00%, other 0.10%). ``scan_shift_sim.py`` on ``6_final.v`` flushed
 all five chains (8,313 flops)::
 
    scan_shift_sim: PASS 5 chains, 8313 flops
+
+Fourth pass: second whole sign-off run
+--------------------------------------
+
+The configuration gained its ``[[crossing]]`` entries (the synchronizers,
+the Gray pointers and skip count, the two reset flags, and the sample FIFO's
+words as qualified data), and a second whole run was made with
+``--record`` on the same database (commit 6a18b67 tree, 71 minutes with
+``-j 5``)::
+
+   SIGNOFF FAIL bw_channel (not signed off): 19 passed; failed: record; open: mutants, rtl, routing, drc, lvs, slack, electrical
+
+Crossings passed (6 of 6 items). The record check failed only on its own
+pending row, which the run had made stale by writing 14 figures to
+``runs/signoff.csv``. The mutants figures were those of the first run (25 of
+30, 13 of 20 control). The testbench then gained checks for six of the
+survivors (commit 5984346). With it, the partition's draw catches 28 of 30
+and 16 of 20 control mutants. Those figures came from an ``--only
+lock,design,bench,mutants`` run of the same tree outside this database's
+folder, not from a whole run.
+
+Scan-shift hold on the synchronizers
+------------------------------------
+
+The 11 scan-shift hold misses (-100.9 ps at SS) were all on the D pins of
+the synchronizers' first stages, fed from the other clock domain. In shift
+mode both trees carry scan_clk, but their insertions differ. In that mode,
+scan_en holds every scan flop on SI, and the next state of SDFHx1 does not
+depend on D. The scan-shift constraints now drop the hold check on those D
+pins. A ``--only slack,exceptions,constrained,sdc`` run on the same
+database then left these misses:
+
+==================================  ====================  ==================
+Item                                First whole run       After the change
+==================================  ====================  ==================
+setup, func, SS                     -37.0 ps              -37.0 ps
+hold, scan shift, SS / TT / FF      -100.9 / -81.1 /      met
+                                    -73.0 ps
+output hold, scan shift, SS / FF    -30.3 / -31.0 ps      -30.3 / -31.0 ps
+==================================  ====================  ==================
+
+The rtl check
+-------------
+
+The rtl check was run on the synthesized database (``1_synth.odb``) as
+well, and failed alike: 3,603 of 8,247 registers differ, against 3,600 of
+8,254 in the final netlist, so the cause lies in synthesis, not in layout.
+The synthesized netlist holds ``u_fft_engine.result_a``, four 32-bit words
+in the RTL, as two 64-bit words::
+
+     64 result_a[0
+     64 result_a[1
+     32 result_b[0
+     32 result_b[1
+     32 result_b[2
+     32 result_b[3
+
+The check pairs the netlist's ``result_a[1]`` with the RTL's ``result_a[1]``
+by name, while it holds the RTL's ``result_a[2]``. The registers fed from
+those words, the bank write data among them, then cannot be matched.
+Register names that survive synthesis need a new synthesis of the partition,
+and with it a new layout. That was not done.

@@ -32,3 +32,6 @@ channel_route,bw_channel,signoff,-37.0,-5656,-100.9,0,919,8799.6,63820,whole sig
 top_route,bw_top,global_route,,,,628,,,,top7: gaps 8.64 um north and 6.48 um south; 5160 / 3937 / 1967 / 603 / 628 congested gcells after 5 / 10 / 15 / 20 / 25 extra iterations; stopped
 top_route,bw_top,cts,-17.7,-35.4,10.0,,,,,top8: tap buffer per partition; means 587.8-594.8 ps; 8 of 8 macro tiers in window; 1235 hold buffers
 top_route,bw_top,cts,,,,,,,,top9: rows cut in the gaps; south macro branches late; means 670.7-680.6 ps; not kept
+top_route,bw_top,cts,-56.1,-85.8,12.6,,,,,top10: final partition views (insertion 253.0 ps); SRAM grid without the upright M6 walls; means 586.1-592.8 ps; 1598 hold buffers; one corner a session: FF hold -56.3 ps on channel 2 SRAM pins; reset bound counted from the mean arrival (core_rst_n +209.3 ps)
+top_route,bw_top,global_route,,,,24,,,,top10: 10184 / 6718 / 1766 / 26 / 24 congested gcells after 5 / 10 / 15 / 20 / 25 extra iterations (top7 603 after 20); stopped
+top_route,bw_top,global_route,,,,26,,,,top10b: 20 extra iterations with -allow_congestion; clock rule given up and 20 more; the stock step's recover-power reroute stopped the run with GRT-0116 after 108 min; no database written

@@ -52,3 +52,14 @@ set_input_delay  {*}$scan_edge -max $shift_budget [all_inputs -no_clocks]
 set_input_delay  {*}$scan_edge -min 0.0           [all_inputs -no_clocks]
 set_output_delay {*}$scan_edge -max $shift_budget [all_outputs]
 set_output_delay {*}$scan_edge -min 0.0           [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# The synchronizers' first stages take D from the other domain, whose tree
+# reaches scan_clk at another time (hold missed by 101 ps at SS). In this
+# mode scan_en holds every scan flop on SI, and the cell's next state
+# (SE SI + !SE D) does not depend on D, so D's hold check is dropped here.
+# Setup is kept.
+set_false_path -hold -to [get_pins {u_sample_fifo/u_*_sync/stage1*/D}]
