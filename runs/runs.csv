@@ -35,3 +35,4 @@ top_route,bw_top,cts,,,,,,,,top9: rows cut in the gaps; south macro branches lat
 top_route,bw_top,cts,-56.1,-85.8,12.6,,,,,top10: final partition views (insertion 253.0 ps); SRAM grid without the upright M6 walls; means 586.1-592.8 ps; 1598 hold buffers; one corner a session: FF hold -56.3 ps on channel 2 SRAM pins; reset bound counted from the mean arrival (core_rst_n +209.3 ps)
 top_route,bw_top,global_route,,,,24,,,,top10: 10184 / 6718 / 1766 / 26 / 24 congested gcells after 5 / 10 / 15 / 20 / 25 extra iterations (top7 603 after 20); stopped
 top_route,bw_top,global_route,,,,26,,,,top10b: 20 extra iterations with -allow_congestion; clock rule given up and 20 more; the stock step's recover-power reroute stopped the run with GRT-0116 after 108 min; no database written
+top_route,bw_top,global_route,,,,7656,,,,own global-route script with clock rules off (62 nets): 9342 / 5814 / 1663 / 162 congested gcells after 5 / 10 / 15 / 20 extra iterations; final 3D overflow 7656 (M4 2789 M5 2875 M6 1184 M7 792); database kept; scripts 39bc085

@@ -300,3 +300,57 @@ bound now adds the mean arrival of the slowest corner loaded, and the path
 has +209.3 ps (commit c04a730). The longest bound is now a lane reset's
 (8.138 ns plus its lane's mean arrival), so the configuration's
 ``max_delay_ns`` is 8.5.
+
+Global route to the end
+-----------------------
+
+Run top10b stopped after 108 minutes, with no database written::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clock_registers3_1_net
+   ...
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its own route had ended congested, as ``-allow_congestion`` let it, but
+after its 20 extra iterations the router gave up one clock net's
+non-default rule and ran all 20 again, and the stock step's reroute after
+power recovery is not given that option. The top's global route is now a
+script of the project (``flow/bw_top/global_route.tcl``). It takes the
+tree's non-default rules off 62 nets, allows congestion only when the run
+sets ``BW_GRT_ALLOW_CONGESTION``, and writes the guides and the database
+(commit 39bc085). Run on top10's tree database with 25 extra iterations
+and congestion allowed (13 threads, 88 minutes of routing):
+
+==================  ===========================  ===========================
+Extra iteration     top10 (clock rules on)       this run (clock rules off)
+==================  ===========================  ===========================
+5                   10,184                       9,342
+10                  6,718                        5,814
+15                  1,766                        1,663
+20                  26                           162
+==================  ===========================  ===========================
+
+The final report counts overflow per layer after layer assignment::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             3569523        308374            8.64%             7 /  0 / 2789
+   M5             4085229        725256           17.75%             0 /  6 / 2875
+   M6             3322795        343522           10.34%             6 /  0 / 1184
+   M7             3350630        291836            8.71%             0 /  4 / 792
+   Total         22660706       2653137           11.71%            14 / 12 / 7656
+
+The database (``5_1_grt.odb``) is kept for detailed routing, which was not
+started in this pass. Where the 3D overflow lies was not examined.
+
+Timed on that database with global-route parasitics, slow corner alone::
+
+   worst slack max -1351.24
+   worst slack min -571.78
+   u_channel2/fill_data[98] (bw_channel) 1348.06 2699.30 -1351.24 (VIOLATED)
+   u_reorder.fill_data[354]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L) 1320.51  748.73 -571.78 (VIOLATED)
+   u_channel2/dfe_strobe (bw_channel)    722.85  512.50 -210.35 (VIOLATED)
+
+A hold requirement of 1,320 ps at a ``u_reorder`` register puts its clock
+about 700 ps later than the 590 ps that the tree was built for with the M5
+wire estimate, so the top's register tree is routed much slower than it was
+estimated. The routed clock nets were not examined in this pass.
