@@ -410,3 +410,53 @@ by name, while it holds the RTL's ``result_a[2]``. The registers fed from
 those words, the bank write data among them, then cannot be matched.
 Register names that survive synthesis need a new synthesis of the partition,
 and with it a new layout. That was not done.
+
+Fourth pass: second ECO attempt
+-------------------------------
+
+The ECO stage was run again on a copy of the fourth pass's routed
+database (4 threads, ``BW_ECO_RIPUP_DRC = 1``, ``DETAILED_ROUTE_END_ITERATION
+= 20``), with three additions:
+
+* every output port that logic drives directly gets a buffer of its own
+  (``scan_out[0]`` to ``[4]`` left their AND gates unbuffered); the script
+  stops if a port is still driven by logic afterwards, and it was not;
+* the partition's ECO constraints (``flow/bw_channel/eco_constraints.tcl``)
+  set a slew limit of 290 ps for the repair, 30 ps under the sign-off
+  limit, and ask ``dfe_iq`` and ``dfe_valid`` for 170 ps of hold beyond the
+  smp_clk mean: in scan shift their reference is the mean of all registers
+  (0.251 ns at SS, most of them on the core_clk tree), while they leave
+  registers of the smp_clk tree (0.11 ns);
+* only the nets to be rerouted keep their guides.
+
+Its log, before rerouting::
+
+   eco: before
+   worst slack max -36.96
+   worst slack min 0.23
+   eco: 5 output ports buffered
+   [INFO RSZ-0034] Found 18 slew violations.
+   [INFO RSZ-0038] Inserted 15 buffers in 18 nets.
+   [INFO RSZ-0032] Inserted 535 hold buffers.          (10.0 ps reached)
+   setup repair: 55 cells resized, +2.2 ps (parasitics as extracted before rerouting)
+   eco: 604 new or resized cells
+   eco: 382 nets from the detailed-route report
+   eco: 1345 nets rerouted
+   eco: guides cleared on 63749 routed nets
+
+With guides on the rerouted nets only, the router read 73,940 guides
+(673,653 in the first attempt) and its track assignment laid 26,985
+vertical wires (302,294 before, as many as the partition's first detailed
+route), so the first attempt had indeed been laying every net again. The
+first pass nevertheless counted::
+
+   Completing 10% with 0 violations.
+   Completing 20% with 0 violations.
+   Completing 30% with 1193821 violations.
+
+at 21 GB and rising, beside the top's detailed route (22 GB) on a 47 GB
+machine, and was stopped. Laying every net twice was therefore not the
+cause of the blow-up, and the cause is still not known. The violations
+were not written out (the router writes its report only after a pass),
+so where they stand was not seen. The partition's routed database stays
+as it was before any ECO.

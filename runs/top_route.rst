@@ -354,3 +354,33 @@ A hold requirement of 1,320 ps at a ``u_reorder`` register puts its clock
 about 700 ps later than the 590 ps that the tree was built for with the M5
 wire estimate, so the top's register tree is routed much slower than it was
 estimated. The routed clock nets were not examined in this pass.
+
+Where the global route loses time
+---------------------------------
+
+The routed guides of the nets on the two worst paths of the global-route
+database were summed per layer (a script run on ``5_1_grt.odb``, kept
+outside the repository); pin boxes are from the pins' positions:
+
+===================================  =====  ======================  ========================================
+Net (driver)                         Pins   Pin box (um)            Guide length per layer (um)
+===================================  =====  ======================  ========================================
+``clknet_2_0_0_clock_registers3_2``  10     x 525.5 to 558.7,       M2 109, M3 115, M4 182, M5 183, M6 10,
+(leaf of a top register tree)               y 97.9 to 181.3         M7 6
+``net12974`` (``place12975``,        3      x 526.4 to 544.3,       M2 249, M3 260, M5 31, M6 15
+BUFx2 after ``u_reorder``)                  y 98.1 to 172.1
+===================================  =====  ======================  ========================================
+
+Channel 2's partition lies at y = 101.76 to 170.88 um between x = 442.1
+and 649.5 um. Both nets join cells in the south gap (y about 98 um) to
+cells in the north gap (y about 172 um), and the register-tree leaf drives
+its ten flops on both sides, so each must cross the partition, where the
+top has only M7 for north-south wires. Their guides hold no M7 at all to
+speak of: the router took them round the partition on M2 to M5, about
+five to six times their pin box's half perimeter. The leaf's flop pins
+then see a slew of 1,460 ps and 486 ps of wire delay, which puts
+``u_reorder``'s clock about 700 ps late, and on the setup path the step
+from ``place12975`` through the detoured net and the inverter at its end
+(``_36401_``) takes 1,142 ps. The fault lies in placement, which put cells of one cluster
+on both sides of a partition, not in the tree or the router; the cells of
+``u_reorder`` and their register-tree leaves belong in the north gap.

@@ -100,3 +100,4 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+export BW_ECO_CONSTRAINTS     = $(FLOW_DIR)/eco_constraints.tcl

@@ -54,8 +54,62 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Level-specific additions to the constraints, for the ECO's repairs only
+if {[info exists ::env(BW_ECO_CONSTRAINTS)] && $::env(BW_ECO_CONSTRAINTS) ne ""} {
+  source $::env(BW_ECO_CONSTRAINTS)
+}
+
 # Repairs
 global_route -start_incremental
+
+# Every output port gets a buffer of its own where logic drives it
+# directly (the scan outputs' gates after stitching)
+set port_buffers 0
+set port_buffer BUFx4_ASAP7_75t_R
+if {[info exists ::env(BW_PORT_BUFFER)]} {
+  set port_buffer $::env(BW_PORT_BUFFER)
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [string match BUF* [$master getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name eco_port_buf_[incr port_buffers]
+}
+# Each buffered port must now be driven by its buffer
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        error "eco: [$bterm getName] still driven by [[$iterm getInst] getName] ([$master getName])"
+      }
+    }
+  }
+}
+puts "eco: $port_buffers output ports buffered"
+
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -verbose
 
@@ -154,6 +208,25 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
+
+# The router lays every net that has a guide. With the guides of all nets
+# kept, its track assignment took every net again (302,294 vertical wires,
+# as many as the first detailed route). Only the nets to be rerouted keep
+# their guides here; the others keep their wires (27,000 vertical wires in
+# track assignment). Either way the first pass of the partition's ECO
+# reached over a million violations partway (run channel_route); the
+# cause is not known.
+set unguided 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr unguided
+  }
+}
+puts "eco: guides cleared on $unguided routed nets"
 
 # The routing layers are those that the floorplan set in the database
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
