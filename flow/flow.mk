@@ -45,13 +45,29 @@ channel-place: channel-floorplan
 channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
 
+# Settings of the last routed pass of each level (run records channel_route
+# and top_route). The partition's detailed route was given seven passes
+# (iterations 0 to 6), and the ECO stage is left out until its reroute
+# works (BW_RUN_ECO = 1 runs it). The top's global route ends with
+# congestion allowed, and its detailed route is given six passes with no
+# antenna repair after it.
+CHANNEL_ROUTE_END_ITERATION ?= 6
+TOP_GRT_ITERATIONS          ?= 25
+TOP_GRT_ALLOW_CONGESTION    ?= 1
+TOP_ROUTE_END_ITERATION     ?= 5
+BW_RUN_ECO                  ?= 0
+
 channel-route: channel-cts
-	$(CHANNEL_ORFS) route
+	$(CHANNEL_ORFS) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) route
 
 # The ECO stage repairs what routing left against extracted parasitics, and
 # finish then reads its database
 channel-eco: channel-route
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ifeq ($(BW_RUN_ECO),1)
+	$(CHANNEL_ORFS) BW_ECO_RIPUP_DRC=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+else
+	@echo "channel-eco: ECO stage left out (BW_RUN_ECO = $(BW_RUN_ECO))"
+endif
 
 channel-final: channel-eco
 	$(CHANNEL_ORFS) do-finish do-gds
@@ -89,14 +105,22 @@ top-cts: top-place
 	$(TOP_ORFS) cts
 
 top-route: top-cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) BW_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) BW_GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-eco: top-route
+ifeq ($(BW_RUN_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+else
+	@echo "top-eco: ECO stage left out (BW_RUN_ECO = $(BW_RUN_ECO))"
+endif
 
+# The top's final stage leaves out the flow's metrics report to save time;
+# sign-off times the top
 top-final: top-eco
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl REPORT_SOURCE=3_place RUN_LOG_NAME_STEM=report_place

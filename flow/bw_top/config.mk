@@ -96,6 +96,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supply_connect.tcl
 export BW_PROJECT_DIR         = $(PROJECT_DIR)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/pre_final_report.tcl
 # SLVT clock buffers, because an LVT stage costs about 35 ps at SS and the
 # top's register tree alone is seven stages deep (run top_trunk)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
