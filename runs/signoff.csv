@@ -3,9 +3,9 @@ bw_channel,bench_symbol_cycles,12449
 bw_channel,cell_area_um2,8799.64
 bw_channel,core_area_um2,13743.8
 bw_channel,die_area_um2,14336.5
-bw_channel,excepted_endpoints,130
-bw_channel,exceptions,8
-bw_channel,hold_slack_ns,-0.100871
+bw_channel,excepted_endpoints,150
+bw_channel,exceptions,9
+bw_channel,hold_slack_ns,-0.030978
 bw_channel,max_delays_ns,0.8889
 bw_channel,period_ns,0.8889
 bw_channel,power_mw,22.1794
@@ -13,3 +13,17 @@ bw_channel,setup_slack_ns,-0.036956
 bw_channel,synth_cells,61832
 bw_channel,timed_endpoints,36871
 bw_channel,wire_length_um,534768
+bw_top,bench_symbol_cycles,12449
+bw_top,cell_area_um2,5703.19
+bw_top,core_area_um2,259169
+bw_top,die_area_um2,261693
+bw_top,excepted_endpoints,264
+bw_top,exceptions,15
+bw_top,hold_slack_ns,-1.50818
+bw_top,max_delays_ns,44.0301
+bw_top,period_ns,0.8889
+bw_top,power_mw,362.626
+bw_top,setup_slack_ns,-0.863716
+bw_top,synth_cells,37301
+bw_top,timed_endpoints,51307
+bw_top,wire_length_um,1.51569e+06

@@ -384,3 +384,37 @@ from ``place12975`` through the detoured net and the inverter at its end
 (``_36401_``) takes 1,142 ps. The fault lies in placement, which put cells of one cluster
 on both sides of a partition, not in the tree or the router; the cells of
 ``u_reorder`` and their register-tree leaves belong in the north gap.
+
+Detailed route, GDS and the first whole sign-off run
+----------------------------------------------------
+
+Detailed routing started from that global-route database, with six passes
+given (``DETAILED_ROUTE_END_ITERATION = 5``) and no antenna repair after it
+(ASAP7 has no antenna rules), on 10 threads (commit f7aeee8 scripts,
+``make`` settings since in ``flow/flow.mk``). It took 92 minutes::
+
+   [INFO DRT-0199]   Number of violations = 18891.
+   [INFO DRT-0199]   Number of violations = 2435.
+   [INFO DRT-0199]   Number of violations = 1245.
+   [INFO DRT-0199]   Number of violations = 33.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 15.
+
+   Viol/Layer          M2     M3     M4
+   Metal Spacing        5      5      4
+   eolKeepOut           0      1      0
+
+so the overflow that global routing had left (7,656 units) did not stop
+detailed routing. The final stage first stopped in the flow's report with
+``PSM-0021`` (M8 and M9 have no resistance in the platform), and ran
+through once ``flow/bw_top/pre_final_report.tcl`` gave them one (20
+minutes on 8 threads with the GDS merge). The flow's own drop analysis
+there, on its default bump pattern (140 um pitch), read 7.20% on VDD and
+7.59% on VSS; that pattern is not the plan's, and sign-off's figure is the
+one that counts.
+
+A scan shift simulation of the top's final netlist with the partition's
+(``scripts/scan_shift_sim.py --level bw_top``) flushed every chain::
+
+   scan_shift_sim: PASS 28 chains, 38750 flops
+   scan_shift_sim: 1850 s

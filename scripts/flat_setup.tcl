@@ -40,11 +40,37 @@ proc first_file {args} {
   return [lindex $args 0]
 }
 
+# The session runs in OpenSTA (sta), whose hierarchical link and SPEF
+# reader stitch each partition copy's parasitics to the top's. OpenROAD's
+# link_design -hier left 9,316 partition drivers of port nets unannotated
+# on the final netlists with extracted parasitics (run top_route).
+set in_openroad [llength [info commands ord::thread_count]]
+proc capture_begin {} {
+  if {$::in_openroad} {
+    utl::redirectStringBegin
+  } else {
+    sta::redirect_string_begin
+  }
+}
+proc capture_end {} {
+  if {$::in_openroad} {
+    return [utl::redirectStringEnd]
+  }
+  return [sta::redirect_string_end]
+}
+proc thread_count {} {
+  if {$::in_openroad} {
+    return [ord::thread_count]
+  }
+  return [sta::thread_count]
+}
+
 # Runs a command, echoing its output, and returns its lines that match pattern
 proc messages_of {pattern script} {
-  utl::teeStringBegin
+  capture_begin
   set failed [catch {uplevel 1 $script} result]
-  set text [utl::teeStringEnd]
+  set text [capture_end]
+  puts -nonewline $text
   if {$failed} {
     setup_error $result
   }
@@ -167,7 +193,7 @@ proc export_estimate {name odb corner} {
   set ::env(EXPORT_NETLIST) $netlist
   set ::env(EXPORT_LIB)     [results_dir bw_channel]/bw_channel_$corner.lib
   set ::env(EXPORT_SDC)     flow/$name/$name.func.sdc
-  set command [list openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+  set command [list openroad -no_init -no_splash -exit -threads [thread_count] \
     -log build/flat/dev/export_${name}_$corner.log scripts/flat_setup.tcl]
   puts "flat: estimating $name parasitics from $odb"
   set failed [catch {exec {*}$command >@ stdout 2>@ stderr} result]
@@ -204,7 +230,7 @@ if {$level ne "flat"} {
     lassign [export_estimate $level $odb $corner] netlist spef
   } else {
     set netlist [env_value LEVEL_NETLIST [first_file build/signoff/$level/layout/final.v $results/6_final.v]]
-    set spef    [env_value LEVEL_SPEF [first_file build/signoff/$level/parasitics/$corner.spef $results/6_final.spef]]
+    set spef    [env_value LEVEL_SPEF [first_file build/signoff/$level/parasitics/$corner_tag.spef $results/6_final.spef]]
   }
   set sdc_file flow/$level/$level.$mode.sdc
   if {$level eq "bw_top"} {
@@ -218,8 +244,10 @@ if {$level ne "flat"} {
   }
   puts "flat: $level alone from $netlist, $spef"
 
-  foreach file $lef_files {
-    read_lef $file
+  if {$in_openroad} {
+    foreach file $lef_files {
+      read_lef $file
+    }
   }
   foreach file $lib_files {
     read_liberty $file
@@ -248,7 +276,7 @@ if {$level eq "flat"} {
     foreach name {bw_channel bw_top} {
       set results [results_dir $name]
       set netlist($name) [first_file build/signoff/$name/layout/final.v $results/6_final.v]
-      set spef($name)    [first_file build/signoff/$name/parasitics/$corner.spef $results/6_final.spef]
+      set spef($name)    [first_file build/signoff/$name/parasitics/$corner_tag.spef $results/6_final.spef]
     }
     set channel_netlist [env_value CHANNEL_NETLIST $netlist(bw_channel)]
     set channel_spef    [env_value CHANNEL_SPEF    $spef(bw_channel)]
@@ -265,8 +293,10 @@ if {$level eq "flat"} {
   puts "flat: partition $channel_netlist, $channel_spef"
   puts "flat: top       $top_netlist, $top_spef"
 
-  foreach file $lef_files {
-    read_lef $file
+  if {$in_openroad} {
+    foreach file $lef_files {
+      read_lef $file
+    }
   }
   foreach file $lib_files {
     read_liberty $file
@@ -276,7 +306,11 @@ if {$level eq "flat"} {
   read_verilog $channel_netlist
   read_verilog $top_netlist
   set link_messages [messages_of {^\[WARNING STA-\d+\].*$} {
-    link_design -hier bw_top
+    if {$in_openroad} {
+      link_design -hier bw_top
+    } else {
+      link_design bw_top
+    }
   }]
   foreach name $partitions {
     if {[get_cells -quiet $name] eq ""} {
@@ -382,9 +416,9 @@ foreach {kind side wanted} {cell_delay early 0.95 cell_delay late 1.05 net_delay
 # Parasitic annotation
 # ----------------------------------------------------------------------------
 
-utl::redirectStringBegin
+capture_begin
 report_parasitic_annotation -report_unannotated
-set annotation [utl::redirectStringEnd]
+set annotation [capture_end]
 set handle [open $out_dir/annotation.rpt w]
 puts $handle $annotation
 close $handle

@@ -42,28 +42,43 @@ if {[llength $inward] == 0 || [llength $outward] == 0} {
   setup_error "no boundary pins found on $partitions"
 }
 
-report_checks -path_delay max -through $inward  {*}$path_options > $out_dir/setup_into_partitions.rpt
-report_checks -path_delay max -through $outward {*}$path_options > $out_dir/setup_out_of_partitions.rpt
-report_checks -path_delay min -through $inward  {*}$path_options > $out_dir/hold_into_partitions.rpt
-report_checks -path_delay min -through $outward {*}$path_options > $out_dir/hold_out_of_partitions.rpt
-
-# Worst crossing path at every failing endpoint
-proc crossing_slack {side pins} {
-  set worst 1e30
-  set total 0.0
-  set count 0
-  foreach path_end [find_timing_paths -path_delay $side -through $pins \
-                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
-    set slack [sta::time_sta_ui [$path_end slack]]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
-    incr count
+# Each boundary pin's slack is that of the worst path through it. A
+# report_checks -through all boundary pins had not ended after 20 minutes
+# on the first routed top (run top_route), so the pins' slacks are read
+# instead and the worst are listed.
+proc boundary_slack {side pins report} {
+  set property [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+  set rows {}
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack]} {
+      setup_error "slack of [get_full_name $pin] is '$slack'"
+    }
+    if {abs($slack) > 1e20} {
+      continue
+    }
+    lappend rows [list $slack [get_full_name $pin]]
   }
-  return [list $worst $total $count]
+  set rows [lsort -real -index 0 $rows]
+  set handle [open $report w]
+  puts $handle "# $property of the partitions' boundary pins, worst first"
+  foreach row [lrange $rows 0 99] {
+    puts $handle [format "%10.1f  %s" {*}$row]
+  }
+  close $handle
+  set worst 1e30
+  set count 0
+  foreach row $rows {
+    set worst [expr {min($worst, [lindex $row 0])}]
+    if {[lindex $row 0] < 0} {
+      incr count
+    }
+  }
+  return [list $worst $count [llength $rows]]
 }
 
-lassign [crossing_slack max $boundary] cross_setup_wns cross_setup_tns cross_setup_count
-lassign [crossing_slack min $boundary] cross_hold_wns cross_hold_tns cross_hold_count
+lassign [boundary_slack max $boundary $out_dir/boundary_setup.rpt] cross_setup_wns cross_setup_count cross_setup_timed
+lassign [boundary_slack min $boundary $out_dir/boundary_hold.rpt] cross_hold_wns cross_hold_count cross_hold_timed
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -72,9 +87,9 @@ lassign [crossing_slack min $boundary] cross_hold_wns cross_hold_tns cross_hold_
 set lines {}
 lappend lines [format "flat %s %s setup WNS %s TNS %s hold WNS %s TNS %s" $mode $corner \
   [in_ps $setup_wns] [in_ps $setup_tns] [in_ps $hold_wns] [in_ps $hold_tns]]
-lappend lines [format "flat %s %s crossing setup WNS %s TNS %s (%d endpoints) hold WNS %s TNS %s (%d endpoints)" \
-  $mode $corner [in_ps $cross_setup_wns] [in_ps $cross_setup_tns] $cross_setup_count \
-  [in_ps $cross_hold_wns] [in_ps $cross_hold_tns] $cross_hold_count]
+lappend lines [format "flat %s %s boundary setup WNS %s (%d of %d timed pins negative) hold WNS %s (%d of %d)" \
+  $mode $corner [in_ps $cross_setup_wns] $cross_setup_count $cross_setup_timed \
+  [in_ps $cross_hold_wns] $cross_hold_count $cross_hold_timed]
 if {$estimate} {
   lappend lines "flat $mode $corner ESTIMATE from placement, not signed off"
 }

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/bw_top.limits.toml"
+include = ["signoff/bw_top.limits.toml", "signoff/bw_top.bumps.toml"]
 design  = "designs/bw_top.json"
 
 [files]

@@ -25,6 +25,11 @@ read_sdc $::env(BW_SDC_FILE)
 if {$has_tree} {
   set_propagated_clock [all_clocks]
 }
+# The views serve the top in both modes. The func SDC holds test_mode and
+# scan_en at 0, which left the scan outputs without a timing arc, so the
+# top's shift-mode outputs fed from the partitions were unconstrained
+# (sign-off's constrained check, top, run top_route). They are freed here.
+unset_case_analysis [get_ports {test_mode scan_en}]
 if {$routed} {
   read_spef $::env(RESULTS_DIR)/$stem.spef
 } else {
