@@ -7,7 +7,7 @@ SHELL    := /bin/bash
 BUILD    ?= build
 SIGNOFF  ?= signoff
 
-.PHONY: all lint bench bench-mutants coverage ci signoff signoff-channel signoff-top signoff-scripts
+.PHONY: all lint bench bench-mutants coverage ci signoff signoff-channel signoff-top signoff-scripts bumps
 
 all: bench
 
@@ -53,6 +53,11 @@ signoff-top: top-final
 OPENROAD_ONE = openroad -no_init -no_splash -exit -threads 1
 FLAT_CASES  := func.slow func.fast scan_shift.slow scan_shift.fast
 
+# The top's bump feed points for the IR analysis (signoff/bw_top.bumps.toml,
+# committed) are written from the top's floorplan database
+bumps: top-floorplan
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD_ONE) scripts/bump_sources.tcl
+
 signoff-scripts:
 	mkdir -p $(BUILD)/flat $(BUILD)/reports
 	status=0; \
@@ -61,10 +66,10 @@ signoff-scripts:
 	TARGETS_ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD_ONE) scripts/report_targets.tcl || status=1; \
 	python3 scripts/check_ir.py --channel $(BUILD)/signoff/bw_channel --top $(BUILD)/signoff/bw_top || status=1; \
 	for case in $(FLAT_CASES); do \
-	  MODE=$${case%.*} CORNER=$${case#*.} openroad -no_init -no_splash -exit -threads 4 \
-	    -log $(BUILD)/flat/$$case.timing.log scripts/flat_timing.tcl || status=1; \
-	  MODE=$${case%.*} CORNER=$${case#*.} openroad -no_init -no_splash -exit -threads 4 \
-	    -log $(BUILD)/flat/$$case.skew.log scripts/clock_skew.tcl || status=1; \
+	  MODE=$${case%.*} CORNER=$${case#*.} sta -no_init -no_splash -exit -threads 4 \
+	    scripts/flat_timing.tcl > $(BUILD)/flat/$$case.timing.log 2>&1 || status=1; \
+	  MODE=$${case%.*} CORNER=$${case#*.} sta -no_init -no_splash -exit -threads 4 \
+	    scripts/clock_skew.tcl > $(BUILD)/flat/$$case.skew.log 2>&1 || status=1; \
 	done; \
 	python3 scripts/scan_shift_sim.py --level bw_channel --netlist $(CHANNEL_RESULTS)/6_final.v \
 	  --chains $(CHANNEL_RESULTS)/scan_chains.json || status=1; \

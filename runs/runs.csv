@@ -36,3 +36,7 @@ top_route,bw_top,cts,-56.1,-85.8,12.6,,,,,top10: final partition views (insertio
 top_route,bw_top,global_route,,,,24,,,,top10: 10184 / 6718 / 1766 / 26 / 24 congested gcells after 5 / 10 / 15 / 20 / 25 extra iterations (top7 603 after 20); stopped
 top_route,bw_top,global_route,,,,26,,,,top10b: 20 extra iterations with -allow_congestion; clock rule given up and 20 more; the stock step's recover-power reroute stopped the run with GRT-0116 after 108 min; no database written
 top_route,bw_top,global_route,,,,7656,,,,own global-route script with clock rules off (62 nets): 9342 / 5814 / 1663 / 162 congested gcells after 5 / 10 / 15 / 20 extra iterations; final 3D overflow 7656 (M4 2789 M5 2875 M6 1184 M7 792); database kept; scripts 39bc085
+top_route,bw_top,detailed_route,,,,7656,15,,,detailed route from the own global route: 18891 / 2435 / 1245 / 33 / 15 / 15 violations in six passes (DETAILED_ROUTE_END_ITERATION 5; 10 threads; 92 min)
+top_route,bw_top,signoff,-863.7,-422500,-1508.2,,57,5703,42511,first whole sign-off run (2add264): SIGNOFF FAIL; failed grid ir drc electrical constrained levels; open routing slack clocks; cause: cluster cells on both sides of a partition
+channel_route,bw_channel,eco,-36.96,-5656,0.23,,,,,second ECO attempt: guides only on the 1345 rerouted nets (26985 track-assignment wires); 1193821 violations at 30% of the first pass; stopped
+channel_route,bw_channel,signoff,-37.0,-5656,-31.0,,11,8800,63820,third whole sign-off run (5e0be2e): SIGNOFF OPEN; open rtl routing drc lvs slack electrical

@@ -418,3 +418,58 @@ A scan shift simulation of the top's final netlist with the partition's
 
    scan_shift_sim: PASS 28 chains, 38750 flops
    scan_shift_sim: 1850 s
+
+The first whole ``signoff run`` of the top (``-j 8``, about two hours, commit
+2add264) on that GDS and database::
+
+   SIGNOFF FAIL bw_top (not signed off): 20 passed; failed: grid, ir, drc, electrical, constrained, levels; open: routing, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+====================================  ==========================================
+Check                                 Figure
+====================================  ==========================================
+slack, func, SS / TT / FF             setup -863.7 / -629.2 / -486.1 ps;
+                                      hold -382.9 / -380.4 / -365.6 ps
+slack, scan shift, SS                 hold -1,498.2 ps (``scan_in[3]`` to
+                                      ``u_regs``), removal -1,508.2 ps
+                                      (``cfg_rst_n``)
+clocks                                register clock slew 1,080.6 ps at
+                                      ``u_reorder.fill_data[354]``; scan_clk
+                                      port skew 1.32 ns at SS
+electrical                            1,184 pins over the slew limit at SS
+                                      (14.73 ns at ``u_smp_clk_mux3``); 28
+                                      output ports unbuffered
+routing                               15 markers (M2 5, M3 5, M4 4, M3
+                                      end-of-line 1)
+drc                                   57 judged markers in 8 rules
+grid, ir                              no feed points for VDD and VSS
+constrained                           20 scan outputs unconstrained in shift
+levels                                no report of the partition's own run
+                                      (it was still running)
+lvs, rtl, gatesim, equiv, crossings,  passed
+bench, coverage, mutants, power,
+macros, sdc, exceptions
+====================================  ==========================================
+
+Three of the failures were mended without a new layout and checked by a
+run of those checks alone (``--only grid,ir,constrained,slack,levels``,
+commit dc402c5):
+
+* **grid, ir.** ``scripts/bump_sources.tcl`` writes the plan's bump sites
+  (50 um pitch a rail, VDD at (25 + 50 i, 25 + 50 j) um and VSS offset by
+  25 um in both, four points along the nearest M9 strap of the net under
+  each 16 um pad) into ``signoff/bw_top.bumps.toml``, which the top's
+  configuration includes. Grid passed. The drop read 6.25% on VDD (43.7 mV)
+  and 4.62% on VSS (32.3 mV), 2.0% allowed, both worst at
+  ``u_ingress_ram0.u_macro`` (428.8, 283.7) um, beyond the last row of
+  sites, which had been left out because its pad would pass the M9 straps'
+  ends at y = 281.28 um. The generator now needs only the points on the
+  strap, which brings back the northern VDD row (102 sites).
+* **constrained.** The partition's views had been written with
+  ``test_mode`` and ``scan_en`` held at 0 by the func SDC, so the scan
+  outputs had no timing arc and the top's shift-mode scan outputs fed
+  from the partitions were unconstrained. The views are now written with
+  both freed; ``scan_out[0]`` has a ``core_clk`` rising-edge arc and a
+  ``test_mode`` arc. Constrained passed with those views (the slack figures
+  were unchanged).
+* **levels** now reads the partition's third run and stays open with it
+  (``report.json says OPEN``).

@@ -11,7 +11,7 @@
 # 50 um pitch for each rail and gives each bump to the IR analysis as points
 # along the M9 straps under its 16 um pad. VDD sites lie at (25 + 50 i,
 # 25 + 50 j) um and VSS sites at (50 + 50 i, 50 + 50 j) um, inside the die
-# and with the whole pad within the y range of the net's straps. Each site takes the net's M9 strap nearest to it; the points lie on the
+# and with all four points within the y range of the net's straps. Each site takes the net's M9 strap nearest to it; the points lie on the
 # strap's centre line at the site's y - 6, - 2, + 2 and + 6 um. The script
 # stops if a net has no M9 strap, if a site has no strap of its net within
 # half a strap pitch, or if a point falls off its strap.
@@ -72,15 +72,16 @@ foreach {net_name x0 y0} {VDD 25.0 25.0 VSS 50.0 50.0} {
   set straps [straps_of $net_name]
   set points {}
   set sites 0
-  # Rows of sites whose pad would pass the ends of the straps are left out
+  # Rows of sites whose points would pass the ends of the straps are left
+  # out (a pad may reach past a strap's end, its points may not)
   set y_lo -1e9
   set y_hi 1e9
   foreach strap $straps {
     set y_lo [expr {max($y_lo, [lindex $strap 1])}]
     set y_hi [expr {min($y_hi, [lindex $strap 2])}]
   }
-  for {set y $y0} {$y + 8.0 <= $y_hi} {set y [expr {$y + 50.0}]} {
-    if {$y - 8.0 < $y_lo} {
+  for {set y $y0} {$y + 6.0 < $y_hi} {set y [expr {$y + 50.0}]} {
+    if {$y - 6.0 <= $y_lo} {
       continue
     }
     for {set x $x0} {$x + 8.0 <= $die_w} {set x [expr {$x + 50.0}]} {
@@ -88,7 +89,7 @@ foreach {net_name x0 y0} {VDD 25.0 25.0 VSS 50.0 50.0} {
       set best_d 1e9
       foreach strap $straps {
         lassign $strap sx sy0 sy1
-        if {$sy0 > $y - 8.0 || $sy1 < $y + 8.0} {
+        if {$sy0 >= $y - 6.0 || $sy1 <= $y + 6.0} {
           continue
         }
         set d [expr {abs($sx - $x)}]
