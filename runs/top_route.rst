@@ -473,3 +473,30 @@ commit dc402c5):
   were unchanged).
 * **levels** now reads the partition's third run and stays open with it
   (``report.json says OPEN``).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` read both levels' final netlists from the
+sign-off runs (``layout/final.v``) and their extracted SPEF
+(``parasitics/SS.spef`` and ``FF.spef``, the partition's with ``read_spef
+-path`` for each copy). In OpenROAD with ``link_design -hier`` it stopped
+on 14,981 drivers without parasitics, 9,316 of them partition drivers of
+port nets; in OpenSTA (``sta``) every loaded net was annotated. A
+``report_checks -through`` all partition pins had not ended after 20
+minutes, so the script now reads each partition pin's slack at the leaf
+pins behind it, leaving out the clock pins. Each case took 8 to 25 minutes
+on 2 threads (scripts of commit c91e9b3)::
+
+   flat func slow setup WNS -1131.3 TNS -596798.1 hold WNS -382.9 TNS -239368.6
+   flat func slow boundary setup WNS -1131.3 (332 of 14572 timed pins negative) hold WNS -138.0 (3185 of 14572)
+   flat func fast setup WNS -542.2 TNS -109516.9 hold WNS -365.6 TNS -556334.5
+   flat func fast boundary setup WNS -542.2 (17 of 14572 timed pins negative) hold WNS -242.2 (3367 of 14572)
+   flat scan_shift slow setup WNS 4153.6 TNS 0.0 hold WNS -1528.9 TNS -545883.8
+   flat scan_shift slow boundary setup WNS 4153.6 (0 of 14604 timed pins negative) hold WNS -1240.2 (3192 of 14604)
+   flat scan_shift fast setup WNS 4502.9 TNS 0.0 hold WNS -991.9 TNS -740822.4
+   flat scan_shift fast boundary setup WNS 4502.9 (0 of 14604 timed pins negative) hold WNS -740.3 (3371 of 14604)
+
+The worst flat setup path ends inside channel 2 (``u_channel2/fill_prb[3]``,
+-1,131.3 ps at SS), 268 ps worse than the top's own run, which times the
+partition by its view.
