@@ -81,8 +81,17 @@ export IO_PLACER_V         = M5 M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# The placer's routability mode never reached its target here (weighted
+# congestion 1.28 at best after 22 rounds, 26 min, run top_route; 1.29 after
+# nine rounds and 40 min from the fenced start), so it is left off
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+# Global placement runs inside a fence that keeps the northern logic out of
+# the partition row's southern gap (flow/bw_top/place_fence.tcl); the fence
+# buffers the ports itself, ahead of its membership
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_fence.tcl
+export DONT_BUFFER_PORTS     = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # The top's own scan chains in index order; the partitions' chains pass
 # through the top from their own pins

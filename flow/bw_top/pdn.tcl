@@ -16,8 +16,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54   -offset 0 -follow
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 25.00 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 25.00 -offset 2.000
+# M8 and M9 carry no signals. At a 25 um pitch and 1.6 um straps the static
+# drop read 4.19% on VDD and 4.62% on VSS against 2.0%, worst in the north
+# strip beyond the last row of VSS bumps (run top_route). The straps now
+# stand at half that pitch, 1.8 um wide and 1.0 um apart (the deck's
+# spacing for wide M8 and M9 edges; its widest strap is 2 um).
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.000 -pitch 12.50 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.000 -pitch 12.50 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -24,10 +24,12 @@ proc pin_names {patterns} {
   return $names
 }
 
-# Clocks at the north middle
+# Clocks at the north middle, centred on M7 tracks. They are one track wide:
+# at two widths (0.064) the deck's M7.W.3 refuses an even multiple of the
+# minimum width (run top_route).
 set middle [expr {$die_width / 2.0}]
-place_pin -pin_name core_clk -layer M7 -location [list [expr {$middle - 0.640}] [expr {$die_height - 0.128}]] -pin_size {0.064 0.256}
-place_pin -pin_name scan_clk -layer M7 -location [list [expr {$middle + 0.640}] [expr {$die_height - 0.128}]] -pin_size {0.064 0.256}
+place_pin -pin_name core_clk -layer M7 -location [list [expr {$middle - 0.640}] [expr {$die_height - 0.128}]] -pin_size {0.032 0.256}
+place_pin -pin_name scan_clk -layer M7 -location [list [expr {$middle + 0.640}] [expr {$die_height - 0.128}]] -pin_size {0.032 0.256}
 
 # Fronthaul stream and core reset over the ingress FIFO
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]] \
