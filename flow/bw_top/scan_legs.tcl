@@ -4,13 +4,19 @@
 # ============================================================================
 
 # In shift mode scan_clk reaches every register through the test multiplexer
-# of its domain and then that domain's tree. The core_clk tree is the longest,
-# so its multiplexer is fed directly and every other multiplexer's scan input
-# is delayed by the difference between the core_clk registers' mean arrival
-# and its own domain's, at the slow corner. Sourced after the tree is built
-# and repaired, with the functional SDC read.
+# of its domain and then that domain's tree. Each multiplexer's scan input is
+# delayed so that every domain's registers see scan_clk at the same mean
+# time, that of the latest domain, at the slow corner. The means are measured
+# in shift mode itself: test_mode is held at 1 for the measure, so a probe
+# clock on scan_clk passes every multiplexer. An earlier form took the
+# functional tree depth below a multiplexer from the scan leg's own arrival,
+# which counted the leg's wire twice; the cfg_clk registers then saw scan_clk
+# 1.5 ns after the mean, and scan-shift hold failed by as much (run
+# top_route). Sourced after the tree is built and repaired, with the
+# functional SDC read.
 
 set scan_legs {
+  u_core_clk_mux core_clk
   u_fh_clk_mux   fh_clk
   u_cfg_clk_mux  cfg_clk
   u_smp_clk_mux0 smp_clk0
@@ -21,30 +27,41 @@ set scan_legs {
 set ::scan_leg_cell BUFx2_ASAP7_75t_R
 set leg_probe 4
 
-# Mean register arrival of a clock at the slow corner, in ps
-proc slow_mean {clock} {
+# Register clock pins of each domain, from its own clock in functional mode
+proc domain_pins {clock} {
   lassign [clock_arrival::measure $clock] name pins means
-  if {![dict exists $means slow]} {
-    error "scan_legs: no slow-corner arrival for $clock"
+  if {![dict size $pins]} {
+    error "scan_legs: $clock reaches no register"
   }
-  return [expr {[dict get $means slow] * 1e12}]
+  return [dict keys $pins]
 }
 
-# Late arrival of scan_clk at a pin at the slow corner, in ps
-proc leg_arrival {pin} {
+# Mean arrival of scan_clk at a domain's registers at the slow corner, in ps,
+# with the shift-mode multiplexers selected
+proc shift_mean {pins} {
   sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set found [clock_arrival::edges $vertex rise max]
-  foreach key [dict keys $found] {
-    if {[lindex $key 0] eq "scan_leg_probe" && [lindex $key 1] eq "slow"} {
-      return [expr {[dict get $found $key] * 1e12}]
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set found [clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $found scan_leg_probe slow]} {
+      set sum [expr {$sum + [dict get $found scan_leg_probe slow]}]
+      incr count
     }
   }
-  error "scan_legs: scan_clk does not reach $pin"
+  if {$count == 0} {
+    error "scan_legs: scan_clk reaches none of [llength $pins] registers in shift mode"
+  }
+  return [expr {$sum / $count * 1e12}]
 }
 
 # A chain of buffers ahead of a pin, placed at the pin
-proc add_leg_buffers {pin count tag} {
+proc add_leg_buffers {pin count} {
   set block [ord::get_db_block]
   set iterm [$block findITerm $pin]
   lassign [$iterm getAvgXY] ok x y
@@ -58,34 +75,49 @@ proc add_leg_buffers {pin count tag} {
 }
 
 set ::scan_leg_count 0
+set domains [dict create]
+foreach {mux clock} $scan_legs {
+  dict set domains $clock [list $mux [domain_pins $clock]]
+}
+
 create_clock -name scan_leg_probe -period 10000 -add [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_leg_probe]
+set_case_analysis 1 [get_ports test_mode]
 
-set core_mean [slow_mean core_clk]
-set core_leg  [leg_arrival u_core_clk_mux.u_mux/B1]
-puts [format "scan_legs: core_clk registers at %.1f ps, core scan leg %.1f ps" $core_mean $core_leg]
+set means [dict create]
+dict for {clock entry} $domains {
+  dict set means $clock [shift_mean [lindex $entry 1]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {clock mean} $means {
+  puts [format "scan_legs: %-8s registers at %.1f ps in shift mode, target %.1f" $clock $mean $target]
+}
 
-foreach {mux clock} $scan_legs {
+dict for {clock entry} $domains {
+  lassign $entry mux pins
   set pin    $mux.u_mux/B1
-  set mean   [slow_mean $clock]
-  set before [leg_arrival $pin]
-  set need   [expr {($core_mean - $core_leg) - ($mean - $before)}]
+  set before [dict get $means $clock]
+  set need   [expr {$target - $before}]
   if {$need < 10.0} {
-    puts [format "scan_legs: %-8s registers at %.1f ps, no delay needed" $clock $mean]
+    puts [format "scan_legs: %-8s no delay needed" $clock]
     continue
   }
 
   # The first buffers measure the delay of one, the rest make up the need
   set first [expr {min($leg_probe, max(1, int($need / 20.0)))}]
-  add_leg_buffers $pin $first $clock
-  set after [leg_arrival $pin]
+  add_leg_buffers $pin $first
+  set after [shift_mean $pins]
   set step  [expr {($after - $before) / $first}]
+  if {$step <= 0.0} {
+    error "scan_legs: $first buffers ahead of $pin did not delay $clock ($before -> $after ps)"
+  }
   set rest  [expr {max(0, int(round(($need - ($after - $before)) / $step)))}]
-  add_leg_buffers $pin $rest $clock
-  set final [leg_arrival $pin]
-  puts [format "scan_legs: %-8s registers at %.1f ps, leg %.1f -> %.1f ps with %d buffers (%.1f ps each), need %.1f" \
-    $clock $mean $before $final [expr {$first + $rest}] $step $need]
+  add_leg_buffers $pin $rest
+  set final [shift_mean $pins]
+  puts [format "scan_legs: %-8s %.1f -> %.1f ps with %d buffers (%.1f ps each), need %.1f" \
+    $clock $before $final [expr {$first + $rest}] $step $need]
 }
 
+set_case_analysis 0 [get_ports test_mode]
 delete_clock [get_clocks scan_leg_probe]
 puts "scan_legs: $::scan_leg_count buffers on the scan legs"
