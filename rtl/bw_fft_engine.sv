@@ -517,10 +517,12 @@ module bw_fft_engine
   logic        access_macro;
   logic [1:0]  fetch_even_history;
   logic [1:0]  fetch_odd_history;
-  logic [1:0]  entry_even_history [2];
-  logic [1:0]  entry_odd_history [2];
-  fold_t       fold_even_history [2];
-  fold_t       fold_odd_history [2];
+  // Packed: synthesis merges both stages of an unpacked history into one
+  // word named after the first, which the rtl check takes for recoded state
+  logic [1:0][1:0] entry_even_history;
+  logic [1:0][1:0] entry_odd_history;
+  fold_t [1:0]     fold_even_history;
+  fold_t [1:0]     fold_odd_history;
 
   assign access_even = pending && !pending_index[0] && !fetch_even;
   assign access_odd  = pending && pending_index[0] && !fetch_odd;

@@ -145,7 +145,10 @@ module bw_fft_product (
   logic [16:0]      high_kept;
   logic [16:0]      high_kept_plus;
 
-  assign two_sum   = csa_sum(partial[0], partial[1], partial[2]);
+  // Bit 33 of the sum row is 1 for every input, and synthesis replaces its
+  // flop with the constant. Stage 2 takes the constant too, so that the flop
+  // is unread in the RTL as well.
+  assign two_sum   = csa_sum({1'b1, partial[0][WIDTH-2:0]}, partial[1], partial[2]);
   assign two_carry = csa_carry(partial[0], partial[1], partial[2]);
 
   bw_fft_adder #(.WIDTH(18)) u_low (

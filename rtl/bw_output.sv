@@ -68,7 +68,9 @@ module bw_output
     MODE_WRITE
   } mode_t;
 
-  mode_t mode;
+  // Kept in its own code: recoded one-hot, the state register loses the
+  // names that the rtl check pairs it by
+  (* fsm_encoding = "none" *) mode_t mode;
   mode_t mode_next;
 
   // ==========================================================================
@@ -312,8 +314,10 @@ module bw_output
   // Sample pipeline tags
   // ==========================================================================
 
-  logic [SEQ_BITS-1:0]    pipe_seq [PIPE_STAGES];
-  logic                   kill;
+  // Packed: as an unpacked array, synthesis merges its stages into one word
+  // that the rtl check takes for recoded state
+  logic [PIPE_STAGES-1:0][SEQ_BITS-1:0] pipe_seq;
+  logic                                 kill;
 
   always_ff @(posedge clk) begin
     if (!rst_n || kill) begin
