@@ -9,15 +9,18 @@
 # halves went round a partition on M2 to M5, at five to six times their pin
 # box (run top_route).
 #
-# Here a first, plain global placement runs with every cell that has no tie
-# to the south edge fenced north of the row. The placer fences a region's
-# bounding box and ignores the fixed cells in it, so this pass leaves cells
-# over the macro tiers: it only gives the start. The fence is then removed,
-# and the flow's own timing-driven placement starts from that placement, not
-# from the centre.
+# Every cell that has no tie to the south edge is fenced into the strip north
+# of the macro tiers for the flow's global placement, and the hook after it
+# removes the fence. The placer fences a region's bounding box and ignores the
+# fixed cells in it, so a fence down to the row left 10,346 cells over the
+# tier's macros, and legalisation failed on 22 of them. Used only as a start
+# and then freed, the fence let the placer draw the cells back into the pair
+# channels and the north gap, where the bank signals turn: a register decode
+# there reached 280 to 345 ps a stage and missed setup by 869 ps at global
+# route (run top_fence).
 #
 # ORFS buffers the ports after this hook, so the top sets DONT_BUFFER_PORTS
-# = 1 and the ports are buffered here, ahead of the first pass. The flow's
+# = 1 and the ports are buffered here, ahead of the fence. The flow's
 # remove_buffers, called next, would take the buffers out again, so that one
 # call is passed over.
 
@@ -120,8 +123,18 @@ dict for {name flag} $south_nets {
   }
 }
 
+# Fence from the top of the north tier
+set row_top_dbu [expr {round($row_top * $dbu)}]
+set tier_top $row_top_dbu
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] >= $row_top_dbu && [$box yMin] < $row_top_dbu + 20 * $dbu} {
+    set tier_top [expr {max($tier_top, [$box yMax])}]
+  }
+}
 set region [odb::dbRegion_create $block bw_north_fence]
-odb::dbBox_create $region [$core xMin] [expr {round($row_top * $dbu)}] [$core xMax] [$core yMax]
+odb::dbBox_create $region [$core xMin] [expr {$tier_top + $dbu}] [$core xMax] [$core yMax]
+puts "place_fence: fence from y = [expr {double($tier_top + $dbu) / $dbu}] um to the core's north edge"
 set group [odb::dbGroup_create $region bw_north_fence]
 $group setType POWER_DOMAIN
 
@@ -140,45 +153,12 @@ foreach inst [$block getInsts] {
   $group addInst $inst
   incr fenced
 }
-puts "place_fence: $fenced cells fenced north of the partition row, $free left free with ties to the south edge"
+puts "place_fence: $fenced cells fenced north of the macro tiers, $free left free with ties to the south edge"
 
-# First pass inside the fence
-global_placement -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-
-set ::bw_fence_members {}
-set row_top_dbu [expr {round($row_top * $dbu)}]
-set south_of_row 0
-foreach inst [$group getInsts] {
-  lappend ::bw_fence_members [$inst getName]
-  lassign [$inst getLocation] x y
-  if {$y < $row_top_dbu} {
-    incr south_of_row
-  }
-  $group removeInst $inst
-}
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
-puts "place_fence: first pass done, $south_of_row fenced cells south of the row's north edge; fence removed"
-
-# The flow's next calls
+# The flow's next call
 rename ::remove_buffers ::bw_fence_remove_buffers
 proc ::remove_buffers {args} {
   rename ::remove_buffers {}
   rename ::bw_fence_remove_buffers ::remove_buffers
   puts "place_fence: the flow's remove_buffers passed over"
-}
-
-rename ::global_placement ::bw_fence_global_placement
-proc ::global_placement {args} {
-  rename ::global_placement {}
-  rename ::bw_fence_global_placement ::global_placement
-  set index [lsearch -exact $args -force_center_initial_place]
-  if {$index >= 0} {
-    set args [lreplace $args $index $index]
-  }
-  lappend args -skip_initial_place
-  puts "place_fence: global_placement from the fenced start: $args"
-  global_placement {*}$args
 }
