@@ -40,3 +40,9 @@ top_route,bw_top,detailed_route,,,,7656,15,,,detailed route from the own global 
 top_route,bw_top,signoff,-863.7,-422500,-1508.2,,57,5703,42511,first whole sign-off run (2add264): SIGNOFF FAIL; failed grid ir drc electrical constrained levels; open routing slack clocks; cause: cluster cells on both sides of a partition
 channel_route,bw_channel,eco,-36.96,-5656,0.23,,,,,second ECO attempt: guides only on the 1345 rerouted nets (26985 track-assignment wires); 1193821 violations at 30% of the first pass; stopped
 channel_route,bw_channel,signoff,-37.0,-5656,-31.0,,11,8800,63820,third whole sign-off run (5e0be2e): SIGNOFF OPEN; open rtl routing drc lvs slack electrical
+top_fence,bw_top,place,-41.1,-144.7,,,,,,placement A (2e16f8d): plain pass fenced north of the row then the flow's pass unfenced from there; 9705 cells in the north gap and 23343 in the tier's channels; 12 threads
+top_fence,bw_top,global_route,-869.0,,-264.7,8750,,,,placement A: 3519 / 1458 / 935 / 581 / 9 congested gcells after 5 / 10 / 15 / 20 / 25 extra iterations; worst path a u_regs decode in the tier's channels; 1349 hold buffers after the tree (top_route 2700)
+top_fence,bw_top,detailed_route,,,,,19,,,placement A: 20868 / 2655 / 1688 / 47 / 19 / 19 violations in six passes; 76 min on 11 threads; not signed off
+top_fence,bw_top,global_place,,,,,,,,placement B (fence on the strip used only as a start): 11038 cells drawn back into the north gap and 19573 into the tier's channels; stopped after global placement
+top_fence,bw_top,place,28.5,0,,,,,,placement C (89215cd): flow's pass fenced in the strip north of the tiers; 34222 cells in the strip; 4 threads
+top_fence,bw_top,global_route,-764.3,,-255.8,11525,,,,placement C: 2110 / 1407 / 1279 / 1187 / 1137 congested gcells after 5 to 25 extra iterations; 709 at the end (588 in the strip); 24 min; 965 hold buffers after the tree

@@ -86,9 +86,9 @@ export PLACE_DENSITY         = 0.60
 # nine rounds and 40 min from the fenced start), so it is left off
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
-# Global placement runs inside a fence that keeps the northern logic out of
-# the partition row's southern gap (flow/bw_top/place_fence.tcl); the fence
-# buffers the ports itself, ahead of its membership
+# Global placement runs with the northern logic fenced into the strip north
+# of the macro tiers (flow/bw_top/place_fence.tcl), which buffers the ports
+# itself ahead of the fence
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_fence.tcl
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
