@@ -46,3 +46,4 @@ top_fence,bw_top,detailed_route,,,,,19,,,placement A: 20868 / 2655 / 1688 / 47 /
 top_fence,bw_top,global_place,,,,,,,,placement B (fence on the strip used only as a start): 11038 cells drawn back into the north gap and 19573 into the tier's channels; stopped after global placement
 top_fence,bw_top,place,28.5,0,,,,,,placement C (89215cd): flow's pass fenced in the strip north of the tiers; 34222 cells in the strip; 4 threads
 top_fence,bw_top,global_route,-764.3,,-255.8,11525,,,,placement C: 2110 / 1407 / 1279 / 1187 / 1137 congested gcells after 5 to 25 extra iterations; 709 at the end (588 in the strip); 24 min; 965 hold buffers after the tree
+top_fence,bw_top,signoff,-864.1,-527400,-261.6,,,,,placement A routed and finished (flow 9de0766); signoff run --only parasitics slack clocks electrical constrained: func hold -199.9 ps SS; scan-shift hold -261.6 ps; clock slew 124.3 ps at 4 pins; port skew and port buffers and constrained pass; 1606 pins over the slew limit

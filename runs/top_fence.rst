@@ -142,7 +142,30 @@ partitions where vertical capacity is 0.
 Run A went on to detailed routing on 11 threads: 20,868 / 2,655 / 1,688 /
 47 / 19 / 19 violations in six passes and 76 minutes (the first top: 18,891
 / 2,435 / 1,245 / 33 / 15 / 15 in 92 minutes on 10 threads). Its final
-stage was run; it was not signed off.
+stage was run, and sign-off's timing checks were run on it alone
+(``signoff run --only parasitics,slack,clocks,electrical,constrained``, 12
+cores, 16 minutes; not a sign-off run):
+
+=====================================  ====================  ====================
+Figure                                 top_route (whole)     A (timing checks)
+=====================================  ====================  ====================
+func setup, SS / TT / FF               -863.7 / -629.2 /     -864.1 / -600.7 /
+                                       -486.1 ps             -443.1 ps
+func hold, SS / FF                     -382.9 / -365.6 ps    -199.9 / -221.6 ps
+scan-shift hold, SS                    -1,498.2 ps           -261.6 ps
+scan-shift removal, SS                 -1,508.2 ps           -152.6 ps
+register clock slew (60 ps allowed)    1,080.6 ps, 36 pins   124.3 ps, 4 pins
+scan_clk port skew (0.5 ns allowed)    1.32 ns               54.7 ps
+slew over 0.32 ns, SS                  1,184 pins, worst     1,606 pins, worst
+                                       14.73 ns              1.50 ns
+unbuffered output ports                28                    0
+constrained                            failed                passed
+=====================================  ====================  ====================
+
+The scan legs and the port buffers did what they were for. Setup did not
+move: the worst paths are now the ``u_regs`` decodes in the tier's
+channels. The worst hold path is ``dfe1_strobe`` into partition 1, and
+the worst slew is on a ``scan_en`` tree that crosses the row.
 
 Run C's worst path at global route runs from the ingress FIFO into
 ``u_parser.slot_data[510]``, through nets stretched along the strip, which
@@ -170,6 +193,7 @@ domains' shift-mode means at 652.9 to 687.7 ps with 54 buffers.
 Not done
 --------
 
-Neither placement was signed off, and run C was not routed in detail.
+Neither placement had a whole sign-off run, and run C was not routed in
+detail.
 IR drop was not analysed on the new grid. The 24 nets that cross the
 partition row are not yet kept to the slice channels.
