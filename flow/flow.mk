@@ -46,12 +46,13 @@ channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
 
 # Settings of the last routed pass of each level (run records channel_route
-# and top_route). The partition's detailed route was given seven passes
-# (iterations 0 to 6), and the ECO stage is left out until its reroute
-# works (BW_RUN_ECO = 1 runs it). The top's global route ends with
+# and top_route). The partition's detailed route had 919 markers left after
+# seven passes (iterations 0 to 6), falling by about a third a pass at 7
+# minutes a pass, so it is given seventeen (0 to 16). The ECO stage is left
+# out until its reroute works (BW_RUN_ECO = 1 runs it). The top's global route ends with
 # congestion allowed, and its detailed route is given six passes with no
 # antenna repair after it.
-CHANNEL_ROUTE_END_ITERATION ?= 6
+CHANNEL_ROUTE_END_ITERATION ?= 16
 TOP_GRT_ITERATIONS          ?= 25
 TOP_GRT_ALLOW_CONGESTION    ?= 1
 TOP_ROUTE_END_ITERATION     ?= 5

@@ -100,4 +100,21 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export BW_ECO_CONSTRAINTS     = $(FLOW_DIR)/eco_constraints.tcl
+
+# The routed fourth pass read 37 ps worse setup than its global route had
+# estimated (+0.09 ps against -37.0 ps at SS), so repair works to a margin
+# (run channel_route)
+export SETUP_SLACK_MARGIN     = 40
+
+# Constraints for the flow's repairs only: a slew target under sign-off's
+# limit and output hold budgets that cover the scan-shift reference. In the
+# fourth pass they reached only the ECO stage, which did not complete, and
+# 44 pins over the slew limit and 30 ps of scan-shift output hold stood at
+# sign-off (run channel_route)
+export BW_REPAIR_CONSTRAINTS  = $(FLOW_DIR)/repair_constraints.tcl
+
+# The scan outputs leave their test_mode gates directly; each gets a buffer
+# after the tree, ahead of repair (five unbuffered at sign-off, run
+# channel_route)
+export BW_CTS_PORT_BUFFERS      = 1
+export BW_CTS_PORT_BUFFERS_CELL = BUFx4_ASAP7_75t_R

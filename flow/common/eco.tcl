@@ -54,9 +54,9 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Level-specific additions to the constraints, for the ECO's repairs only
-if {[info exists ::env(BW_ECO_CONSTRAINTS)] && $::env(BW_ECO_CONSTRAINTS) ne ""} {
-  source $::env(BW_ECO_CONSTRAINTS)
+# Level-specific additions to the constraints, for the flow's repairs only
+if {[info exists ::env(BW_REPAIR_CONSTRAINTS)] && $::env(BW_REPAIR_CONSTRAINTS) ne ""} {
+  source $::env(BW_REPAIR_CONSTRAINTS)
 }
 
 # Repairs
@@ -64,49 +64,12 @@ global_route -start_incremental
 
 # Every output port gets a buffer of its own where logic drives it
 # directly (the scan outputs' gates after stitching)
-set port_buffers 0
+source $::env(BW_PROJECT_DIR)/flow/common/port_buffers.tcl
 set port_buffer BUFx4_ASAP7_75t_R
 if {[info exists ::env(BW_PORT_BUFFER)]} {
   set port_buffer $::env(BW_PORT_BUFFER)
 }
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set master [[$driver getInst] getMaster]
-  if {[$master isBlock] || [string match BUF* [$master getName]]} {
-    continue
-  }
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-    -buffer_name eco_port_buf_[incr port_buffers]
-}
-# Each buffered port must now be driven by its buffer
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
-        error "eco: [$bterm getName] still driven by [[$iterm getInst] getName] ([$master getName])"
-      }
-    }
-  }
-}
+set port_buffers [port_buffers::insert $port_buffer eco_port_buf_]
 puts "eco: $port_buffers output ports buffered"
 
 repair_design -verbose

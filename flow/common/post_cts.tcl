@@ -8,6 +8,21 @@
 set ::clock_tree_built 1
 read_sdc $::env(BW_SDC_FILE)
 
+# Level-specific additions to the constraints for the flow's repairs only
+# (a tighter slew target, output hold budgets that cover the scan-shift
+# reference). They are written into the tree stage's SDC, so the repair
+# after global routing keeps them.
+if {[info exists ::env(BW_REPAIR_CONSTRAINTS)] && $::env(BW_REPAIR_CONSTRAINTS) ne ""} {
+  source $::env(BW_REPAIR_CONSTRAINTS)
+}
+
+# Output ports that logic drives directly get a buffer of their own ahead
+# of repair, where the level asks for it
+if {[info exists ::env(BW_CTS_PORT_BUFFERS)] && $::env(BW_CTS_PORT_BUFFERS)} {
+  source $::env(BW_PROJECT_DIR)/flow/common/port_buffers.tcl
+  puts "post_cts: [port_buffers::insert $::env(BW_CTS_PORT_BUFFERS_CELL) cts_port_buf_] output ports buffered"
+}
+
 # scan_en is freed from here on, so that its net is buffered. It is constant
 # in both sign-off modes, so its own paths are not repaired.
 unset_case_analysis [get_ports scan_en]

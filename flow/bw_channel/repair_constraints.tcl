@@ -1,9 +1,12 @@
 # ============================================================================
-# eco_constraints.tcl
-# Partition constraints added for the ECO stage's repairs only
+# repair_constraints.tcl
+# Partition constraints added for the flow's repairs only
 # ============================================================================
 
-# Sourced by flow/common/eco.tcl after the func SDC. Times in ps.
+# Sourced after the func SDC by the tree stage's repair
+# (flow/common/post_cts.tcl), whose SDC carries them on to the repair after
+# global routing, and by the ECO stage (flow/common/eco.tcl). Sign-off reads
+# the project's SDCs, not these. Times in ps.
 
 # Sign-off's electrical check allows 0.32 ns of slew at every pin; the
 # repair aims 30 ps under it
