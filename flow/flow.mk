@@ -159,21 +159,25 @@ ci-flow:
 # The pictures read the placed databases as they stand.
 # ----------------------------------------------------------------------------
 
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS    = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS    = $(foreach name,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_LEF)/$(name).lef)
+# Layout pictures from the instance outlines of a stage's database
+# (IMAGE_STAGE, 3_place unless given): partitions, macros and standard cells
+# only, since at this scale the supply mesh hides the placement
+IMAGE_STAGE ?= 3_place
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: channel-image top-image
 
 channel-image:
-	cd $(PROJECT_DIR) && echo "read_db $(CHANNEL_RESULTS)/3_place.odb; write_def $(CHANNEL_WORK)/3_place.def" | openroad -no_init -no_splash -exit
-	cd $(PROJECT_DIR) && IMAGE_DEF=$(CHANNEL_WORK)/3_place.def IMAGE_PNG=runs/bw_channel_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=320 \
-	  IMAGE_LEFS="$(IMAGE_LEFS)" python3 flow/common/save_layout.py
+	cd $(PROJECT_DIR) && BOXES_ODB=$(CHANNEL_RESULTS)/$(IMAGE_STAGE).odb BOXES_OUT=$(CHANNEL_WORK)/$(IMAGE_STAGE).boxes \
+	  openroad -no_init -no_splash -exit flow/common/dump_boxes.tcl
+	cd $(PROJECT_DIR) && BOXES_IN=$(CHANNEL_WORK)/$(IMAGE_STAGE).boxes IMAGE_PNG=runs/bw_channel_$(IMAGE_STAGE).png \
+	  IMAGE_WIDTH=900 IMAGE_HEIGHT=320 $(PICTURE_PYTHON) flow/common/layout_picture.py
 
 top-image:
-	cd $(PROJECT_DIR) && echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -no_splash -exit
-	cd $(PROJECT_DIR) && IMAGE_DEF=$(TOP_WORK)/3_place.def IMAGE_PNG=runs/bw_top_place.png IMAGE_WIDTH=900 IMAGE_HEIGHT=400 \
-	  IMAGE_LEFS="$(IMAGE_LEFS) $(MACRO_LEFS) $(CHANNEL_RESULTS)/bw_channel.lef" python3 flow/common/save_layout.py
+	cd $(PROJECT_DIR) && BOXES_ODB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb BOXES_OUT=$(TOP_WORK)/$(IMAGE_STAGE).boxes \
+	  openroad -no_init -no_splash -exit flow/common/dump_boxes.tcl
+	cd $(PROJECT_DIR) && BOXES_IN=$(TOP_WORK)/$(IMAGE_STAGE).boxes IMAGE_PNG=runs/bw_top_$(IMAGE_STAGE).png \
+	  IMAGE_WIDTH=1200 IMAGE_HEIGHT=450 $(PICTURE_PYTHON) flow/common/layout_picture.py
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -163,33 +163,51 @@ if {[info exists ::env(BW_ECO_RIPUP_DRC)] && $::env(BW_ECO_RIPUP_DRC)} {
   }
 }
 puts "eco: $drc_nets nets from the detailed-route report"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# The router lays every net that has a guide. With the guides of all nets
-# kept, its track assignment took every net again (302,294 vertical wires,
-# as many as the first detailed route). Only the nets to be rerouted keep
-# their guides here; the others keep their wires (27,000 vertical wires in
-# track assignment). Either way the first pass of the partition's ECO
-# reached over a million violations partway (run channel_route); the
-# cause is not known.
-set unguided 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
-    continue
+# Every signal wire is destroyed and the whole level is routed again from
+# the guides, which the incremental global route has just brought up to
+# date. Rerouting only the touched nets failed both ways it was tried: with
+# the guides of all nets kept, the first pass of the partition's ECO reached
+# over a million violations partway, and with only the touched nets guided
+# the router stopped in its first pass with DRT-1231 (a scan-enable pin of a
+# register that no edit had touched has no access point) on a copy of the
+# routed partition where three two-pin nets alone had been destroyed (run
+# channel_route). Set BW_ECO_PARTIAL = 1 for the partial reroute.
+set partial [expr {[info exists ::env(BW_ECO_PARTIAL)] && $::env(BW_ECO_PARTIAL)}]
+set destroyed 0
+if {$partial} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr unguided
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr unguided
+    }
   }
+  puts "eco: partial reroute, [dict size $touched] nets touched, guides cleared on $unguided routed nets"
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: whole reroute, [dict size $touched] nets touched, wires of $destroyed nets destroyed"
 }
-puts "eco: guides cleared on $unguided routed nets"
 
 # The routing layers are those that the floorplan set in the database
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
