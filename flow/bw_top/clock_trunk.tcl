@@ -170,6 +170,10 @@ proc clock_trunk::build {} {
     dict lappend members $nearest [list $iterm $sx $sy]
   }
 
+  # Channels beside the partition row, and the gap beneath it
+  lassign [row_crossing::geometry] row_bottom row_top channels row_mid
+  set south_gap [expr {double($row_bottom) / $dbu - $::tier_clearance_south / 2.0}]
+
   # Branches at each tap
   set regions {}
   set clock_nets {}
@@ -178,7 +182,21 @@ proc clock_trunk::build {} {
     set x   [lindex $tap_x $n]
     set tap [add_buffer clock_tap_$n $buffer $x $trunk_y $mid_net([expr {$n < 2 ? "west" : "east"}])]
     foreach branch {pin north south} {
-      set net [add_buffer clock_${branch}_$n $buffer $x $trunk_y $tap]
+      if {$branch eq "south"} {
+        # The south tier's branch is fed through the channel nearest the
+        # tap: its root buffer had stood beneath the row, fed straight across
+        # a partition (run top_fence, placement D)
+        set centre [lindex $channels 0]
+        foreach candidate $channels {
+          if {abs($candidate - $x) < abs($centre - $x)} {
+            set centre $candidate
+          }
+        }
+        set feed [add_buffer clock_feed_$n $buffer $centre $row_mid $tap]
+        set net  [add_buffer clock_${branch}_$n $buffer $x $south_gap $feed]
+      } else {
+        set net [add_buffer clock_${branch}_$n $buffer $x $trunk_y $tap]
+      }
       dict set regions $n $branch $net
       if {$branch ne "pin"} {
         lappend clock_nets [$net getName]

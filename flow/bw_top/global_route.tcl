@@ -29,8 +29,38 @@ global_route {*}$route_args
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "global_route: before repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair on the global route's parasitics, as the flow's own step does. Left
+# out, small gates drove nets that the route had stretched: NAND2x1 and
+# NOR2x1 at 440 to 920 ps of slew, 700 ps a stage, on the worst paths at
+# global route (run top_fence, placements C and D). BW_GRT_REPAIR = 0 leaves
+# it out.
+if {![info exists ::env(BW_GRT_REPAIR)] || $::env(BW_GRT_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set incremental_args {}
+  if {$::env(BW_GRT_ALLOW_CONGESTION)} {
+    lappend incremental_args -allow_congestion
+  }
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$incremental_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$incremental_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  estimate_parasitics -global_routing
+  puts "global_route: after repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  check_placement -verbose
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

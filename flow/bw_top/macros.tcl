@@ -61,13 +61,24 @@ foreach origin [partition_origins] {
   incr channel
 }
 
-# Ingress FIFO macros under the fronthaul pins at the north middle
+# Ingress FIFO macros under the fronthaul pins at the north middle, back to
+# back, so that each one's pins (all on one edge, M4) face open rows: the
+# first unmirrored (pins west), the second mirrored (pins east). Side by side
+# with both facing west, the second one's 210 pins opened into the 4 um gap
+# between them, and 290 of the 343 gcells still congested there after global
+# routing carried their write data and the fronthaul data (run top_fence,
+# placement D).
+# They stand half-way up the strip: at its north edge, right under the
+# fronthaul pins, the 128 data nets had to run round them on M6 and crowded
+# the rows beside the first one (365 of the 263 congested gcells' net
+# entries after five extra iterations, run top_fence, placement E).
 lassign [die_size] die_width die_height
-set ram_y [snap [expr {$die_height - $::core_margin - 2.0 - 28.0}] 0.270]
-set ram_x [snap [expr {$die_width / 2.0 - 8.360 - 2.0}] 0.054]
-foreach name [lsort $ingress] {
-  place_macro -macro_name $name -location [list $ram_x $ram_y] -orientation R0
-  set ram_x [snap [expr {$ram_x + 8.360 + 4.0}] 0.054]
+set strip_bottom [expr {$die_height - $::core_margin - $::north_strip}]
+set ram_y [snap [expr {($strip_bottom + $die_height - $::core_margin) / 2.0 - 14.0}] 0.270]
+set ram_x [snap [expr {$die_width / 2.0 - 8.360 - 1.08}] 0.054]
+foreach name [lsort $ingress] orientation {R0 MY} {
+  place_macro -macro_name $name -location [list $ram_x $ram_y] -orientation $orientation
+  set ram_x [snap [expr {$ram_x + 8.360 + 2.16}] 0.054]
 }
 
 foreach inst [$block getInsts] {

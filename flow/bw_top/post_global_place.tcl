@@ -33,3 +33,8 @@ if {[info commands ::bw_fence_remove_buffers] ne ""} {
 }
 
 source [file join $::env(BW_PROJECT_DIR) flow common post_global_place.tcl]
+
+# Nets across the partition row, the scan chains' included, get a repeater
+# in a channel beside it (flow/bw_top/row_crossing.tcl)
+source [file join $::env(BW_PROJECT_DIR) flow bw_top row_crossing.tcl]
+row_crossing::repeat_signals BUFx4_ASAP7_75t_R

@@ -9,7 +9,12 @@ set ::slice_channel  6.048
 set ::west_margin    14.040
 set ::east_margin    6.048
 set ::south_margin   10.260
-set ::north_strip    36.180
+# The strip north of the macro tiers holds the top's logic. At 36.18 um the
+# ingress FIFO macros (28 um tall, at the strip's north edge) left 5 um of
+# rows beneath them, and the logic around them crowded into 250 um of the
+# strip: 588 of the 709 gcells still congested after global routing lay
+# there, and its detours cost 764 ps of setup (run top_fence, placement C).
+set ::north_strip    54.000
 # Gaps between the partition row and its macro tiers. Every bank signal
 # turns in them from its pair's pin channel toward its partition pin, and over
 # the macros only M6 runs east-west. At 2.16 um both gaps overflowed in global
