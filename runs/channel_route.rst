@@ -460,3 +460,94 @@ cause of the blow-up, and the cause is still not known. The violations
 were not written out (the router writes its report only after a pass),
 so where they stand was not seen. The partition's routed database stays
 as it was before any ECO.
+
+Fifth pass: the RTL of commit 3016a9e, repairs to sign-off's needs
+-------------------------------------------------------------------
+
+The partition was run again from synthesis with the RTL of commit 3016a9e
+(register names kept) and the flow of commit 1c2e048 on 12 threads:
+
+* the ECO stage's repair constraints (a slew target of 290 ps and the
+  output hold budget of ``dfe_iq`` and ``dfe_valid`` that covers the
+  scan-shift reference) now reach the tree stage's repair, whose SDC
+  carries them into the repair after global routing;
+* the five scan outputs get port buffers after the tree;
+* setup is repaired to a 40 ps margin, since the routed fourth pass had
+  read 37 ps worse than its global route;
+* detailed routing is given seventeen passes (iterations 0 to 16).
+
+Repair after the tree met setup to the margin (+40.5 ps with 6 cells
+resized and 3 buffers) and inserted 2,346 hold buffers for 1,406
+endpoints; the worst hold endpoints at the start were the ``dfe_iq``
+outputs (-115.7 ps against the new budget), which took most of the extra
+buffers against the fourth pass's 1,863. Global routing converged with no
+overflow (usage 41.9%, M2 68.3%), and repair after it ended at +42.3 ps of
+setup with 372 cells resized and 11 buffers, and +10.0 ps of hold with 207
+more buffers (64,668 cells, 65% utilization).
+
+Detailed routing ended with no violations after seventeen passes (2 h 52
+min on 12 threads, 24 GB)::
+
+   41838 15514 13583 3258 1771 1020 645 475 388 217 119 88 60 32 32 32 0
+
+=========  ==================  ==================
+Pass       Fourth pass         Fifth pass
+=========  ==================  ==================
+0          43,371              41,838
+3          3,840               3,258
+6          919                 645
+13         (not run)           32
+16         (not run)           0
+=========  ==================  ==================
+
+Passes 13 to 15 each left 32; the last pass, whose tiles are the stubborn
+ones, took the count to none. The router's antenna check found no
+violation.
+
+Fifth pass: final stage, views and whole sign-off
+-------------------------------------------------
+
+The routed database went through fill, the final stage and the GDS, and
+the abstract and the three timing views were written from ``6_final``, one
+corner a session (``make channel-abstract``). ``report_targets.tcl`` on
+``6_final``: starting utilization 61.52%, SLVT 20.40% of cells, hold
+buffers 2.10% of cell area (cross-level 0.78%, scan shift 1.00%, other
+0.31%). ``scan_shift_sim.py`` on ``6_final.v``::
+
+   scan_shift_sim: PASS 5 chains, 8306 flops
+
+``signoff run signoff/bw_channel.toml -j 8`` ran whole on the fifth pass's
+GDS and database (tree of commit 2830958, 52 minutes)::
+
+   SIGNOFF FAIL bw_channel (not signed off): 20 passed; failed: rtl, routing, drc, lvs, record; open: slack, electrical
+
+rtl, routing, drc and lvs each passed every item but one, which read
+``nothing fails under the pending row bw_channel:NAME: remove the row``:
+their rows from the fourth pass were stale, and are removed. The record
+check compared this run's figures with the fourth pass's in
+``runs/signoff.csv`` (hold slack +6.6 ps against -31.0 ps, wire length
+523,840 um against 534,770 um).
+
+=================================  ====================  ====================
+Figure                             Fourth pass           Fifth pass
+=================================  ====================  ====================
+detailed-route violations          919                   0
+rtl check                          3,600 registers       passes
+                                   differ
+lvs                                65 shorts             passes
+drc, judged markers                11                    none
+setup, func, SS                    -37.0 ps (395         -20.8 ps (6
+                                   endpoints)            endpoints)
+output hold, scan shift, SS        -30.3 ps              met
+slew over 0.32 ns, SS              44 pins, worst        163 pins, worst
+                                   0.359 ns              0.380 ns
+unbuffered output ports            5                     0
+=================================  ====================  ====================
+
+The worst setup path runs from ``u_fft_engine/pass_ten`` into
+``u_fft_engine/slot_a``; the flow had repaired setup to +42.3 ps on the
+global route's estimate. The slew misses lie on the nets of repair buffers
+with 24 to 68 pins (``net9198``, ``net8696``, ``net9393`` among them), which
+the same estimate had put under the flow's 290 ps target. Both are what
+the ECO stage repairs on extracted parasitics; it was not run, since it now
+routes the whole partition again (about three hours on this machine).

@@ -47,3 +47,8 @@ top_fence,bw_top,global_place,,,,,,,,placement B (fence on the strip used only a
 top_fence,bw_top,place,28.5,0,,,,,,placement C (89215cd): flow's pass fenced in the strip north of the tiers; 34222 cells in the strip; 4 threads
 top_fence,bw_top,global_route,-764.3,,-255.8,11525,,,,placement C: 2110 / 1407 / 1279 / 1187 / 1137 congested gcells after 5 to 25 extra iterations; 709 at the end (588 in the strip); 24 min; 965 hold buffers after the tree
 top_fence,bw_top,signoff,-864.1,-527400,-261.6,,,,,placement A routed and finished (flow 9de0766); signoff run --only parasitics slack clocks electrical constrained: func hold -199.9 ps SS; scan-shift hold -261.6 ps; clock slew 124.3 ps at 4 pins; port skew and port buffers and constrained pass; 1606 pins over the slew limit
+channel_route,bw_channel,global_route,42.3,0,10.0,0,,8913,64668,fifth pass (RTL of 3016a9e; flow 1c2e048): setup repaired to a 40 ps margin; 2346 hold buffers after the tree and 207 after global routing; 12 threads
+channel_route,bw_channel,detailed_route,,,,,0,,,fifth pass: 41838 / 15514 / 13583 / 3258 / 1771 / 1020 / 645 / 475 / 388 / 217 / 119 / 88 / 60 / 32 / 32 / 32 / 0 violations in seventeen passes; 2 h 52 min on 12 threads
+top_strip,bw_top,global_route,-773.0,-54900.6,-159.2,10972,,,,placement D (strip 54 um): 850 congested gcells after 25 extra iterations (343 round the ingress macros; about 500 over the partition row); no repair; 3 threads
+top_strip,bw_top,global_route,-560.5,,-76.9,0,,,,placement E (macros back to back; repeaters for 11 nets across the row; repair on): no overflow after 22 extra iterations; figures before repair; setup repair stuck near -389 ps after 470 rounds and stopped
+top_strip,bw_top,global_route,-143.7,,-57.4,0,,,,placement F (commit c16d194; macros half-way up the strip): no overflow after 6 extra iterations; figures before repair; setup +0.002 ps after the setup repair; hold repair (3108 endpoints) unfinished; fourth partition pass's views

@@ -1,0 +1,158 @@
+..
+   ===========================================================================
+   top_strip.rst
+   Top placements D, E and F: the north strip, the ingress macros and the row
+   ===========================================================================
+
+Top placements D, E and F
+=========================
+
+Run ``top_fence`` ended with placement C: the top's logic fenced into the
+strip north of the macro tiers through the flow's global placement. Its
+global route still missed setup by 764.3 ps, with 709 gcells congested at
+the end, 588 of them in the strip. This run looked for the cause in the
+layout and took three placements to global routing. All three used the
+partition views of the fourth partition pass (the one routed in run
+``channel_route``), so their partition timing is that layout's, not the
+fifth pass's.
+
+What placement C showed
+-----------------------
+
+The strip's cells were binned by x in 50 um steps from C's placed database.
+Only 250 um of the strip's 868 um held logic, at 44 to 56% local
+utilization around the two ingress FIFO macros in the middle; the rest held
+1 to 8%. The congestion report put 250 + 157 + 118 + 58 of the congested
+gcells in the 50 x 40 um around those macros, and 121 more on one clock net
+over partition 1. Each fakeregfile_64x64 is 8.36 x 28 um with all 210 pins
+on its west edge on M4, and the strip was 35 um tall, so the macros left 5
+um of rows beneath them, and the second macro's pins faced the first
+macro's back across a 4 um gap.
+
+Global routing gave every gcell over the partition row no capacity on any
+layer up to M7 (capacity and usage 9 of 9 on M7 at every gcell sampled over
+partition 1 in C's database; the partition's abstract has obstructions on
+M1 to M6 only, and the cause of the M7 blockage was not found). In the
+routed placement A no signal wire runs on M7 over a partition. Nets with
+pins on both sides of the row were routed straight across it with overflow:
+four smp reset nets into the partitions' south-edge reset pins, and the
+south macro tiers' clock branches, whose root buffers the tree builder had
+moved beneath the row while their taps stayed in the strip.
+
+Placement D: a deeper strip
+---------------------------
+
+The strip was made 54.0 um tall in place of 36.18 (die 870.048 x 318.600
+um). Global placement put the logic in a rounder cluster around the macros,
+and the strip's rows beneath the macros filled. At global route (25 extra
+iterations, congestion allowed, no repair), compared with C:
+
+=====================================  ===========  ===========
+Figure                                 C            D
+=====================================  ===========  ===========
+congested gcells, 5 / 10 extra iter.   2,110 /      1,695 /
+                                       1,407        1,241
+congested gcells at the end            709          850
+  of them around the ingress macros    (about 580)  343
+  of them over the partition row       121          about 500
+setup / hold, estimated, SS            -764.3 /     -773.0 /
+                                       -255.8 ps    -159.2 ps
+hold buffers after the tree            965          801
+=====================================  ===========  ===========
+
+Around the macros, 290 of the congestion report's entries named the
+macros' write data and 221 the fronthaul data; eight nets crossed the row
+(968 of the 1,241 gcells at ten iterations). The worst paths were again
+NAND2x1 and NOR2x1 gates driving nets that the route had stretched (440 ps
+of slew, 695 ps for one stage), which the flow's own repair after global
+routing would have mended had it not been turned off for the top.
+
+Placement E: macros back to back, repeaters in the channels, repair
+----------------------------------------------------------------------
+
+Three changes went into placement E (flow of this run):
+
+* The two ingress macros stand back to back, the first unmirrored (pins
+  west) and the second mirrored (pins east), 2.16 um apart, so that each
+  one's pins face open rows.
+* Every signal net with pins on both sides of the partition row gets a
+  repeater in the channel or margin nearest its driver, half-way up the row
+  (``flow/bw_top/row_crossing.tcl``, after scan stitching): 11 nets, the four
+  smp reset nets, the four smp_clk inputs ahead of their multiplexers and
+  three scan and test nets. The clock multiplexers' outputs are left to the
+  trunk, which now feeds each south tier's branch through a buffer in the
+  channel nearest its tap.
+* The global-route step repairs design rules and timing on the global
+  route's parasitics, with incremental routing after each repair, as the
+  flow's own step does.
+
+The first try stopped in the hook with ``EST-0104 inconsistent parasitics
+state`` at the first ``insert_buffer``: scan stitching had edited the
+netlist through the database after the placer's timing-driven rounds. The
+hook now estimates the parasitics again before inserting.
+
+Global routing converged with no overflow on any layer after 22 extra
+iterations, the first top to do so (263 congested gcells after 5, 7 of them
+vertical)::
+
+   M2   4147328   332788   8.02%   0 / 0 / 0
+   ...
+   Total 24937016 2623360 10.52%  0 / 0 / 0
+
+Before repair it read -560.5 ps of setup and -76.9 ps of hold (estimates).
+The tree needed 1,850 hold buffers against D's 801; most of the extra ones
+stand on the south tiers' write data pins, whose branch now runs through a
+channel and whose lead over the partition registers was balanced at SS
+only. The remaining congestion after five iterations lay west of the first
+macro, where the fronthaul data nets, whose pins stand right above the
+macros, ran round them on M6 (365 entries).
+
+Placement F: the macros half-way up the strip
+---------------------------------------------
+
+The macros were moved from the strip's north edge to half-way up it, so
+that about 12 um of rows lie above and below them.
+
+Global routing converged with no overflow on any layer after 6 extra
+iterations (one congested gcell after 5), and before repair it read
+-143.7 ps of setup and -57.4 ps of hold (estimates at SS and FF)::
+
+   M2   4147293   320851   7.74%   0 / 0 / 0
+   ...
+   Total 24937127 2553930 10.24%  0 / 0 / 0
+
+The repair that followed met setup: ``repair_design`` mended 32 slew
+violations with 29 buffers in 55 s, and ``repair_timing`` found 469
+endpoints short and ended at +0.002 ps with 195 cells resized (189 to a
+faster Vt) and 17 buffers. Its hold repair then found 3,108 endpoints short
+(-41.6 ps, most of them write-data pins of the macros, which the plan
+budgets one or two delay cells each) and was stopped after 1,300 rounds
+(about 1 h 30 min) at -41.2 ps and -16.8 ns in all, so F has no
+global-route database.
+
+=====================================  ===========  ===========  ===========
+Figure                                 D            E            F
+=====================================  ===========  ===========  ===========
+congested gcells after 5 extra iter.   1,695        263          1
+extra iterations to no overflow        not reached  22           6
+                                       (850 left    
+                                       after 25)
+setup before repair, SS (estimate)     -773.0 ps    -560.5 ps    -143.7 ps
+hold before repair (estimate)          -159.2 ps    -76.9 ps     -57.4 ps
+setup after repair (estimate)          no repair    -389 ps,     +0.002 ps
+                                                    repair
+                                                    stopped
+hold buffers after the tree            801          1,850        1,597
+=====================================  ===========  ===========  ===========
+
+Placement E's setup repair made no headway past about -389 ps in 470
+rounds (35 minutes) on ``u_parser.slot_data``, whose select comes from the
+parser's state through an adder and fans out to 512 flops round the
+macros, and was stopped; the same path met after repair in F.
+
+Not done
+--------
+
+None of D, E and F was routed in detail or signed off, and F's hold repair
+was stopped unfinished. All three rest on the fourth partition pass's views, not
+on the fifth pass's. The flow of F is the committed one (commit c16d194).
