@@ -255,16 +255,21 @@ channel slice pitch    partition + 6-um channel                      213.4 um
 
 The partitions form one row across the middle of the die, and each tier is
 centred on its partition, which is wider than the tier. The die is 870.05 x
-300.78 um: a south margin for the DFE lane pins, the south tier (84 um), a
+318.60 um: a south margin for the DFE lane pins, the south tier (84 um), a
 6.48 um gap, the partition row (69.12 um), an 8.64 um gap, the north tier
-(84 um) and a north strip for the top's logic. Each pair's bank signals turn
-in the gap below or above it towards their partition pins, since over the
-macros only M6 runs east-west; at 2.16 um both gaps overflowed in global
-route (run ``top_route``). The
-ingress FIFO macros and the parser sit under the fronthaul pins at the north
-middle, the register block's crossing at the west end, and the fill-bus
-registers of each channel above that channel. The top routes to M7 and crosses
-the macros and partitions on M5 to M7.
+(84 um) and a 54 um north strip for the top's logic. Each pair's bank
+signals turn in the gap below or above it towards their partition pins,
+since over the macros only M6 runs east-west; at 2.16 um both gaps
+overflowed in global route (run ``top_route``). The ingress FIFO macros
+and the parser sit under the fronthaul pins at the north middle, the two
+macros back to back with their pins facing out and half-way up the strip,
+so that rows lie above and below them; at 36 um, with the macros at its
+north edge, the strip was too crowded to route (run ``top_strip``). The
+register block's crossing sits at the west end, and the fill-bus registers
+of each channel above that channel. The top routes to M7 and crosses the
+macros on M5 to M7. Global routing gives the partition row no capacity, so
+each net that crosses the row runs through a repeater in the channel or
+margin nearest its driver, half-way up the row.
 
 5 Clock plan
 ============
