@@ -551,3 +551,9 @@ with 24 to 68 pins (``net9198``, ``net8696``, ``net9393`` among them), which
 the same estimate had put under the flow's 290 ps target. Both are what
 the ECO stage repairs on extracted parasitics; it was not run, since it now
 routes the whole partition again (about three hours on this machine).
+
+With those four rows removed, a second whole run with ``--record`` on the
+same database (tree of commit fdd37bf, ``-j 12``, 52 minutes) wrote 14
+figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN bw_channel (not signed off): 24 passed; open: slack, electrical

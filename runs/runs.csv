@@ -52,3 +52,4 @@ channel_route,bw_channel,detailed_route,,,,,0,,,fifth pass: 41838 / 15514 / 1358
 top_strip,bw_top,global_route,-773.0,-54900.6,-159.2,10972,,,,placement D (strip 54 um): 850 congested gcells after 25 extra iterations (343 round the ingress macros; about 500 over the partition row); no repair; 3 threads
 top_strip,bw_top,global_route,-560.5,,-76.9,0,,,,placement E (macros back to back; repeaters for 11 nets across the row; repair on): no overflow after 22 extra iterations; figures before repair; setup repair stuck near -389 ps after 470 rounds and stopped
 top_strip,bw_top,global_route,-143.7,,-57.4,0,,,,placement F (commit c16d194; macros half-way up the strip): no overflow after 6 extra iterations; figures before repair; setup +0.002 ps after the setup repair; hold repair (3108 endpoints) unfinished; fourth partition pass's views
+channel_route,bw_channel,signoff,-20.8,-41.8,6.6,0,0,,64668,fifth pass (tree fdd37bf): whole signoff run --record: SIGNOFF OPEN (24 passed; open: slack (6 endpoints) and electrical (163 slew pins at SS)); rtl routing drc lvs pass
