@@ -62,12 +62,17 @@ channel-route: channel-cts
 	$(CHANNEL_ORFS) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) route
 
 # The ECO stage repairs what routing left against extracted parasitics, and
-# finish then reads its database
+# finish then reads its database. The partition's stage swaps cells to SLVT
+# on the paths short of setup and on the drivers of nets over the slew
+# target (flow/common/vt_eco.tcl), which moves no cell and reroutes no net;
+# it swaps nothing on a database that it has already mended. BW_RUN_ECO = 1
+# runs the rerouting ECO (flow/common/eco.tcl) after it.
 channel-eco: channel-route
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 ifeq ($(BW_RUN_ECO),1)
 	$(CHANNEL_ORFS) BW_ECO_RIPUP_DRC=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
-	@echo "channel-eco: ECO stage left out (BW_RUN_ECO = $(BW_RUN_ECO))"
+	@echo "channel-eco: rerouting ECO left out (BW_RUN_ECO = $(BW_RUN_ECO))"
 endif
 
 channel-final: channel-eco

@@ -69,12 +69,27 @@ set port_buffer BUFx4_ASAP7_75t_R
 if {[info exists ::env(BW_PORT_BUFFER)]} {
   set port_buffer $::env(BW_PORT_BUFFER)
 }
-set port_buffers [port_buffers::insert $port_buffer eco_port_buf_]
-puts "eco: $port_buffers output ports buffered"
-
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -verbose
+# BW_ECO_REPAIRS names the repairs that run, of ports, design, hold and
+# setup (all four unless given). The partition's slew misses after the
+# threshold-voltage ECO (flow/common/vt_eco.tcl) take only 'design'.
+set repairs {ports design hold setup}
+if {[info exists ::env(BW_ECO_REPAIRS)]} {
+  set repairs $::env(BW_ECO_REPAIRS)
+}
+puts "eco: repairs $repairs"
+if {"ports" in $repairs} {
+  set port_buffers [port_buffers::insert $port_buffer eco_port_buf_]
+  puts "eco: $port_buffers output ports buffered"
+}
+if {"design" in $repairs} {
+  repair_design -verbose
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -verbose
+}
 
 # Only new and resized cells move
 set changed {}
@@ -163,6 +178,22 @@ if {[info exists ::env(BW_ECO_RIPUP_DRC)] && $::env(BW_ECO_RIPUP_DRC)} {
   }
 }
 puts "eco: $drc_nets nets from the detailed-route report"
+
+# BW_ECO_EXTRA_NETS names untouched nets that are routed again as well: the
+# detailed router can stop on a pin of an untouched net that has no access
+# point (DRT-1231) once new cells stand beside it
+set extra_nets 0
+if {[info exists ::env(BW_ECO_EXTRA_NETS)]} {
+  foreach name $::env(BW_ECO_EXTRA_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: extra net $name not found"
+    }
+    dict set touched [$net getName] $net
+    incr extra_nets
+  }
+}
+puts "eco: $extra_nets extra nets named"
 global_route -end_incremental
 
 # Every signal wire is destroyed and the whole level is routed again from
@@ -173,7 +204,12 @@ global_route -end_incremental
 # the router stopped in its first pass with DRT-1231 (a scan-enable pin of a
 # register that no edit had touched has no access point) on a copy of the
 # routed partition where three two-pin nets alone had been destroyed (run
-# channel_route). Set BW_ECO_PARTIAL = 1 for the partial reroute.
+# channel_route). A third try on the fifth partition pass, after the
+# threshold-voltage ECO, with repair_design alone (22 buffers, 43 nets
+# touched) and the guides of the other routed nets cleared, counted
+# 1,349,653 violations at 30% of the router's first pass, at 25.8 GB, and
+# was stopped (run channel_route). Set BW_ECO_PARTIAL = 1 for the partial
+# reroute.
 set partial [expr {[info exists ::env(BW_ECO_PARTIAL)] && $::env(BW_ECO_PARTIAL)}]
 set destroyed 0
 if {$partial} {
