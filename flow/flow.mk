@@ -64,11 +64,13 @@ channel-route: channel-cts
 # The ECO stage repairs what routing left against extracted parasitics, and
 # finish then reads its database. The partition's stage swaps cells to SLVT
 # on the paths short of setup and on the drivers of nets over the slew
-# target (flow/common/vt_eco.tcl), which moves no cell and reroutes no net;
-# it swaps nothing on a database that it has already mended. BW_RUN_ECO = 1
-# runs the rerouting ECO (flow/common/eco.tcl) after it.
+# target (flow/common/vt_eco.tcl chooses them, flow/common/vt_apply.tcl
+# makes them in a session that does not extract), which moves no cell and
+# reroutes no net; it swaps nothing on a database that it has already
+# mended. BW_RUN_ECO = 1 runs the rerouting ECO (flow/common/eco.tcl) after it.
 channel-eco: channel-route
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 ifeq ($(BW_RUN_ECO),1)
 	$(CHANNEL_ORFS) BW_ECO_RIPUP_DRC=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
@@ -116,7 +118,10 @@ top-route: top-cts
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The top's ECO stage swaps to SLVT as the partition's does
 top-eco: top-route
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 ifeq ($(BW_RUN_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else

@@ -127,6 +127,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Global route (flow/bw_top/global_route.tcl)
 # ----------------------------------------------------------------------------
 
+# Hold after the setup repair is mended by delay chains sized in bulk at
+# each short endpoint (flow/bw_top/hold_bulk.tcl), since the resizer's own
+# hold repair on the route's parasitics took 1,300 rounds and was stopped
+# unfinished (run top_strip, placement F). A chain is kept 20 ps clear of
+# its endpoint's setup slack, and is at most eight buffers long.
+export BW_HOLD_BULK             ?= 1
+export BW_HOLD_BULK_CELL        ?= BUFx2_ASAP7_75t_R
+export BW_HOLD_BULK_STEP        ?= 12
+export BW_HOLD_BULK_SETUP_KEEP  ?= 20
+export BW_HOLD_BULK_MAX_CHAIN   ?= 8
+
 # Overflow stops the flow unless a run is given BW_GRT_ALLOW_CONGESTION = 1
 export BW_GRT_ITERATIONS       ?= 30
 export BW_GRT_ALLOW_CONGESTION ?= 0

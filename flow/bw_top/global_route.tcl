@@ -64,12 +64,45 @@ if {![info exists ::env(BW_GRT_REPAIR)] || $::env(BW_GRT_REPAIR)} {
   global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
-  repair_timing_helper
+  # With BW_HOLD_BULK = 1, hold is mended by delay chains sized in bulk
+  # (hold_bulk.tcl) after the setup repair, in two rounds
+  set bulk [expr {[info exists ::env(BW_HOLD_BULK)] && $::env(BW_HOLD_BULK)}]
+  if {$bulk} {
+    repair_timing_helper -setup
+  } else {
+    repair_timing_helper
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
+  if {$bulk} {
+    source $::env(BW_PROJECT_DIR)/flow/bw_top/hold_bulk.tcl
+    puts "global_route: before bulk hold"
+    report_worst_slack -min
+    set cell   $::env(BW_HOLD_BULK_CELL)
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set keep   $::env(BW_HOLD_BULK_SETUP_KEEP)
+    set chain  $::env(BW_HOLD_BULK_MAX_CHAIN)
+    set step   $::env(BW_HOLD_BULK_STEP)
+    for {set round 1} {$round <= 2} {incr round} {
+      set done [hold_bulk::round $margin $cell $step [expr {2.0 * $step}] $keep $chain]
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental {*}$incremental_args \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_$round.rpt
+      estimate_parasitics -global_routing
+      puts "global_route: after bulk hold round $round"
+      report_worst_slack -min
+      report_worst_slack -max
+      if {![llength $done]} {
+        break
+      }
+      set step [hold_bulk::measure $done]
+    }
+    puts "global_route: $hold_bulk::count hold buffers in bulk"
+  }
   puts "global_route: after repair"
   report_worst_slack -max
   report_worst_slack -min

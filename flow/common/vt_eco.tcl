@@ -9,8 +9,12 @@
 # one outline and one set of pin shapes, so the routing stands as it is and
 # the extracted parasitics stay exact: no cell moves and no net is rerouted.
 # A hold miss that a swap opens is undone by swapping that path's cells back.
-# The routed database is kept as 5_route_pre_vt.odb and replaced. A database
-# that the stage has already mended gets no swap and is left as it is.
+# This session only chooses the swaps and writes them to vt_eco_swaps.txt:
+# the extraction that it times with rewrites the database's wires, and a
+# partition database written from it lost 12 short M2 wires from its GDS
+# (sign-off's lvs check, run channel_route). vt_apply.tcl makes the swaps
+# on the routed database as it was read. A database that the stage has
+# already mended gets no swap.
 #
 # Setup paths are mended to BW_VT_SETUP_MARGIN ps (default 10) and slew to
 # BW_VT_SLEW_TARGET ps (default 300), against sign-off's limit of 320.
@@ -22,7 +26,6 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(BW_SDC_FILE)
 set_propagated_clock [all_clocks]
-orfs_write_db $::env(RESULTS_DIR)/5_route_vt_input.odb
 
 set setup_margin [expr {[info exists ::env(BW_VT_SETUP_MARGIN)] ? $::env(BW_VT_SETUP_MARGIN) : 10.0}]
 set slew_target  [expr {[info exists ::env(BW_VT_SLEW_TARGET)] ? $::env(BW_VT_SLEW_TARGET) : 300.0}]
@@ -192,17 +195,10 @@ foreach pin [lrange $left 0 19] {
   puts "vt_eco: left $pin, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
 }
 
-# Swaps, for the record
-set stream [open $::env(REPORTS_DIR)/vt_eco_swaps.txt w]
+# Swaps, for vt_apply.tcl and the record
+set stream [open $::env(RESULTS_DIR)/vt_eco_swaps.txt w]
 dict for {name from} $vt_eco::swapped {
-  puts $stream "$name $from [[[$block findInst $name] getMaster] getName]"
+  puts $stream [list $name $from [[[$block findInst $name] getMaster] getName]]
 }
 close $stream
-
-if {[dict size $vt_eco::swapped]} {
-  file rename -force $::env(RESULTS_DIR)/5_route_vt_input.odb $::env(RESULTS_DIR)/5_route_pre_vt.odb
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-} else {
-  file delete $::env(RESULTS_DIR)/5_route_vt_input.odb
-  puts "vt_eco: nothing swapped, 5_route.odb left as it is"
-}
+file copy -force $::env(RESULTS_DIR)/vt_eco_swaps.txt $::env(REPORTS_DIR)/vt_eco_swaps.txt

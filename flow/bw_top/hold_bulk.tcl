@@ -1,0 +1,111 @@
+# ============================================================================
+# hold_bulk.tcl
+# Hold delay chains at the endpoints, sized in bulk
+# ============================================================================
+
+# The macros hang on the top's tree and their write data comes from the
+# partitions' registers, so at FF thousands of short partition-to-macro
+# paths miss hold by about the same amount. The resizer's hold repair on the
+# global route's parasitics adds one buffer a round and reroutes after each:
+# placement F's took 1,300 rounds (about 1.5 hours) on 3,108 endpoints and
+# was stopped at -41.2 ps (run top_strip). Here each endpoint short of the
+# margin gets its whole chain at once, sized from its slack and the delay of
+# one buffer at FF, as far as its setup slack at SS allows. A second round
+# sizes what is left with the delay that the first round measured. Sourced
+# by global_route.tcl, which runs each round inside an incremental global
+# route and times the next on the updated route. A buffer's delay at SS is
+# taken as twice that at FF when a chain is held to its setup slack.
+
+namespace eval hold_bulk {
+  variable count 0
+}
+
+# Slack of an endpoint pin in ps, for the worst corner of a delay kind
+proc hold_bulk::pin_slack {pin kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+# Endpoints short of the margin at hold: {pin slack} pairs, ports left out
+proc hold_bulk::short {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend found [list $pin [get_property $path slack]]
+  }
+  return $found
+}
+
+proc hold_bulk::chain {pin count cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "hold_bulk: no pin [get_full_name $pin] in the database"
+  }
+  lassign [$iterm getAvgXY] ok x y
+  for {set i 0} {$i < $count} {incr i} {
+    set index [incr hold_bulk::count]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_bulk_$index -net_name hold_bulk_net_$index
+  }
+}
+
+# One round: returns {pin count slack_before} for each chained endpoint
+proc hold_bulk::round {margin cell step_fast step_slow setup_keep max_chain} {
+  set done {}
+  set skipped 0
+  foreach entry [short $margin] {
+    lassign $entry pin slack
+    set count [expr {int(ceil(($margin - $slack) / $step_fast))}]
+    set setup [pin_slack $pin max]
+    if {$setup ne ""} {
+      set room [expr {int(floor(($setup - $setup_keep) / $step_slow))}]
+      set count [expr {min($count, $room)}]
+    }
+    set count [expr {min($count, $max_chain)}]
+    if {$count <= 0} {
+      incr skipped
+      continue
+    }
+    lappend done [list $pin $count $slack]
+  }
+  # Inserted after every endpoint is sized, so that no chain changes
+  # another endpoint's slack before it is read
+  foreach entry $done {
+    lassign $entry pin count
+    chain $pin $count $cell
+  }
+  puts "hold_bulk: [llength $done] endpoints chained, $skipped left for want of setup slack"
+  return $done
+}
+
+# Delay that one buffer gave, the median over the endpoints of a round
+proc hold_bulk::measure {done} {
+  set gains {}
+  foreach entry $done {
+    lassign $entry pin count before
+    set after [pin_slack $pin min]
+    if {$after ne ""} {
+      lappend gains [expr {($after - $before) / $count}]
+    }
+  }
+  if {![llength $gains]} {
+    error "hold_bulk: no chained endpoint could be timed again"
+  }
+  set gains [lsort -real $gains]
+  set measured [lindex $gains [expr {[llength $gains] / 2}]]
+  puts [format "hold_bulk: one buffer gave %.1f ps of hold at the median (%.1f to %.1f)" \
+    $measured [lindex $gains 0] [lindex $gains end]]
+  if {$measured < 1.0} {
+    error "hold_bulk: a buffer gave under 1 ps of hold"
+  }
+  return $measured
+}
