@@ -78,6 +78,8 @@ if {![info exists ::env(BW_GRT_REPAIR)] || $::env(BW_GRT_REPAIR)} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
   if {$bulk} {
+    # Saved for a restart of the hold step
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_pre_hold.odb
     source $::env(BW_PROJECT_DIR)/flow/bw_top/hold_bulk.tcl
     puts "global_route: before bulk hold"
     report_worst_slack -min

@@ -78,7 +78,12 @@ proc hold_bulk::round {margin cell step_fast step_slow setup_keep max_chain} {
     lappend done [list $pin $count $slack]
   }
   # Inserted after every endpoint is sized, so that no chain changes
-  # another endpoint's slack before it is read
+  # another endpoint's slack before it is read. The buffers go in on
+  # placement parasitics: on the global route's, each insertion updated the
+  # route's estimate, and a first round of about 3,000 endpoints had not
+  # ended after 15 minutes (run top_strip). The caller routes the new nets
+  # and estimates on the route again.
+  estimate_parasitics -placement
   foreach entry $done {
     lassign $entry pin count
     chain $pin $count $cell
