@@ -45,17 +45,18 @@ channel-place: channel-floorplan
 channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
 
-# Settings of the last routed pass of each level (run records channel_route
-# and top_route). The partition's detailed route had 919 markers left after
-# seven passes (iterations 0 to 6), falling by about a third a pass at 7
-# minutes a pass, so it is given seventeen (0 to 16). The ECO stage is left
-# out until its reroute works (BW_RUN_ECO = 1 runs it). The top's global route ends with
-# congestion allowed, and its detailed route is given six passes with no
-# antenna repair after it.
+# Settings of the last routed pass of each level (run records channel_route,
+# top_route and top_strip). The partition's detailed route had 919 markers
+# left after seven passes (iterations 0 to 6), falling by about a third a
+# pass at 7 minutes a pass, so it is given seventeen (0 to 16). The
+# rerouting ECO is left out until its reroute works (BW_RUN_ECO = 1 runs
+# it). The top's global route ends with congestion allowed; its first
+# detailed route left 15 markers after six passes, so it is given ten, with
+# no antenna repair after it.
 CHANNEL_ROUTE_END_ITERATION ?= 16
 TOP_GRT_ITERATIONS          ?= 25
 TOP_GRT_ALLOW_CONGESTION    ?= 1
-TOP_ROUTE_END_ITERATION     ?= 5
+TOP_ROUTE_END_ITERATION     ?= 9
 BW_RUN_ECO                  ?= 0
 
 channel-route: channel-cts
@@ -115,6 +116,8 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) BW_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) BW_GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
 	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_ORFS) BW_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) BW_GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -130,11 +130,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Hold after the setup repair is mended by delay chains sized in bulk at
 # each short endpoint (flow/bw_top/hold_bulk.tcl), since the resizer's own
 # hold repair on the route's parasitics took 1,300 rounds and was stopped
-# unfinished (run top_strip, placement F). A chain is kept 20 ps clear of
-# its endpoint's setup slack, and is at most eight buffers long.
+# unfinished (run top_strip, placement F). A buffer is taken as 11 ps at
+# FF (13.6 ps at the median on placement parasitics, run top_strip). A
+# chain is kept 20 ps clear of its endpoint's setup slack, and is at most
+# eight buffers long.
 export BW_HOLD_BULK             ?= 1
 export BW_HOLD_BULK_CELL        ?= BUFx2_ASAP7_75t_R
-export BW_HOLD_BULK_STEP        ?= 12
+export BW_HOLD_BULK_STEP        ?= 11
 export BW_HOLD_BULK_SETUP_KEEP  ?= 20
 export BW_HOLD_BULK_MAX_CHAIN   ?= 8
 

@@ -65,7 +65,7 @@ if {![info exists ::env(BW_GRT_REPAIR)] || $::env(BW_GRT_REPAIR)} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
   # With BW_HOLD_BULK = 1, hold is mended by delay chains sized in bulk
-  # (hold_bulk.tcl) after the setup repair, in two rounds
+  # (hold_bulk.tcl, run by hold_route.tcl) after the setup repair
   set bulk [expr {[info exists ::env(BW_HOLD_BULK)] && $::env(BW_HOLD_BULK)}]
   if {$bulk} {
     repair_timing_helper -setup
@@ -78,32 +78,15 @@ if {![info exists ::env(BW_GRT_REPAIR)] || $::env(BW_GRT_REPAIR)} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
   if {$bulk} {
-    # Saved for a restart of the hold step
+    # The hold chains and the final route follow in a session of their own
+    # (hold_route.tcl): inside this one, with the incremental route, the
+    # detailed placement after the chains crashed in the router's callback
+    # (signal 11 in GlobalRouter::addDirtyNet, run top_strip)
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt_pre_hold.odb
-    source $::env(BW_PROJECT_DIR)/flow/bw_top/hold_bulk.tcl
-    puts "global_route: before bulk hold"
+    puts "global_route: setup repaired, hold left to hold_route.tcl"
+    report_worst_slack -max
     report_worst_slack -min
-    set cell   $::env(BW_HOLD_BULK_CELL)
-    set margin $::env(HOLD_SLACK_MARGIN)
-    set keep   $::env(BW_HOLD_BULK_SETUP_KEEP)
-    set chain  $::env(BW_HOLD_BULK_MAX_CHAIN)
-    set step   $::env(BW_HOLD_BULK_STEP)
-    for {set round 1} {$round <= 2} {incr round} {
-      set done [hold_bulk::round $margin $cell $step [expr {2.0 * $step}] $keep $chain]
-      global_route -start_incremental
-      detailed_placement
-      global_route -end_incremental {*}$incremental_args \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_$round.rpt
-      estimate_parasitics -global_routing
-      puts "global_route: after bulk hold round $round"
-      report_worst_slack -min
-      report_worst_slack -max
-      if {![llength $done]} {
-        break
-      }
-      set step [hold_bulk::measure $done]
-    }
-    puts "global_route: $hold_bulk::count hold buffers in bulk"
+    exit
   }
   puts "global_route: after repair"
   report_worst_slack -max

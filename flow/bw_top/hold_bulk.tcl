@@ -10,11 +10,9 @@
 # placement F's took 1,300 rounds (about 1.5 hours) on 3,108 endpoints and
 # was stopped at -41.2 ps (run top_strip). Here each endpoint short of the
 # margin gets its whole chain at once, sized from its slack and the delay of
-# one buffer at FF, as far as its setup slack at SS allows. A second round
-# sizes what is left with the delay that the first round measured. Sourced
-# by global_route.tcl, which runs each round inside an incremental global
-# route and times the next on the updated route. A buffer's delay at SS is
-# taken as twice that at FF when a chain is held to its setup slack.
+# one buffer at FF (BW_HOLD_BULK_STEP), as far as its setup slack at SS
+# allows, a buffer's delay at SS being taken as twice that at FF. Sourced by
+# hold_route.tcl, which times on a global route and routes again after.
 
 namespace eval hold_bulk {
   variable count 0
@@ -90,27 +88,4 @@ proc hold_bulk::round {margin cell step_fast step_slow setup_keep max_chain} {
   }
   puts "hold_bulk: [llength $done] endpoints chained, $skipped left for want of setup slack"
   return $done
-}
-
-# Delay that one buffer gave, the median over the endpoints of a round
-proc hold_bulk::measure {done} {
-  set gains {}
-  foreach entry $done {
-    lassign $entry pin count before
-    set after [pin_slack $pin min]
-    if {$after ne ""} {
-      lappend gains [expr {($after - $before) / $count}]
-    }
-  }
-  if {![llength $gains]} {
-    error "hold_bulk: no chained endpoint could be timed again"
-  }
-  set gains [lsort -real $gains]
-  set measured [lindex $gains [expr {[llength $gains] / 2}]]
-  puts [format "hold_bulk: one buffer gave %.1f ps of hold at the median (%.1f to %.1f)" \
-    $measured [lindex $gains 0] [lindex $gains end]]
-  if {$measured < 1.0} {
-    error "hold_bulk: a buffer gave under 1 ps of hold"
-  }
-  return $measured
 }
