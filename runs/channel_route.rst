@@ -557,3 +557,69 @@ same database (tree of commit fdd37bf, ``-j 12``, 52 minutes) wrote 14
 figures to ``runs/signoff.csv`` and ended::
 
    SIGNOFF OPEN bw_channel (not signed off): 24 passed; open: slack, electrical
+
+Fifth pass: threshold-voltage ECO
+---------------------------------
+
+Both open items sat on routed wires that a cell swap can speed without
+moving them. An ASAP7 cell's LVT, RVT and SLVT flavours share one outline
+and one set of pin shapes, so the ECO stage now swaps cells to SLVT on the
+routed database, with no cell moved and no net rerouted
+(``flow/common/vt_eco.tcl``, commit 7e901b7): every cell outside the clock
+network on each path short of 10 ps of setup, and the driver of every net
+with a pin over 300 ps of slew. Hold paths that a swap would break get
+their swaps undone. On the fifth pass's routed database, timed on the
+flow's own extraction at both corners::
+
+   vt_eco: before            worst slack max -20.82, min 6.85, tns max -41.79
+   vt_eco: setup round 1, 12 paths under 10.0 ps, 36 cells swapped
+   vt_eco: slew round 1, 250 pins over 300.0 ps, 10 drivers swapped
+   vt_eco: slew round 2, 232 pins over 300.0 ps, 0 drivers swapped
+   vt_eco: hold round 1, 0 paths under 0.0 ps, 0 swaps undone
+   vt_eco: after             worst slack max 11.25, min 6.85, tns max 0.00
+   vt_eco: 46 cells swapped to SLVT, 232 pins still over 300.0 ps
+
+The swaps mend setup; the slew misses sit on long nets whose wire sets the
+slew, and a faster driver takes off little (250 to 232 pins over 300 ps).
+
+The first database was written from the session that had extracted, and
+its whole sign-off run failed lvs: ``gds/wires: 12 wires, vias or pins of
+the database are missing from the GDS``, all on M2 at registers that no
+swap had touched. The database had grown from 124 to 170 MB and its DEF
+shrunk from 88 to 44 MB: the extraction had rewritten the wires. The stage
+now only chooses the swaps in that session and writes them to
+``vt_eco_swaps.txt``; ``flow/common/vt_apply.tcl`` makes them in a session
+of its own on the routed database as it was read (commit 436b3ae). The
+database then kept its size (124 MB, DEF 88 MB) and lvs passed.
+
+A rerouting ECO for the slew misses was tried once more, on a copy of this
+database: ``repair_design`` alone added 22 buffers on 27 nets (43 nets
+touched), every other routed net kept its wires with its guides cleared,
+and the detailed router counted 1,349,653 violations at 30% of its first
+pass, at 25.8 GB. It was stopped.
+
+Whole ``signoff run signoff/bw_channel.toml -j 8 --record`` on the ECO's
+database (tree of commit bd624a9, with the slack row removed from
+``signoff/pending``; 57 minutes)::
+
+   SIGNOFF OPEN bw_channel (not signed off): 25 passed; open: electrical
+
+=================================  ====================  ====================
+Figure                             Fifth pass            After the ECO
+=================================  ====================  ====================
+setup, func, SS                    -20.8 ps (6           +11.3 ps
+                                   endpoints)
+hold, worst                        +6.6 ps               +6.6 ps
+slew over 0.32 ns, SS / TT / FF    163 / 107 / 136       125 / 94 / 131
+                                   pins                  pins
+worst slew, SS                     0.380 ns              0.369 ns
+lvs, drc, routing, rtl             pass                  pass
+SLVT cells                         20.40%                20.47%
+=================================  ====================  ====================
+
+The mutants check passes with the same seven survivors as before (25, 27
+and 29 of all; 94, 95, 99 and 110 of control). ``report_targets.tcl`` on
+the new ``6_final``: starting utilization 61.52%, SLVT 20.47% of cells
+(13,237), hold buffers 2.10% of cell area. ``scan_shift_sim.py`` on the new
+``6_final.v``: ``PASS 5 chains, 8306 flops``. The views were written
+again from this database, one corner a session.

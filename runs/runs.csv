@@ -53,3 +53,4 @@ top_strip,bw_top,global_route,-773.0,-54900.6,-159.2,10972,,,,placement D (strip
 top_strip,bw_top,global_route,-560.5,,-76.9,0,,,,placement E (macros back to back; repeaters for 11 nets across the row; repair on): no overflow after 22 extra iterations; figures before repair; setup repair stuck near -389 ps after 470 rounds and stopped
 top_strip,bw_top,global_route,-143.7,,-57.4,0,,,,placement F (commit c16d194; macros half-way up the strip): no overflow after 6 extra iterations; figures before repair; setup +0.002 ps after the setup repair; hold repair (3108 endpoints) unfinished; fourth partition pass's views
 channel_route,bw_channel,signoff,-20.8,-41.8,6.6,0,0,,64668,fifth pass (tree fdd37bf): whole signoff run --record: SIGNOFF OPEN (24 passed; open: slack (6 endpoints) and electrical (163 slew pins at SS)); rtl routing drc lvs pass
+channel_route,bw_channel,signoff,11.3,0.0,6.6,0,0,,64668,fifth pass after the threshold-voltage ECO (46 cells to SLVT; tree bd624a9): whole signoff run --record: SIGNOFF OPEN (25 passed; open: electrical (125 slew pins at SS)); slack and lvs pass

@@ -8,8 +8,8 @@ bw_channel,exceptions,9
 bw_channel,hold_slack_ns,0.006552
 bw_channel,max_delays_ns,0.8889
 bw_channel,period_ns,0.8889
-bw_channel,power_mw,22.0039
-bw_channel,setup_slack_ns,-0.020818
+bw_channel,power_mw,22.0053
+bw_channel,setup_slack_ns,0.011251
 bw_channel,synth_cells,62006
 bw_channel,timed_endpoints,36843
 bw_channel,wire_length_um,523839
