@@ -150,9 +150,88 @@ rounds (35 minutes) on ``u_parser.slot_data``, whose select comes from the
 parser's state through an adder and fans out to 512 flops round the
 macros, and was stopped; the same path met after repair in F.
 
-Not done
---------
-
 None of D, E and F was routed in detail or signed off, and F's hold repair
-was stopped unfinished. All three rest on the fourth partition pass's views, not
-on the fifth pass's. The flow of F is the committed one (commit c16d194).
+was stopped unfinished. All three rest on the fourth partition pass's views,
+not on the fifth pass's.
+
+Placement G: F's flow on the fifth pass's views
+------------------------------------------------
+
+G is F's flow run again from synthesis on the fifth partition pass's views
+(5 threads, build folder ``bw_top_g``). Its tree stage read the views from
+before the partition's threshold-voltage ECO; the global route and the
+stages after it read those written after it. The tree stage::
+
+   clock_trunk: 207 padding buffers, partition insertion 238.8 ps from its slow view, common pin arrival 378.5 ps
+   [INFO RSZ-0046] Found 927 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1123 hold buffers.            (final hold +10.008 ps)
+
+Global route, first session (``global_route.tcl``): no overflow; before
+repair, setup -90.8 ps and hold -55.76 ps; the setup repair ended at
++0.016 ps (622 endpoints); the hold repair then found 2,884 endpoints short.
+
+Why hold falls at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One path, ``u_channel0`` into ``u_ch0_buf1_2.u_macro/addr_in[6]``, timed at
+FF on the tree stage's database in three ways:
+
+=========================================  ============  ============  ============
+Figure (FF, min)                           M5 clock      platform      global
+                                           estimate      estimate      route
+=========================================  ============  ============  ============
+wire, ``clock_pin_0`` to the partition's   55.5 ps       55.5 ps       27.2 ps
+clock pin
+``clock_feed_0`` to the pad after it       29.9 ps       81.2 ps       82.4 ps
+(in the channel, to the south gap)
+macro clock pin arrival                    401.3 ps      561.9 ps      453.1 ps
+hold slack                                 +22.8 ps      -69.9 ps      -46.5 ps
+=========================================  ============  ============  ============
+
+The tree stage judges hold on the M5 estimate (``flow/common/pre_cts.tcl``),
+where the path had 22.8 ps to spare, so it got no buffer. On the route, the
+partition pin's wire is half the estimate and the south branch's long net
+through the channel is nearly three times it. Neither delay scales with the
+corner, while the partition's own insertion does (212 to 266 ps at SS, 130
+to 164 ps at FF in its views), so the macros, balanced 40 ps ahead at SS,
+come after the partition's registers at FF. Putting the clock nets on M4 to
+M7 in the global route (commit b089281) left the
+worst hold at -55.76 ps, the same as without it.
+
+Hold chains in bulk
+~~~~~~~~~~~~~~~~~~~
+
+The resizer's hold repair on the route's parasitics adds one buffer a round
+(F: 1,300 rounds in 1.5 hours). ``flow/bw_top/hold_bulk.tcl`` instead gives
+each endpoint short of the 10 ps margin its whole chain of ``BUFx2`` at
+once, sized from its slack and a buffer's delay at FF, within its setup
+slack. Tried on the tree stage's database with a 40 ps margin (placement
+parasitics): 9,033 endpoints chained in about three minutes, one buffer
+giving 13.6 ps at the median (10.4 to 23.9).
+
+Two tries inside the global-route session failed. With the route's
+parasitics live, each insertion updated the route's estimate, and the first
+round had not ended after 15 minutes; it was stopped. With the insertions on
+placement parasitics, the detailed placement after them crashed inside the
+incremental route::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    6# dpl::Opendp::detailedPlacement(...)
+
+The hold step is now a session of its own (``flow/bw_top/hold_route.tcl``,
+commit 6d4afde): it reads the database that the first session saved after
+its setup repair, routes it from scratch, sizes the chains on that route
+(a buffer taken as 11 ps at FF), inserts them on placement parasitics,
+legalizes, and routes from scratch again for the guides::
+
+   hold_route: before hold      worst slack max -16.94, min -72.62
+   hold_bulk: 3115 endpoints chained, 0 left for want of setup slack
+   hold_route: 8369 hold buffers in bulk
+   [INFO GRT-0096] ... Total 24937171 2566212 10.29%  0 / 0 / 0
+   hold_route: after hold       worst slack max -96.54, min -16.75, tns max -453.48
+
+The same database timed on the placement estimate reads +33.5 ps of setup
+with no endpoint short: the setup misses on the route come from the route.
+

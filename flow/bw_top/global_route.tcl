@@ -21,12 +21,10 @@ puts "global_route: non-default rule taken off $ruled nets"
 pin_access
 
 # Clock nets are routed on M4 to M7, the layers of the tree stage's clock
-# wire estimate (M5, flow/common/pre_cts.tcl). The floorplan set no clock
-# layers, so the router had put them on any layer from M2 up, and the macro
-# branches' long wires came out slower than the estimate that the tree
-# stage's hold repair had judged: placement F read -57.4 ps of hold at the
-# fast corner on 3,108 macro data pins at global route, after the tree stage
-# had repaired them to +10 ps (run top_strip).
+# wire estimate (M5, flow/common/pre_cts.tcl); the floorplan set no clock
+# layers. This did not move the worst hold at global route: placement G read
+# -55.76 ps with and without it (run top_strip). The hold that the tree
+# stage's estimate misses is mended by hold_route.tcl.
 set clock_layers M4-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(BW_GRT_CLOCK_LAYERS)]} {
   set clock_layers $::env(BW_GRT_CLOCK_LAYERS)
