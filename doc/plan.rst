@@ -299,6 +299,15 @@ need is about 55 + 8 - 17 ps plus about 15 ps of OCV against a clock-to-output
 of about 40 ps. One or two delay cells per macro input pin are budgeted, within
 4% of the partition's standard-cell area.
 
+The lead scales so only where the branch's delay is in its buffers. The south
+tiers' branches reach their macros through a channel beside the partition and
+across the gap beneath it, and that wire's delay is the same at FF as at SS.
+On the global route of placement G (run ``top_strip``) the macros therefore
+came after the partition's registers at FF, not ahead, and 3,115 endpoints,
+most of them macro input pins, missed hold by up to 72.6 ps. The flow gives
+each such endpoint a chain of delay buffers sized from its slack on that route
+(``flow/bw_top/hold_bulk.tcl``): 8,369 buffers in that run.
+
 5.2 Arrival windows
 -------------------
 
