@@ -370,8 +370,60 @@ proc buffered_loads {net} {
   return $loads
 }
 
+# Top ports that a net reaches through buffers alone, or through the AND
+# gate with test_mode that holds each scan output at 0 outside test
+proc buffered_ports {net} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|AND2)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend ports {*}[buffered_ports $out]
+      }
+    }
+  }
+  return $ports
+}
+
+# A top chain with no top flop is a partition's chain on its own top pins:
+# scan_in[n] reaches one partition's scan_in[k] through buffers alone, and
+# that partition's scan_out[k] reaches scan_out[n] alone, through buffers
+# and the test_mode gate. The partition's
+# own check counts its flops.
+proc partition_chain {bterm index} {
+  set block [ord::get_db_block]
+  set entries {}
+  foreach load [buffered_loads [[$block findBTerm $bterm] getNet]] {
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$load getMTerm] getName] -> k]} {
+      lappend entries [list $inst $k]
+    }
+  }
+  if {[llength $entries] != 1} {
+    return ""
+  }
+  lassign [lindex $entries 0] inst k
+  set iterm [$inst findITerm "scan_out\[$k\]"]
+  set ports {}
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set ports [buffered_ports [$iterm getNet]]
+  }
+  if {$ports ne [list "scan_out\[$index\]"]} {
+    return [list [$inst getName] $k "its scan_out\[$k\] reaches [expr {[llength $ports] ? [join $ports {, }] : {no port}}]"]
+  }
+  return [list [$inst getName] $k ""]
+}
+
 set chained 0
 set chain_count 0
+set partition_chains {}
 foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
   if {![regexp {^scan_in\[([0-9]+)\]$} $bterm -> index]} {
     continue
@@ -413,7 +465,20 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
   if {$broken ne ""} {
     fail "chain $index $broken"
   } elseif {$length == 0} {
-    fail "chain $index from $bterm reaches no scan flop"
+    set through [partition_chain $bterm $index]
+    if {$through eq ""} {
+      fail "chain $index from $bterm reaches no scan flop and no single partition scan input"
+    } else {
+      lassign $through partition k problem
+      if {$problem ne ""} {
+        fail "chain $index enters $partition scan_in\[$k\], but $problem"
+      } elseif {[dict exists $partition_chains "$partition $k"]} {
+        fail "chain $index enters $partition scan_in\[$k\], which chain [dict get $partition_chains "$partition $k"] enters too"
+      } else {
+        dict set partition_chains "$partition $k" $index
+        pass "chain $index runs through $partition scan chain $k to scan_out\[$index\]"
+      }
+    }
   } elseif {$length > 2500} {
     fail "chain $index has $length flops, over 2,500"
   } elseif {[regexp {sync/stage1} $last]} {
@@ -421,6 +486,22 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
   } else {
     pass "chain $index has $length flops"
   }
+}
+set partition_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_in\[[0-9]+\]$} [[$iterm getMTerm] getName]]} {
+      incr partition_inputs
+    }
+  }
+}
+if {[dict size $partition_chains] != $partition_inputs} {
+  fail "[dict size $partition_chains] top chains run through partitions, which have $partition_inputs scan inputs"
+} elseif {$partition_inputs} {
+  pass "every one of the partitions' $partition_inputs scan inputs has a top chain of its own"
 }
 if {$chained != $scan} {
   fail "$chained flops on chains from the scan inputs, $scan scan flops in all"
