@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Writes one line per instance, "kind xmin ymin xmax ymax" in um, with kind
-# die, partition (a hardened block), macro, or cell (a standard cell other
-# than fill and taps). Read by flow/common/layout_picture.py.
+# die, partition (a hardened block), macro, hold (a buffer of the top's bulk
+# hold chains, flow/bw_top/hold_bulk.tcl) or cell (any other standard cell
+# but fill and taps). Read by flow/common/layout_picture.py.
 read_db $::env(BOXES_ODB)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set kind [expr {[string match fake* [$master getName]] ? "macro" : "partition"}]
   } elseif {[string match CORE* $type] && ![$master isFiller] && $type ne "CORE_WELLTAP" && $type ne "CORE_SPACER"} {
-    set kind cell
+    set kind [expr {[string match hold_bulk_* [$inst getName]] ? "hold" : "cell"}]
   } else {
     continue
   }
