@@ -235,3 +235,53 @@ legalizes, and routes from scratch again for the guides::
 The same database timed on the placement estimate reads +33.5 ps of setup
 with no endpoint short: the setup misses on the route come from the route.
 
+
+Detailed route of G
+~~~~~~~~~~~~~~~~~~~
+
+The detailed route was given ten passes on 11 threads. The first three
+read::
+
+   [INFO DRT-0199]   Number of violations = 32084.     (54 min)
+   [INFO DRT-0199]   Number of violations = 12317.     (42 min)
+   [INFO DRT-0199]   Number of violations = 11683.     (13 min)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0    995     60    689     18    568     20    123
+   eolKeepOut           0   1932      0   1212      0   1779      0    510
+   Metal Spacing       23    231      0    779      0    207      0     84
+   CutSpcTbl            0      0      0      0    340      0    365      0
+
+The fourth pass stood at 10,315 at 40%, and the run was stopped after
+2 h 3 min: at that rate the ten passes could not end in the session, and
+nothing after them could run. The first routed top (run ``top_route``)
+had read 18,891, 2,435 and 1,245 after its first three passes.
+
+The layout picture after the hold chains (``runs/bw_top_5_1_grt.png``,
+hold buffers in green) shows where they went: into the narrow pin
+channels between the macro pairs, where each macro has its 210 pins on one
+edge. The router's violations were not located, so that they lie there is
+a likely cause, not a finding. ``hold_bulk.tcl`` now stands a macro pin's
+chain at its net's driver, for the write data a partition pin on the
+partition's edge.
+
+Hold chains at the driver (placement H)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hold_route.tcl`` was run again on G's database before hold, with a
+macro pin's chain stood at its net's driver (build folder ``bw_top_h``,
+12 threads). The same 3,115 endpoints got the same 8,369 buffers, which
+now stand mostly along the partitions' edges
+(``runs/bw_top_5_1_grt_driver.png``)::
+
+   hold_route: after hold       worst slack max -32.58, min -4.64, tns max -1858.91
+   [INFO GRT-0096] ... Total 24937171 2567953 10.30%  0 / 0 / 0
+
+=====================================  ==============  ==============
+Figure after the hold chains           G (at the pin)  H (at driver)
+                                       (estimates)     (estimates)
+=====================================  ==============  ==============
+setup, worst                           -96.5 ps        -32.6 ps
+setup, total                           -453.5 ps       -1,858.9 ps
+hold, worst                            -16.8 ps        -4.6 ps
+global-route overflow                  0               0
+=====================================  ==============  ==============

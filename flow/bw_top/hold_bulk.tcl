@@ -47,7 +47,19 @@ proc hold_bulk::chain {pin count cell} {
   if {$iterm eq "NULL" || $iterm eq ""} {
     error "hold_bulk: no pin [get_full_name $pin] in the database"
   }
-  lassign [$iterm getAvgXY] ok x y
+  # A macro pin's chain stands at its net's driver, which for the write
+  # data is a partition pin on the partition's edge: placed at the macro
+  # pins, the 8,369 buffers of placement G filled the narrow pin channels
+  # between the macro pairs, and the detailed route stalled there near
+  # 11,700 violations (run top_strip)
+  set anchor $iterm
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && $driver ne ""} {
+      set anchor $driver
+    }
+  }
+  lassign [$anchor getAvgXY] ok x y
   for {set i 0} {$i < $count} {incr i} {
     set index [incr hold_bulk::count]
     insert_buffer -buffer_cell $cell -load_pins $pin \
