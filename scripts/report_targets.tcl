@@ -222,8 +222,9 @@ row "SLVT cells, area" [format "%.2f %%" [expr {100.0 * $slvt_area / $cell_area}
 # Hold buffers
 # ----------------------------------------------------------------------------
 
-# repair_timing names its hold buffers hold<N>, and the ECO adds eco_hold*
-set hold_pattern {^(.*[/.])?(hold[0-9]+|eco_hold[^/.]*)$}
+# repair_timing names its hold buffers hold<N>, the ECO adds eco_hold*, and
+# the top's bulk chains are hold_bulk_<N> (flow/bw_top/hold_bulk.tcl)
+set hold_pattern {^(.*[/.])?(hold[0-9]+|eco_hold[^/.]*|hold_bulk_[0-9]+)$}
 set buffer_masters {BUF* HB*}
 set cone_depth 6
 set cone_size  400
