@@ -285,3 +285,14 @@ setup, total                           -453.5 ps       -1,858.9 ps
 hold, worst                            -16.8 ps        -4.6 ps
 global-route overflow                  0               0
 =====================================  ==============  ==============
+
+``report_targets.tcl`` on H's global-route database, once it counted the
+bulk chains as hold buffers (commit 3526dba)::
+
+   hold buffers, macro pin            647.57 um2, 10.43 % (8883) reported               -
+   hold buffers, all                  691.97 um2, 11.14 % (9492) at most 10 %           FAIL
+
+The chains cost more than the hold-buffer budget allows; the plan budgets
+4% on macro pins. They make up for a clock that brings the macros after the
+partitions' registers at FF, and the lasting cure is a macro branch whose
+delay is in buffers, so that the lead holds at both corners.
