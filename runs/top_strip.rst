@@ -252,8 +252,8 @@ read::
    CutSpcTbl            0      0      0      0    340      0    365      0
 
 The fourth pass stood at 10,315 at 40%, and the run was stopped after
-2 h 3 min: at that rate the ten passes could not end in the session, and
-nothing after them could run. The first routed top (run ``top_route``)
+2 h 3 min, with six more passes to go at 13 to 42 minutes each and the
+count falling by a few percent a pass. The first routed top (run ``top_route``)
 had read 18,891, 2,435 and 1,245 after its first three passes.
 
 The layout picture after the hold chains (``runs/bw_top_5_1_grt.png``,
