@@ -56,5 +56,5 @@ channel_route,bw_channel,signoff,-20.8,-41.8,6.6,0,0,,64668,fifth pass (tree fdd
 channel_route,bw_channel,signoff,11.3,0.0,6.6,0,0,,64668,fifth pass after the threshold-voltage ECO (46 cells to SLVT; tree bd624a9): whole signoff run --record: SIGNOFF OPEN (25 passed; open: electrical (125 slew pins at SS)); slack and lvs pass
 top_strip,bw_top,global_route,-90.8,,-55.8,0,,,,placement G (F's flow on the fifth partition pass's views; clock nets on M4-M7): no overflow; figures before repair; setup +0.016 ps after the setup repair; 2884 hold endpoints left to the bulk chains
 top_strip,bw_top,global_route,-96.5,-453.5,-16.8,0,,,,placement G after hold_route.tcl (commit 6d4afde): 8369 bulk hold buffers on 3115 endpoints (hold -72.6 ps before them); no overflow
-top_strip,bw_top,detailed_route,,,,0,11683,,,placement G: 32084 / 12317 / 11683 violations after three of ten passes (2 h 3 min on 11 threads); stopped with seven passes left at 13 to 42 min each; hold buffers in the macro pin channels
+top_strip,bw_top,detailed_route,,,,0,11683,,,placement G: 32084 / 12317 / 11683 violations after three of ten passes (2 h 3 min on 11 threads); stopped in its fourth pass with six more to go at 13 to 42 min each; hold buffers in the macro pin channels
 top_strip,bw_top,global_route,-32.6,-1858.9,-4.6,0,,,,placement H: G's database before hold through hold_route.tcl with each macro pin's chain at its net's driver; 8369 buffers on 3115 endpoints; no overflow
