@@ -58,3 +58,4 @@ top_strip,bw_top,global_route,-90.8,,-55.8,0,,,,placement G (F's flow on the fif
 top_strip,bw_top,global_route,-96.5,-453.5,-16.8,0,,,,placement G after hold_route.tcl (commit 6d4afde): 8369 bulk hold buffers on 3115 endpoints (hold -72.6 ps before them); no overflow
 top_strip,bw_top,detailed_route,,,,0,11683,,,placement G: 32084 / 12317 / 11683 violations after three of ten passes (2 h 3 min on 11 threads); stopped in its fourth pass with six more to go at 13 to 42 min each; hold buffers in the macro pin channels
 top_strip,bw_top,global_route,-32.6,-1858.9,-4.6,0,,,,placement H: G's database before hold through hold_route.tcl with each macro pin's chain at its net's driver; 8369 buffers on 3115 endpoints; no overflow
+top_strip,bw_top,detailed_route,,,,0,33098,,,placement H: first pass alone (14 threads 29 min): 33098 violations as G's 32084; about 24000 of 27197 markers in the north strip round the ingress macros (x 250-500 um y 260-318 um); 980 on hold-chain nets

@@ -260,9 +260,9 @@ The layout picture after the hold chains (``runs/bw_top_5_1_grt.png``,
 hold buffers in green) shows where they went: into the narrow pin
 channels between the macro pairs, where each macro has its 210 pins on one
 edge. The router's violations were not located, so that they lie there is
-a likely cause, not a finding. ``hold_bulk.tcl`` now stands a macro pin's
-chain at its net's driver, for the write data a partition pin on the
-partition's edge.
+a guess, and H's first pass (below) did not bear it out. ``hold_bulk.tcl``
+now stands a macro pin's chain at its net's driver, for the write data a
+partition pin on the partition's edge.
 
 Hold chains at the driver (placement H)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,3 +296,23 @@ The chains cost more than the hold-buffer budget allows; the plan budgets
 4% on macro pins. They make up for a clock that brings the macros after the
 partitions' registers at FF, and the lasting cure is a macro branch whose
 delay is in buffers, so that the lead holds at both corners.
+
+H's first detailed-route pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+H's detailed route was given its first pass alone (14 threads, 29 min)::
+
+   [INFO DRT-0199]   Number of violations = 33098.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   Short                0      1   3462    199   1397     38    844     61    353
+   eolKeepOut           0      0   6915      0   2578      0   2201      0    379
+   Recheck             12      0   3045      0   2017      0    741      0    356
+
+That is G's count (32,084), so where the chains stand does not decide the
+first pass. The router's report places the markers: of 27,197 listed,
+about 24,000 lie in the north strip (y 260 to 318 um) between x 250 and
+500 um, round the ingress FIFO macros, where the top's logic is densest
+(the orange cluster in the pictures); 980 name a hold-chain net. The
+strip's cell density, which the global route's capacity model passes with
+no overflow, is the likely cause of the stalled route, and the next thing
+to change.
