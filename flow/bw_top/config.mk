@@ -125,6 +125,11 @@ export CLOCK_PAD_STEP         = 12
 export CLOCK_REGISTER_CLUSTER = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+# repair_design aims 25% under the slew limit. With the flow's default, 102
+# pins at SS (worst 421 ps) ended over the 320 ps limit on placement I2's
+# extracted parasitics, on nets that the global route's estimate had put
+# under it (run top_strip)
+export SLEW_MARGIN            = 25
 
 # Hold is repaired after the tree. It ran out of buffers at 15,115 while the
 # macro write pins were 117 ps short (run top_cts); with the planned trunk
@@ -148,6 +153,31 @@ export BW_HOLD_BULK_CELL        ?= BUFx2_ASAP7_75t_R
 export BW_HOLD_BULK_STEP        ?= 11
 export BW_HOLD_BULK_SETUP_KEEP  ?= 20
 export BW_HOLD_BULK_MAX_CHAIN   ?= 8
+# Rounds of chains, each timed on a fresh global route (hold_route.tcl)
+export BW_HOLD_BULK_ROUNDS      ?= 2
+
+# The scan legs are padded again on the global route's parasitics
+# (flow/bw_top/scan_legs_route.tcl), a leg buffer being taken as 24 ps at SS
+# (24.0 to 25.2 ps each at the tree stage, run top_strip)
+export BW_SCAN_LEG_CELL         ?= BUFx2_ASAP7_75t_R
+export BW_SCAN_LEG_STEP         ?= 24
+
+# A register clock pin of the top over 75 ps of slew at SS on the global
+# route gets a clock buffer of its own (flow/bw_top/clock_sinks.tcl);
+# sign-off allows 60 ps. The estimate reads high: on placement I3's global
+# route 37 pins read 55 to 62 ps and one 98.2 ps, while sign-off on the
+# routed I2 found one pin over 60 ps at TT. Buffered at 55 ps, those 37
+# registers came about 38 ps late at FF and their scan inputs missed hold
+# by up to 8.6 ps (run top_strip).
+export BW_SINK_SLEW_PS          ?= 75
+export BW_SINK_CELL             ?= BUFx4_ASAP7_75t_SL
+
+# Scan-shift hold is mended in a session with the scan-shift constraints
+# (flow/bw_top/shift_hold.tcl), within the functional setup slack that
+# hold_route.tcl tabulates for the endpoints within 250 ps of failing
+export BW_SHIFT_SDC_FILE        = $(FLOW_DIR)/bw_top.scan_shift.sdc
+export BW_SETUP_TABLE_PS        ?= 250
+export BW_SHIFT_HOLD_MARGIN     ?= 30
 
 # Overflow stops the flow unless a run is given BW_GRT_ALLOW_CONGESTION = 1
 export BW_GRT_ITERATIONS       ?= 30

@@ -16,6 +16,8 @@
 
 namespace eval hold_bulk {
   variable count 0
+  # Names of the buffers and nets; a later session sets its own prefix
+  variable prefix hold_bulk
 }
 
 # Slack of an endpoint pin in ps, for the worst corner of a delay kind
@@ -64,7 +66,7 @@ proc hold_bulk::chain {pin count cell} {
     set index [incr hold_bulk::count]
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_bulk_$index -net_name hold_bulk_net_$index
+      -buffer_name ${hold_bulk::prefix}_$index -net_name ${hold_bulk::prefix}_net_$index
   }
 }
 

@@ -56,7 +56,11 @@ foreach origin [partition_origins] {
   lassign [dict get $slots twd] x0 x1
   set column [snap [expr {$x + $x0 + $::tier_twd_channel}] 0.054]
   place_macro -macro_name [dict get $twiddles $channel,0] -location [list $column $north] -orientation R0
-  place_macro -macro_name [dict get $twiddles $channel,1] -location [list $column [expr {$north + $::tier_twd_height}]] -orientation R0
+  # The upper macro stands one row above the lower one. Abutted, the upper
+  # one's rd_out[0] pin lies 0.048 um above the lower one's M4 obstruction,
+  # and its net kept one M4 spacing marker in each channel through ten
+  # detailed-route passes (run top_strip, placement I2)
+  place_macro -macro_name [dict get $twiddles $channel,1] -location [list $column [expr {$north + $::tier_twd_height + $::top_twd_gap}]] -orientation R0
 
   incr channel
 }

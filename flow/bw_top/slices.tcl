@@ -23,6 +23,9 @@ set ::north_strip    54.000
 set ::tier_clearance_north 8.640
 set ::tier_clearance_south 6.480
 set ::core_margin    1.080
+# The upper twiddle macro of each column stands this far above the lower one
+# (flow/bw_top/macros.tcl), one row, into the strip north of the tiers
+set ::top_twd_gap    0.270
 
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
