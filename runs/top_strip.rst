@@ -574,3 +574,183 @@ macro clock pins 510.1 to 635.3 ps, core_clk's skew across levels 133.2 ps
 against 100, smp_clk0 to smp_clk3 104.5 to 126.9 ps across levels; in scan
 shift, 8,024 partition register clock pins see no clock in the session (not
 traced) and scan_clk's insertion exceeds its limits.
+
+Placement I4: the fixes of I2's sign-off in the flow
+----------------------------------------------------
+
+I2's whole sign-off left routing, slack, clocks, electrical and ir open.
+Each cause was read from that run's reports and its database, and I4 runs
+the committed flow with a fix for each from the floorplan on (commit
+37248a6; build folder ``bw_top_i4``, 8 threads to global route):
+
+* routing: the 4 M4 spacing markers lay between ``chN_twd1_rd[0]`` and the
+  macro ``u_chN_twd0`` below it. The upper twiddle macro abutted the lower
+  one, and its ``rd_out[0]`` pin lies 0.048 um above its lower edge, so
+  the pin's wire came within the spacing of the lower macro's M4
+  obstruction. The upper macro now stands one row higher (``top_twd_gap``,
+  0.270 um; placed at 221.856 um, 0.288 um above the lower one's top).
+* electrical: the 102 pins over 0.32 ns at SS were on nets that the global
+  route's estimate had put under the limit. repair_design now aims 25%
+  under it (``SLEW_MARGIN``); the placement's repair then inserted 1,091
+  buffers on 552 nets (I: 497 on 270).
+* slack, scan shift: in shift mode on routed I2, cfg_clk's registers saw
+  scan_clk at a mean of 593.1 ps and core_clk's at 717.9 ps (fh_clk
+  747.8, smp_clk0 to 3 621.6 to 675.2 ps; ``scan_legs_route::report`` on
+  I2's final database with sign-off's SS SPEF), though the tree stage had
+  padded the legs to one mean (cfg_clk was then the latest domain, at
+  735.8 ps). The register paths from cfg_clk into core_clk registers
+  (``u_regs.hold_wdata`` into ``u_regs.reg_wdata``) missed hold by 70.9 ps,
+  and ``fh_rst_n`` missed removal at the fh_clk synchronizer by 128.1 ps.
+  The legs are now measured and padded again on the global route
+  (``scan_legs_route.tcl``, in ``hold_route.tcl``), and a session with the
+  scan-shift SDC gives each endpoint short of hold its chain
+  (``shift_hold.tcl``): 30 ps of margin on paths between domains or from
+  ports, 10 ps within one domain, within the functional setup slack that
+  ``hold_route.tcl`` tabulates.
+* clocks: ``u_regs.u_core_rst_sync.stage1`` stood far from its leaf
+  (98.2 ps of clock slew at SS on I3's global route). A register clock
+  pin over 75 ps at SS on the global route now gets a buffer of its own
+  (``clock_sinks.tcl``). A first trial at 55 ps (on a copy of I3) buffered
+  37 pins that read 55 to 62 ps, delayed their registers by about 38 ps at
+  FF and opened scan-input hold misses of up to 8.6 ps, so the limit was
+  raised; on I4 no pin was over it.
+* slack, func: the bulk hold chains get a second round on a fresh global
+  route.
+* ir: the plan halves the bump pitch over the macro tiers where the top's
+  share is exceeded; ``bump_sources.tcl`` now does so in the band from the
+  south tier's lower edge to the north tier's upper edge (391 VDD and 357
+  VSS sites, from 102 and 102). sign-off's ir check alone on I2 then read
+  3.114% on VDD and 2.237% on VSS (from 3.447% and 2.825%).
+
+Before the flow took them, the new steps were tried on a copy of I3's
+database before its hold chains (build folder ``bw_top_i3t``): the
+scan-shift session with the 30 ps margin on every endpoint chained 6,942
+endpoints with 10,113 buffers, since most scan links within a domain sit
+between 10 and 30 ps; with the margin split by domain it chained 421
+endpoints with 1,249 buffers and took shift-mode hold at global route from
+-120.4 ps to -3.2 ps (estimates).
+
+I4 through global route (estimates; SS for setup, the worse corner for
+hold)::
+
+   clock_trunk: partition registers 593.6 to 600.6 ps after the balance (I3 592.1 to 603.1)
+   repair after the tree: 578 hold buffers (I3 703)
+   global_route: before repair  worst slack max -88.65, min -58.91
+   global_route: setup repaired worst slack max -22.05
+   hold_route: before hold      worst slack max -61.03, min -54.88
+   scan_legs_route: core_clk 710.2, fh_clk 684.2, cfg_clk 670.1, smp_clk0 650.2,
+                    smp_clk1 648.7, smp_clk2 684.2, smp_clk3 658.4 ps; 11 leg buffers
+   hold_route: 0 register clock pins buffered
+   hold_bulk: 662 endpoints chained, 1,018 buffers
+   hold_route: after hold       worst slack max -21.83, min -7.54
+   hold_route: after round 2, 1,193 hold buffers in bulk
+                                worst slack max -21.07, min -14.16
+   scan_legs_route: after, spread of the domain means 43.7 ps
+   shift_hold: before           scan shift worst hold -105.20 ps, TNS -1,657.75
+   shift_hold: 212 endpoints short of 30 ps across domains or from ports
+   shift_hold: 376 endpoints chained with 926 buffers
+   shift_hold: after            scan shift worst hold -8.06 ps, TNS -49.49
+   [INFO GRT-0096] ... Total 24937982 2591127 10.39%  0 / 0 / 0
+
+The second round of chains did not help: after its fresh route, 51
+endpoints missed functional hold by up to 14.2 ps, all of them macro pins
+of the south banks ``u_ch0_buf2_2``, ``u_ch0_buf2_3``, ``u_ch2_buf2_2``
+and ``u_ch2_buf2_3``, where after the first round the worst had been
+7.5 ps: each route moves those macros' long leaf clock wires, and a round
+chains what the last route showed. On the copy of I3 the same kind of miss
+came from ``u_ch1_twd0``'s clock pin, 124 ps down its leaf's wire (279 ps
+of slew at FF, estimate).
+
+Static drop of I2 with the bumps at half the pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+sign-off's ir check alone on I2 with the new ``signoff/bw_top.bumps.toml``
+(``signoff run --only ir``, 33 min)::
+
+   fail drop/VDD: 3.1139 % (at most 2), 21.8 mV at clkbuf_1_0__f_clock_south_1_net (305.694, 96.39)
+   fail drop/VSS: 2.237 % (at most 2), 15.7 mV at u_ingress_ram0.u_macro (429.754, 290.4)
+
+The drop over 2% is local. Of 550,126 VDD supply pins in its voltage
+report, 53 read over 14 mV: 46 in the row at y = 96.39 um, the first row
+above the south tier's macros, round the south branches' clock buffers,
+5 in a pair channel of the north tier at y = 244.9 um, and the two
+ingress FIFO macros. Of the VSS pins 13 do: 7 in that pair channel, 4 in
+the first row above the north tier (y = 264.6 um) and the two ingress
+macros. In the floorplan database the first row above the south tier has
+its VDD rail at y = 96.381 to 96.399 um, while the M5 stubs that tie the
+rails to M6 in the gap start at 96.907 um (VDD) and 96.637 um (VSS): the
+SRAM grid's 1 um halo (``flow/bw_top/pdn.tcl``) ends at 96.376 um, and
+pdngen starts each stub at the next rail of its net with room for its
+vias, so that row's VDD rail is fed only along its length from the
+channels. A floorplan with that halo at 0.8 um above and below the macros
+(1.0 um at their sides; build folder ``bw_top_fpx``, floorplan only) starts
+the VDD stubs at 96.367 um, over the rail. That floorplan was not placed
+or routed, and the flow still has the 1 um halo.
+
+Detailed route of I4
+~~~~~~~~~~~~~~~~~~~~
+
+The detailed route (ten passes, 13 threads, 2 h 39 min, 25.5 GB) did not
+converge::
+
+   20179 / 5138 / 3849 / 1608 / 1377 / 1327 / 1065 / 1065 / 1027 / 1001 violations
+
+I2 had read 19,884 / 3,826 / 2,502 / 273 / 62 / 33 / 13 / 13 / 4 / 4. All
+but two of the 1,001 markers lie in 60 x 20 um round the two ingress FIFO
+macros in the north strip (x 400 to 460 um, y 280 to 300 um): 456
+end-of-line keep-out, 275 shorts, 105 end-of-line spacing, 87 metal
+spacing, 67 cut spacing and 11 cut shorts, on M2 (364), M4 (273) and M3
+(237). Their nets are the FIFO's write data (``ingress_wd``, 222 marker
+entries), the scan-shift chains (``shift_hold_net_*``, 158) and the logic
+beside them. In the 70 x 30 um window round those macros, the global-route
+database holds 466 of the 926 scan-shift chain buffers, beside 249 repair
+hold buffers and 73 bulk chain buffers (I2: 316 and 43, and no shift
+chains), at 37.9% of the window in cells against I2's 35.5%. The shift
+chains of the FIFO's paths thus crowded the pins that were already the
+strip's hardest to reach, and the twiddle column, whose marker the gap
+mends, is clean.
+
+The threshold-voltage ECO then timed the dirty route on extracted
+parasitics (func)::
+
+   vt_eco: before  worst slack max -71.10, min -36.63, TNS max -4143.26
+   vt_eco: setup round 1, 205 paths under 10.0 ps, 528 cells swapped
+   vt_eco: slew round 1, 430 pins over 300.0 ps, 309 drivers swapped
+   vt_eco: after   worst slack max -47.70, min -36.63, TNS max -276.02
+   vt_eco: 815 cells swapped to SLVT, 307 pins still over 300.0 ps
+
+The pins still over the slew target are led by the loads of
+``place10840`` (a BUFx5 of the placement's repair). Finish and GDS
+followed (5 min).
+
+Timing sign-off of I4
+~~~~~~~~~~~~~~~~~~~~~
+
+sign-off's timing checks alone on I4's final database (``signoff run
+--only timing``, 8 jobs, 19 min, tree of commit 37248a6 with the open
+rows of that time)::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst _64293_/A2 0.3217 ns (at most 0.32)
+           fail slew/func/FF: 38 pins over; worst _64293_/A2 0.3386 ns (at most 0.32)
+   OPEN  slack        38 of 45 items passed
+           fail setup/func/SS: -0.047702 ns, u_parser.slot[1] to u_parser.slot_data[345]; 25 of 25459 endpoints miss
+           fail hold/func/SS: -0.007611 ns, u_parser.tok_data[78] to u_parser.tok_data[58]/SI; 6 of 25439 endpoints miss
+           fail hold/func/FF: -0.036634 ns, u_parser.h3_tag[3] to u_parser.prb[3]/SI; 115 of 25439 endpoints miss
+           fail hold/scan_shift/FF: -0.036634 ns, u_parser.h3_tag[3] to u_parser.prb[3]/SI; 127 of 25480 endpoints miss
+   FAIL  clocks       13 of 14 items passed
+           fail pending/*: nothing fails under the pending row bw_top:clocks: remove the row
+   PASS  parasitics, corners, exceptions, constrained, sdc
+
+So the shift-mode paths between domains, which had failed by 70.9 ps on
+I2, are met, and the worst scan-shift misses are the same scan links
+within ``u_parser`` that fail in func; ``fh_rst_n``'s removal at
+``u_fh_rst_sync.stage1`` reads +54.0 ps at SS (I2: -128.1). The register
+clock slew is met at every pin, and the ``bw_top:clocks`` row is removed.
+The setup misses lie beside the ingress macros, on the dirty route.
+``report_targets.tcl`` on I4's ``6_final``: hold buffers 3.27% of the
+top's cell area (2,697: macro pin 1.77%, crossing 0.34%, scan shift 0.31%,
+other 0.83%, cross-level 0.02%), SLVT 11.33% of cells. Its hold pattern
+now takes the scan-shift chains (``shift_hold_<N>``): before that change
+the planted case ``top_hold`` failed on ``shift_hold_1`` (not listed), and
+after it the case passes.

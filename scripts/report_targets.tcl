@@ -223,8 +223,9 @@ row "SLVT cells, area" [format "%.2f %%" [expr {100.0 * $slvt_area / $cell_area}
 # ----------------------------------------------------------------------------
 
 # repair_timing names its hold buffers hold<N>, the ECO adds eco_hold*, and
-# the top's bulk chains are hold_bulk_<N> (flow/bw_top/hold_bulk.tcl)
-set hold_pattern {^(.*[/.])?(hold[0-9]+|eco_hold[^/.]*|hold_bulk_[0-9]+)$}
+# the top's bulk chains are hold_bulk_<N> and, for scan shift,
+# shift_hold_<N> (flow/bw_top/hold_bulk.tcl, flow/bw_top/shift_hold.tcl)
+set hold_pattern {^(.*[/.])?(hold[0-9]+|eco_hold[^/.]*|hold_bulk_[0-9]+|shift_hold_[0-9]+)$}
 set buffer_masters {BUF* HB*}
 set cone_depth 6
 set cone_size  400
