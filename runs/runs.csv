@@ -66,3 +66,4 @@ top_strip,bw_top,global_route,-14.0,,-4.1,0,,,,placement I3 (I2 with the balance
 top_strip,bw_top,detailed_route,12.4,0.0,-0.7,0,4,5905.8,44450,placement I2 (flow of 16a2ee2): 19884 / 3826 / 2502 / 273 / 62 / 33 / 13 / 13 / 4 / 4 violations in ten passes (1 h 34 min on 12 threads; 25.3 GB); vt ECO 525 cells to SLVT (setup -53.4 to +12.4 ps on extracted parasitics; 667 pins over the 300 ps slew target); GDS written
 top_strip,bw_top,global_route,-21.1,,-14.2,0,,,,placement I4 (commit 37248a6: twiddle gap; SLEW_MARGIN 25; scan legs padded at global route; clock sink buffers over 75 ps; two rounds of bulk hold chains; scan-shift hold session): 1091 buffers in the placement's repair (I 497); 578 hold buffers after the tree; 1193 bulk hold buffers; 51 func hold misses on four south macros after round 2 (-7.5 after round 1); scan-shift hold -105.2 to -8.1 ps with 926 buffers; 8 threads
 top_strip,bw_top,detailed_route,-47.7,-276.0,-36.6,0,1001,,,placement I4 (flow of 37248a6): 20179 / 5138 / 3849 / 1608 / 1377 / 1327 / 1065 / 1065 / 1027 / 1001 violations in ten passes (2 h 39 min on 13 threads; 25.5 GB); all but two round the ingress FIFO macros (x 400-460 / y 280-300 um) where 466 of the 926 scan-shift chain buffers stand; vt ECO 815 cells to SLVT (setup -71.1 to -47.7 ps on extracted parasitics; 307 pins over the 300 ps slew target); GDS written
+top_strip,bw_top,global_route,,,,0,,,,placement I4 rerun from its database before hold with port paths at the within-domain scan-shift margin (flow of the commit after 4076468): 330 endpoints and 651 scan-shift chain buffers (I4 376 and 926), 239 of them round the ingress FIFO macros (I4 466); scan-shift hold -11.9 ps at global route (estimate); not routed; 6 threads

@@ -754,3 +754,22 @@ other 0.83%, cross-level 0.02%), SLVT 11.33% of cells. Its hold pattern
 now takes the scan-shift chains (``shift_hold_<N>``): before that change
 the planted case ``top_hold`` failed on ``shift_hold_1`` (not listed), and
 after it the case passes.
+
+The scan-shift chains of the port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 466 chain buffers round the ingress FIFO macros, 124 chains end on
+``u_ingress_fifo.ram_wd`` D pins, whose paths start at the ``fh_tdata``
+ports and so had the 30 ps margin; the rest end on the FIFO's Gray-code
+synchronizers, status registers and ``u_fh_rst_sync``. ``shift_hold.tcl``
+now gives port paths the within-domain margin (10 ps). Rerun on a copy of
+I4's database before its hold chains (build folder ``bw_top_i4p``, 6
+threads; ``hold_route.tcl`` gave the same 1,018 first-round buffers)::
+
+   shift_hold: 60 endpoints short of 30 ps across domains, 7460 within one domain or from ports
+   shift_hold: 330 endpoints chained with 651 buffers
+   shift_hold: after, scan shift mode  worst slack min -11.87, TNS min -61.09
+
+239 of the 651 buffers stand in the 70 x 30 um window round the FIFO
+macros (I4: 466 of 926), and the window holds 37.2% of its area in cells
+(I4 37.9%, I2 35.5%). That database was not routed in detail.

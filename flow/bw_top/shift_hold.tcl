@@ -18,8 +18,9 @@
 # (5_1_grt_setup.txt); an endpoint absent from it has at least
 # BW_SETUP_TABLE_PS. The database's SDC stays the functional one.
 #
-# A path between two domains, or from a port, is chained to a wider margin
-# (BW_SHIFT_HOLD_MARGIN) than a path within one domain (HOLD_SLACK_MARGIN),
+# A path between two domains is chained to a wider margin
+# (BW_SHIFT_HOLD_MARGIN) than a path within one domain or from a port
+# (HOLD_SLACK_MARGIN),
 # since the domains' shift-mode means move apart from the global route's
 # estimate to the route: on placement I2 they fell by 37 (fh_clk) to 103 ps
 # (cfg_clk) from global route to the routed database at SS (run top_strip).
@@ -27,7 +28,12 @@
 # given its chain in the functional mode already; at the wider margin for
 # every endpoint, placement I3's trial chained 6,942 endpoints with 10,113
 # buffers (run top_strip). A path's domains are the test multiplexers that
-# its launching and capturing clock pins trace back to.
+# its launching and capturing clock pins trace back to. Port paths had the
+# wider margin in placement I4: 466 of its 926 chain buffers then stood on
+# 124 ingress FIFO registers fed by fh_tdata, round the FIFO macros, where
+# its detailed route left all but two of 1,001 markers; with the narrower
+# margin the same step gave 651 buffers, 239 of them there (run top_strip,
+# global route only).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -167,7 +173,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoin
   set launch [mux_of_pin [get_property $path startpoint]]
   set capture_pin [get_property $path endpoint_clock_pin]
   set capture [expr {$capture_pin eq "" ? "none" : [mux_of_pin $capture_pin]}]
-  if {$launch eq $capture && $launch ne "port" && $launch ne "none"} {
+  if {$launch eq "port" || ($launch eq $capture && $launch ne "none")} {
     set path_margin $margin_within
     incr within
   } else {
@@ -199,7 +205,7 @@ foreach entry $done {
   hold_bulk::chain $pin $count $cell
   incr buffers $count
 }
-puts "shift_hold: $across endpoints short of $margin ps across domains or from ports, $within within one domain short of $margin ps"
+puts "shift_hold: $across endpoints short of $margin ps across domains, $within within one domain or from ports short of $margin ps"
 puts "shift_hold: [llength $done] endpoints chained with $buffers buffers, $skipped left for want of functional setup slack (worst $worst_skipped ps)"
 
 detailed_placement
