@@ -42,7 +42,8 @@ proc hold_bulk::short {margin} {
   return $found
 }
 
-proc hold_bulk::chain {pin count cell} {
+# anchor, if given, is an {x y} location in um for the chain's buffers
+proc hold_bulk::chain {pin count cell {anchor_xy {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set iterm [sta::sta_to_db_pin $pin]
@@ -62,10 +63,13 @@ proc hold_bulk::chain {pin count cell} {
     }
   }
   lassign [$anchor getAvgXY] ok x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[llength $anchor_xy] == 2} {
+    set location $anchor_xy
+  }
   for {set i 0} {$i < $count} {incr i} {
     set index [incr hold_bulk::count]
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
       -buffer_name ${hold_bulk::prefix}_$index -net_name ${hold_bulk::prefix}_net_$index
   }
 }

@@ -33,7 +33,8 @@
 # 124 ingress FIFO registers fed by fh_tdata, round the FIFO macros, where
 # its detailed route left all but two of 1,001 markers; with the narrower
 # margin the same step gave 651 buffers, 239 of them there (run top_strip,
-# global route only).
+# global route only). A chain on a path from a port therefore stands at the
+# port's input buffer on the die's edge, not at its register.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -152,6 +153,30 @@ proc mux_of_pin {pin} {
   return $found
 }
 
+# The location in um of the first cell that a port drives (its input
+# buffer), or an error where the port drives none
+proc port_anchor {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "shift_hold: no port $name in the database"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "shift_hold: port $name has no net"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  error "shift_hold: port $name drives no placed cell"
+}
+
 set margin_within $::env(HOLD_SLACK_MARGIN)
 set margin        $::env(BW_SHIFT_HOLD_MARGIN)
 set step_fast  $::env(BW_HOLD_BULK_STEP)
@@ -196,17 +221,29 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoin
     set worst_skipped [expr {min($worst_skipped, $slack)}]
     continue
   }
-  lappend done [list $pin $count $slack]
+  # A chain on a path from a port stands at the port's input buffer, on
+  # the die's edge, since chains at their registers crowded the ingress
+  # FIFO macros (see above)
+  set anchor_xy {}
+  if {$launch eq "port"} {
+    set anchor_xy [port_anchor [get_full_name [get_property $path startpoint]]]
+  }
+  lappend done [list $pin $count $slack $anchor_xy]
 }
 estimate_parasitics -placement
 set buffers 0
+set anchored 0
 foreach entry $done {
-  lassign $entry pin count
-  hold_bulk::chain $pin $count $cell
+  lassign $entry pin count slack anchor_xy
+  hold_bulk::chain $pin $count $cell $anchor_xy
   incr buffers $count
+  if {[llength $anchor_xy]} {
+    incr anchored $count
+  }
 }
 puts "shift_hold: $across endpoints short of $margin ps across domains, $within within one domain or from ports short of $margin ps"
 puts "shift_hold: [llength $done] endpoints chained with $buffers buffers, $skipped left for want of functional setup slack (worst $worst_skipped ps)"
+puts "shift_hold: $anchored of those buffers at the input buffers of ports"
 
 detailed_placement
 check_placement -verbose
