@@ -374,6 +374,27 @@ set sdc_messages [messages_of {^\[WARNING STA-\d+\].*not found.*$} {
 }]
 set_propagated_clock [all_clocks]
 
+# A clock gate (ICGx1) whose SE is held at 1 passes no clock edge in
+# OpenSTA, so in shift mode the 8,024 partition registers behind the
+# engine's clock gates saw no clock in the flat session (clock_skew.tcl on
+# placement I2). There scan_en is held at 1 on the scan flops' SE pins
+# instead of at its port, and left free at the gates, which then pass the
+# clock as they do with SE at 1. scan_en's own paths are not timed, since
+# both sign-off modes hold it by case analysis.
+if {$mode eq "scan_shift"} {
+  set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $clock_gates]} {
+    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+    if {![llength $scan_flops]} {
+      setup_error "no scan flops in a scan_shift session"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+    set_false_path -from [get_ports scan_en]
+    puts "flat: scan_en held at the SE pins of [llength $scan_flops] scan flops and free at [llength $clock_gates] clock gates"
+  }
+}
+
 # The top's SDC constrains the top. In a flat session the partitions'
 # registers are timed too, and their own SDC's exceptions have to come with
 # them, on the top's names for their clocks (partition n's smp_clk is the

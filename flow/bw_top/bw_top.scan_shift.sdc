@@ -55,3 +55,31 @@ set_input_delay  {*}$scan_edge -max $shift_budget [all_inputs -no_clocks]
 set_input_delay  {*}$scan_edge -min 0.0           [all_inputs -no_clocks]
 set_output_delay {*}$scan_edge -max $shift_budget [all_outputs]
 set_output_delay {*}$scan_edge -min 0.0           [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# The data synchronizers' first stages (bw_sync in the ingress FIFO and the
+# register block) take D from another domain, whose tree reaches scan_clk
+# at another time: at FF the fh_clk registers see it about 150 ps before
+# the core_clk registers beside the FIFO, and the gray-code inputs missed
+# hold by up to 30.8 ps at global route after their chains (placement I5,
+# run top_strip). These stages are scan flops (SDFHx1). In this mode
+# scan_en holds every scan flop on SI, and the cell's next state
+# (SE SI + !SE D) does not depend on D, so D's hold check is dropped here,
+# as in the partition's scan-shift constraints. Setup is kept. The reset
+# synchronizers of the top's ports are not scan flops and keep theirs.
+# Before the scan flops replace the registers (the synthesized netlist) the
+# stages are plain flops and keep their check.
+set sync_stages [get_cells {u_ingress_fifo.u_*_sync.stage1* u_regs.u_*_sync.stage1*}]
+if {![llength $sync_stages]} {
+  error "bw_top.scan_shift.sdc: no synchronizer first stages"
+}
+set scan_stages [get_cells -filter "ref_name =~ SDFH*" $sync_stages]
+if {[llength $scan_stages] && [llength $scan_stages] != [llength $sync_stages]} {
+  error "bw_top.scan_shift.sdc: [llength $scan_stages] of [llength $sync_stages] synchronizer first stages are scan flops"
+}
+if {[llength $scan_stages]} {
+  set_false_path -hold -to [get_pins -of_objects $scan_stages -filter "direction == input && name == D"]
+}
