@@ -12,7 +12,7 @@ channel_place_registered,bw_channel,place,21.0,0,0.3,,,8319,60243,edge pins regi
 top_place_registered,bw_top,place,4.0,0,-11.3,,,5007,37376,registered partition views; worst u_regs to u_channel3 reg_wdata; check_floorplan 0 failures; 5 threads
 channel_route,bw_channel,global_route,17.4,0,,1208,,8604,,stopped at extra iteration 11; band x 80-100 um; scan_en unbuffered; clock pins outside die
 channel_grt_per_layer,bw_channel,global_route,,,,0,,,,M3/M5 derated 5%; 110 hold buffers after global route; commit 6b6bea1
-channel_route,bw_channel,detail_route,0.07,,,0,21545,8792,63810,stopped after pass 1 of detailed routing (49918 then 21545 violations, about 40 min a pass); hold buffers 1.67%
+channel_route,bw_channel,detail_route,0.07,,,0,21545,8792,63810,"stopped after pass 1 of detailed routing (49918 then 21545 violations, about 40 min a pass); hold buffers 1.67%"
 top_cts,bw_top,cts,,,-584,,,,,macros on one shared tree net; RSZ-0060 at 15115 hold buffers
 top_cts,bw_top,cts,-188.6,,-116.8,,,,38642,own buffer per macro two levels above leaves; RSZ-0060; core_clk insertion 745 ps mean at SS
 top_cts,bw_top,global_route,,,,,,,,DRT-0073 no access point for u_channel0/buf1_0_rd[2]
@@ -66,4 +66,5 @@ top_strip,bw_top,global_route,-14.0,,-4.1,0,,,,placement I3 (I2 with the balance
 top_strip,bw_top,detailed_route,12.4,0.0,-0.7,0,4,5905.8,44450,placement I2 (flow of 16a2ee2): 19884 / 3826 / 2502 / 273 / 62 / 33 / 13 / 13 / 4 / 4 violations in ten passes (1 h 34 min on 12 threads; 25.3 GB); vt ECO 525 cells to SLVT (setup -53.4 to +12.4 ps on extracted parasitics; 667 pins over the 300 ps slew target); GDS written
 top_strip,bw_top,global_route,-21.1,,-14.2,0,,,,placement I4 (commit 37248a6: twiddle gap; SLEW_MARGIN 25; scan legs padded at global route; clock sink buffers over 75 ps; two rounds of bulk hold chains; scan-shift hold session): 1091 buffers in the placement's repair (I 497); 578 hold buffers after the tree; 1193 bulk hold buffers; 51 func hold misses on four south macros after round 2 (-7.5 after round 1); scan-shift hold -105.2 to -8.1 ps with 926 buffers; 8 threads
 top_strip,bw_top,detailed_route,-47.7,-276.0,-36.6,0,1001,,,placement I4 (flow of 37248a6): 20179 / 5138 / 3849 / 1608 / 1377 / 1327 / 1065 / 1065 / 1027 / 1001 violations in ten passes (2 h 39 min on 13 threads; 25.5 GB); all but two round the ingress FIFO macros (x 400-460 / y 280-300 um) where 466 of the 926 scan-shift chain buffers stand; vt ECO 815 cells to SLVT (setup -71.1 to -47.7 ps on extracted parasitics; 307 pins over the 300 ps slew target); GDS written
-top_strip,bw_top,global_route,,,,0,,,,placement I4 rerun from its database before hold with port paths at the within-domain scan-shift margin (flow of the commit after 4076468): 330 endpoints and 651 scan-shift chain buffers (I4 376 and 926), 239 of them round the ingress FIFO macros (I4 466); scan-shift hold -11.9 ps at global route (estimate); not routed; 6 threads
+top_strip,bw_top,global_route,,,,0,,,,"placement I4 rerun from its database before hold with port paths at the within-domain scan-shift margin (flow of the commit after 4076468): 330 endpoints and 651 scan-shift chain buffers (I4 376 and 926), 239 of them round the ingress FIFO macros (I4 466); scan-shift hold -11.9 ps at global route (estimate); not routed; 6 threads"
+top_strip,bw_top,global_route,-21.1,,-14.2,0,,,,"placement I5 (I4 floorplan placement and tree; global-route steps of commit d4182b9: scan-shift chains of port paths at the ports' input buffers): 1193 bulk hold buffers as I4; 330 endpoints and 651 scan-shift chain buffers (186 at port input buffers); 100 chain buffers round the ingress FIFO macros (I4 466); scan-shift hold -30.1 ps at global route (gray-code synchronizers, estimate); 8 threads"

@@ -773,3 +773,41 @@ threads; ``hold_route.tcl`` gave the same 1,018 first-round buffers)::
 239 of the 651 buffers stand in the 70 x 30 um window round the FIFO
 macros (I4: 466 of 926), and the window holds 37.2% of its area in cells
 (I4 37.9%, I2 35.5%). That database was not routed in detail.
+
+Placement I5: the port chains at the die's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``shift_hold.tcl`` now places the chain of a path from a port at that
+port's input buffer on the die's edge (commit d4182b9), where the FIFO's
+write-data paths begin. I5 is I4's floorplan, placement and tree (4_cts)
+with the global-route steps run again by the committed flow (build folder
+``bw_top_i5``, 8 threads): ``hold_route.tcl`` took 15 min and gave the
+same chains as I4 (1,018 buffers in the first round and 175 in the second;
+setup -21.07 ps, functional hold -14.16 ps after them), and the scan-shift
+session took 11 min::
+
+   shift_hold: 60 endpoints short of 30 ps across domains, 7460 within one domain or from ports short of 30 ps
+   shift_hold: 330 endpoints chained with 651 buffers, 0 left for want of functional setup slack (worst 1e9 ps)
+   shift_hold: 186 of those buffers at the input buffers of ports
+   shift_hold: after, scan shift mode  worst slack min -30.08, TNS min -354.10
+
+The global route has no overflow (10.4% of the resources used). The 70 x
+30 um window round the FIFO macros holds 100 chain buffers (I4: 466; the
+I4 rerun with the narrower port margin: 239) and 36.7% of its area in
+cells (I4 37.9%, I2 35.5%).
+
+The worst scan-shift hold misses at global route (estimates, FF) are the
+FIFO's Gray-code synchronizers, ``u_ingress_fifo.write_gray[n]`` into
+``u_write_gray_sync.stage1[n]`` (-30.8 to -19.1 ps): their fh_clk
+registers see scan_clk at 344 ps at FF and the core_clk registers beside
+them at 497 ps, since the scan legs are padded to equal means at SS and
+the core_clk trunk's long wires do not shrink at FF as the legs' buffers
+do. Their chains stop at the 8-buffer limit. Those stages are scan flops,
+held on SI in shift mode, and the partition's scan-shift constraints
+already drop the D hold check of its synchronizers' first stages for that
+reason; the top's now do the same for its own (commit 79d5793). The SDC's
+guard that every such stage is a scan flop failed, as it should, on a
+copy of I4's final netlist with one stage made a plain flop (``19 of 20
+synchronizer first stages are scan flops``), and passed on I4's own.
+Next come scan links within ``u_parser`` (-7.4 ps and less) and
+``core_rst_n`` into its reset synchronizer (-4.9 ps).

@@ -5,7 +5,8 @@
 
 # Reads the outlines written by flow/common/dump_boxes.tcl (BOXES_IN) and
 # draws them with KLayout: partitions in blue, SRAM macros in grey, standard
-# cells in orange and the top's bulk hold buffers in green, on a white die. The supply grid and wires are left out,
+# cells in orange, the top's bulk hold buffers in green and detailed-route
+# markers in red, on a white die. The supply grid and wires are left out,
 # so that placement shows. Run with the Python that has the klayout module.
 import os
 import sys
@@ -17,8 +18,10 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
 layers = {}
-colours = {"die": 0x000000, "partition": 0x3060c0, "macro": 0x808080, "cell": 0xe07020, "hold": 0x20a040}
-for index, kind in enumerate(["die", "partition", "macro", "cell", "hold"]):
+colours = {"die": 0x000000, "partition": 0x3060c0, "macro": 0x808080, "cell": 0xe07020, "hold": 0x20a040,
+           "marker": 0xff0000}
+kinds = ["die", "partition", "macro", "cell", "hold", "marker"]
+for index, kind in enumerate(kinds):
     layers[kind] = layout.layer(index + 1, 0)
 
 counts = {}
@@ -39,7 +42,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 view.clear_layers()
-for kind in ["die", "partition", "macro", "cell", "hold"]:
+for kind in kinds:
     props = lay.LayerPropertiesNode()
     props.source = f"{list(layers).index(kind) + 1}/0@1"
     props.fill_color = colours[kind]
