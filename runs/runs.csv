@@ -68,3 +68,5 @@ top_strip,bw_top,global_route,-21.1,,-14.2,0,,,,placement I4 (commit 37248a6: tw
 top_strip,bw_top,detailed_route,-47.7,-276.0,-36.6,0,1001,,,placement I4 (flow of 37248a6): 20179 / 5138 / 3849 / 1608 / 1377 / 1327 / 1065 / 1065 / 1027 / 1001 violations in ten passes (2 h 39 min on 13 threads; 25.5 GB); all but two round the ingress FIFO macros (x 400-460 / y 280-300 um) where 466 of the 926 scan-shift chain buffers stand; vt ECO 815 cells to SLVT (setup -71.1 to -47.7 ps on extracted parasitics; 307 pins over the 300 ps slew target); GDS written
 top_strip,bw_top,global_route,,,,0,,,,"placement I4 rerun from its database before hold with port paths at the within-domain scan-shift margin (flow of the commit after 4076468): 330 endpoints and 651 scan-shift chain buffers (I4 376 and 926), 239 of them round the ingress FIFO macros (I4 466); scan-shift hold -11.9 ps at global route (estimate); not routed; 6 threads"
 top_strip,bw_top,global_route,-21.1,,-14.2,0,,,,"placement I5 (I4 floorplan placement and tree; global-route steps of commit d4182b9: scan-shift chains of port paths at the ports' input buffers): 1193 bulk hold buffers as I4; 330 endpoints and 651 scan-shift chain buffers (186 at port input buffers); 100 chain buffers round the ingress FIFO macros (I4 466); scan-shift hold -30.1 ps at global route (gray-code synchronizers, estimate); 8 threads"
+top_strip,bw_top,detailed_route,-43.4,-89.7,-15.1,0,238,,,placement I5 (flow of d4182b9): 20000 / 4433 / 3263 / 902 / 477 / 420 / 315 / 245 / 239 / 238 violations in ten passes (2 h 22 min on 12 threads; 25.1 GB); 236 round the ingress FIFO macros; vt ECO 790 cells to SLVT (setup -65.2 to -43.4 ps on the flow's extracted parasitics; 352 pins over the 300 ps slew target); GDS written
+top_strip,bw_top,signoff,-43.4,,-36.2,0,238,,,placement I5: sign-off --only timing (6 jobs) and --only routing;ir;lvs (3 jobs) on the tree of 5b2296e: setup -43.4 ps SS; func hold -15.1 FF; scan-shift hold -36.2 FF; 85 slew pins SS; one register clock pin 65.9 ps TT; routing 238 markers and 48 shorts; lvs 26 shorts; ir 3.048% VDD / 2.233% VSS; flat timing the same misses; scan shift simulation 28 chains 38722 flops
