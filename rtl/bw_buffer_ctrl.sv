@@ -67,7 +67,8 @@ module bw_buffer_ctrl
   output logic                    count_sec_drop,
   output logic                    count_strobe_missing,
   output logic                    count_strobe_misplaced,
-  output logic                    count_fill_abandoned
+  output logic                    count_fill_abandoned,
+  output logic [1:0]              count_load_abandoned
 );
 
   localparam logic [2:0] STATE_FREE      = 3'd0;
@@ -482,5 +483,51 @@ module bw_buffer_ctrl
   end
 
   assign xform_map = written_map[xform_buf];
+
+  // ==========================================================================
+  // Late symbols at a load
+  // ==========================================================================
+
+  // A load frees every buffer at once, so a buffer in TRANSFORM or READY
+  // that A has already reached would never reach the output's sweep. It is
+  // counted here instead, unless the sweep frees it in the same cycle. The
+  // tag compare is registered against A and A+1, and the copy for the A of
+  // this cycle is taken.
+  function automatic logic tag_reached(input logic [TAG_BITS-1:0] tag, input logic [TAG_BITS-1:0] air);
+    logic signed [TAG_BITS:0] distance;
+    distance    = $signed({1'b0, tag}) - $signed({1'b0, air});
+    tag_reached = !(((distance > 0) && (distance < (TAG_BITS+1)'(TAG_HALF)))
+                    || (distance < -(TAG_BITS+1)'(TAG_HALF)));
+  endfunction
+
+  logic [BUFFERS-1:0] reached_air;
+  logic [BUFFERS-1:0] reached_next;
+  logic [BUFFERS-1:0] reached;
+  logic [BUFFERS-1:0] late_at_load;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      reached_air[b]  <= tag_reached(buf_tag[b], air_tag);
+      reached_next[b] <= tag_reached(buf_tag[b], next1_tag);
+    end
+  end
+
+  assign reached = air_advance ? reached_next : reached_air;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      late_at_load[b] = load_apply && reached[b]
+                        && ((buf_state[b] == STATE_TRANSFORM) || (buf_state[b] == STATE_READY))
+                        && !(out_free && (out_buf == 2'(b)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_load_abandoned <= 2'd0;
+    end else begin
+      count_load_abandoned <= 2'(late_at_load[0]) + 2'(late_at_load[1]) + 2'(late_at_load[2]);
+    end
+  end
 
 endmodule

@@ -254,6 +254,7 @@ module bw_channel
   logic                            count_strobe_missing;
   logic                            count_strobe_misplaced;
   logic                            count_fill_abandoned;
+  logic [1:0]                      count_load_abandoned;
 
   bw_buffer_ctrl u_buffer_ctrl (
     .clk                    (core_clk),
@@ -297,7 +298,8 @@ module bw_channel
     .count_sec_drop         (count_sec_drop),
     .count_strobe_missing   (count_strobe_missing),
     .count_strobe_misplaced (count_strobe_misplaced),
-    .count_fill_abandoned   (count_fill_abandoned)
+    .count_fill_abandoned   (count_fill_abandoned),
+    .count_load_abandoned   (count_load_abandoned)
   );
 
   // Fill port
@@ -409,6 +411,7 @@ module bw_channel
   logic                  flush_ack;
   logic                  next_long;
   logic                  count_sym_abandoned;
+  logic                  count_underflow_event;
 
   bw_output u_output (
     .clk                 (core_clk),
@@ -442,7 +445,8 @@ module bw_channel
     .flush_ack           (flush_ack),
     .next_long           (next_long),
     .lane_in_reset       (lane_in_reset),
-    .count_sym_abandoned (count_sym_abandoned)
+    .count_sym_abandoned (count_sym_abandoned),
+    .count_underflow     (count_underflow_event)
   );
 
   bw_sample_fifo u_sample_fifo (
@@ -645,8 +649,9 @@ module bw_channel
       count_done      <= count_done      + 16'(count_sym_done);
       count_missing   <= count_missing   + 16'(count_strobe_missing);
       count_misplaced <= count_misplaced + 16'(count_strobe_misplaced);
-      count_underflow <= count_underflow + 16'(skip);
-      count_abandoned <= count_abandoned + 16'(count_sym_abandoned) + 16'(count_fill_abandoned);
+      count_underflow <= count_underflow + 16'(count_underflow_event);
+      count_abandoned <= count_abandoned + 16'(count_sym_abandoned) + 16'(count_fill_abandoned)
+                         + 16'(count_load_abandoned);
     end
   end
 

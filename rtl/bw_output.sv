@@ -47,7 +47,8 @@ module bw_output
   input  logic                    lane_in_reset,
 
   // Counter events
-  output logic                    count_sym_abandoned
+  output logic                    count_sym_abandoned,
+  output logic                    count_underflow
 );
 
   localparam logic [2:0] BUFFER_READY = 3'd3;
@@ -339,17 +340,24 @@ module bw_output
   // ==========================================================================
 
   // Shift amount t + 9 of the rounding shift below, clamped where the result
-  // no longer changes
+  // no longer changes. SH is delayed to meet the product of the same sample,
+  // whose G is taken at the first product stage, so that a GAIN write never
+  // pairs the G of one value with the SH of another. E is fixed while its
+  // buffer is read.
+  logic [4:0]        shift_early;
+  logic [4:0]        shift_late;
   logic [4:0]        exponent;
   logic signed [6:0] shift_raw;
   logic [5:0]        shift_amount;
 
   always_ff @(posedge clk) begin
+    shift_early  <= shift;
+    shift_late   <= shift_early;
     exponent     <= buf_exponent[cur_buf];
     shift_amount <= (shift_raw < 0) ? 6'd0 : (shift_raw > 7'(SHIFT_MAX)) ? 6'(SHIFT_MAX) : 6'(shift_raw);
   end
 
-  assign shift_raw = 7'sd24 + $signed({2'b0, shift}) - $signed({2'b0, exponent});
+  assign shift_raw = 7'sd24 + $signed({2'b0, shift_late}) - $signed({2'b0, exponent});
 
   logic signed [15:0] sample_in  [2];
   logic signed [16:0] prod_hh    [2];
@@ -461,6 +469,15 @@ module bw_output
   assign rewind  = sample_here && !advance;
 
   assign out_start = push && !started;
+
+  // Underflow count
+  // From a restart, a replaced strobe or an abandon until the flush has
+  // ended, the lane still reports the skips of the window that was cut, so
+  // they are not counted.
+  logic flushing;
+
+  assign flushing        = (mode == MODE_FLUSH_WAIT) || (mode == MODE_FLUSH_REQ) || (mode == MODE_FLUSH_END);
+  assign count_underflow = skip && !flushing && !stop && !abandon;
 
   // A window that started without its first sample is taken as one for A,
   // because it reaches here about 71 cycles after A advances, inside the

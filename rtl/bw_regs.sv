@@ -11,6 +11,10 @@ module bw_regs
   input  logic                     core_clk,
   input  logic                     core_rst_n,
 
+  // Both reset ports seen on cfg_clk, asserted asynchronously
+  input  logic                     cfg_rst_fast_n,
+  input  logic                     core_rst_fast_n,
+
   // Register port, cfg_clk
   input  logic                     cfg_req,
   input  logic                     cfg_write,
@@ -57,7 +61,7 @@ module bw_regs
   localparam int          MC_ENTRIES    = 32;
   localparam int          COUNTERS      = 6;
   localparam logic [3:0]  CHANNEL_REGS  = 4'd12;
-  localparam logic [2:0]  ACK_WINDOW    = 3'd5;
+  localparam logic [2:0]  ACK_WINDOW    = 3'd6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -72,6 +76,7 @@ module bw_regs
   // ==========================================================================
 
   logic        core_rst_n_cfg;
+  logic        core_rst_slow_n;
   logic        core_ack;
   logic        core_ack_cfg;
   logic        cfg_request;
@@ -81,6 +86,9 @@ module bw_regs
   logic [31:0] hold_wdata;
   logic [31:0] read_data;
   logic [2:0]  ack_age;
+  logic        ack_last;
+  logic        ack_rise;
+  logic        ack_kept;
   logic        replay;
   logic        replay_start;
   logic        hold_twiddle;
@@ -88,8 +96,13 @@ module bw_regs
   bw_sync u_core_rst_sync (
     .clk (cfg_clk),
     .d   (core_rst_n),
-    .q   (core_rst_n_cfg)
+    .q   (core_rst_slow_n)
   );
+
+  // core_rst_n is seen at the first cfg_clk edge after its assertion through
+  // the port's own synchronizer, and released only once the synchronized
+  // core reset has left, so the core side is out of reset by then.
+  assign core_rst_n_cfg = core_rst_fast_n && core_rst_slow_n;
 
   bw_sync u_ack_sync (
     .clk (cfg_clk),
@@ -105,6 +118,8 @@ module bw_regs
   assign replay_start = core_rst_n_cfg && replay && !cfg_request && !core_ack_cfg;
 
   // Handshake state
+  // cfg_ack rises only while neither reset port is seen low, so that no
+  // acknowledge passes in the cycles before a reset reaches the logic.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n || !core_rst_n_cfg) begin
       cfg_request <= 1'b0;
@@ -116,26 +131,36 @@ module bw_regs
     end else if (cfg_request) begin
       if (core_ack_cfg) begin
         cfg_request <= 1'b0;
-        cfg_ack     <= !replay;
+        cfg_ack     <= !replay && cfg_rst_fast_n;
       end
     end else if (cfg_start || replay_start) begin
       cfg_request <= 1'b1;
     end
   end
 
-  // A core_rst_n asserted just before cfg_ack rises is seen here up to four
-  // cycles later (five with a metastable synchronizer), when the write is
-  // already lost. A write acknowledged within ACK_WINDOW cycles of the reset
-  // being seen is therefore performed again after the reset, without a
-  // second acknowledge. A write acknowledged up to about three cycles before
-  // the reset is kept for the same reason. Twiddle writes are left out,
+  // Replay window
+  // A write acknowledged less than 30 ns before core_rst_n is performed
+  // again after the reset, without a second acknowledge. The window counts
+  // from the registered cfg_ack, so that it opens for exactly the writes
+  // whose cfg_ack rose, and closes 30 ns (six cycles at 200 MHz) after the
+  // edge at which the master sees cfg_ack. Twiddle writes are left out,
   // because the macros keep them through the reset.
   assign hold_twiddle = hold_addr[11:9] == 3'b010;
+  assign ack_rise     = cfg_ack && !ack_last;
+  assign ack_kept     = ack_rise && hold_write && !hold_twiddle;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      ack_last <= 1'b0;
+    end else begin
+      ack_last <= cfg_ack;
+    end
+  end
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       ack_age <= 3'd0;
-    end else if (core_rst_n_cfg && cfg_request && core_ack_cfg && !replay && hold_write && !hold_twiddle) begin
+    end else if (ack_kept) begin
       ack_age <= ACK_WINDOW;
     end else if (ack_age != 3'd0) begin
       ack_age <= ack_age - 3'd1;
@@ -145,7 +170,7 @@ module bw_regs
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       replay <= 1'b0;
-    end else if (!core_rst_n_cfg && ack_age != 3'd0) begin
+    end else if (!core_rst_n_cfg && (ack_age != 3'd0 || ack_kept)) begin
       replay <= 1'b1;
     end else if (core_rst_n_cfg && cfg_request && core_ack_cfg) begin
       replay <= 1'b0;

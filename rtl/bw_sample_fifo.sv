@@ -67,6 +67,15 @@ module bw_sample_fifo
   assign core_hold = !core_rst_n || lane_reset_core;
   assign lane_hold = !smp_rst_n || core_reset_lane;
 
+  // The lane events into core_clk are cleared one smp_clk cycle after the
+  // reset flag has left, and none is raised in between. The core side then
+  // masks the clear however the two crossings differ.
+  logic lane_clear;
+  logic lane_event_ok;
+
+  assign lane_clear    = lane_reset_flag || core_reset_lane;
+  assign lane_event_ok = smp_rst_n && !core_reset_lane;
+
   assign lane_in_reset = lane_reset_core;
 
   // ==========================================================================
@@ -321,9 +330,9 @@ module bw_sample_fifo
   assign strobe_accept = lane_active && enable_lane && dfe_strobe && !strobe_last;
 
   always_ff @(posedge smp_clk) begin
-    if (lane_hold) begin
+    if (lane_clear) begin
       strobe_toggle <= 1'b0;
-    end else if (strobe_accept) begin
+    end else if (strobe_accept && lane_event_ok) begin
       strobe_toggle <= !strobe_toggle;
     end
   end
@@ -406,18 +415,18 @@ module bw_sample_fifo
 
   // Missing symbol report
   always_ff @(posedge smp_clk) begin
-    if (lane_hold) begin
+    if (lane_clear) begin
       missed_toggle <= 1'b0;
-    end else if (window_start && !send) begin
+    end else if (window_start && !send && lane_event_ok) begin
       missed_toggle <= !missed_toggle;
     end
   end
 
   // Skip count
   always_ff @(posedge smp_clk) begin
-    if (lane_hold) begin
+    if (lane_clear) begin
       skip_gray <= 2'd0;
-    end else if (skip_now) begin
+    end else if (skip_now && lane_event_ok) begin
       skip_gray <= {skip_gray[0], !skip_gray[1]};
     end
   end

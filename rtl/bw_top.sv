@@ -133,6 +133,7 @@ module bw_top
   logic core_sync_n;
   logic fh_sync_n;
   logic cfg_sync_n;
+  logic core_sync_cfg_n;
   logic smp_sync_n0;
   logic smp_sync_n1;
   logic smp_sync_n2;
@@ -182,6 +183,14 @@ module bw_top
     .clk       (cfg_clock),
     .rst_n_in  (cfg_sync_n),
     .rst_n_out (cfg_reset_n)
+  );
+
+  // core_rst_n on cfg_clk, for the register handshake alone
+  bw_reset_sync u_core_rst_cfg_sync (
+    .clk       (cfg_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_sync_cfg_n)
   );
 
   bw_reset_sync u_smp_rst_sync0 (
@@ -332,6 +341,8 @@ module bw_top
     .cfg_rst_n              (cfg_reset_n),
     .core_clk               (core_clock),
     .core_rst_n             (core_reset_n),
+    .cfg_rst_fast_n         (cfg_sync_n),
+    .core_rst_fast_n        (core_sync_cfg_n),
     .cfg_req                (cfg_req),
     .cfg_write              (cfg_write),
     .cfg_addr               (cfg_addr),

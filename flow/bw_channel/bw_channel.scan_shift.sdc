@@ -23,9 +23,18 @@ set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
 # ----------------------------------------------------------------------------
 
 # Shift mode holds test_mode and scan_en high, so every scan flop takes SI
-# and every clock gate is open.
+# and every clock gate is open. scan_en is held at the scan flops' SE pins
+# rather than at its port, because a clock gate (ICGx1) whose SE is a
+# constant 1 passes no clock edge in OpenSTA, and the registers behind the
+# engine's gate would go untimed. At the gate scan_en stays free, and the
+# gate passes the clock as it does with SE at 1. The synthesized netlist has
+# no scan flops yet, and leaves scan_en free.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+}
 
 # ----------------------------------------------------------------------------
 # Derates and port electricals

@@ -21,9 +21,20 @@ set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
 # ----------------------------------------------------------------------------
 
 # Shift mode: test_mode selects scan_clk in every test multiplexer and holds
-# the reset synchronizers released, and scan_en shifts every chain.
+# the reset synchronizers released, and scan_en shifts every chain. The top
+# level's own netlist has no clock gate, so scan_en is held at its port. In
+# a netlist with the partitions' clock gates (ICGx1, which passes no clock
+# edge in OpenSTA with SE at a constant 1) it is held at the scan flops' SE
+# pins instead and left free at the gates.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Derates and port electricals
