@@ -100,8 +100,10 @@ of the burst waits in the MAC's own buffer. ``fh_tready`` is also low during
 out of reset.
 
 Each packet must carry exactly one eCPRI message, and every beat but the last
-must have all 16 bytes valid. A packet that breaks either rule is dropped and
-counted in ``MSG_DROP_FORMAT``.
+must have all 16 bytes valid. Bytes after the end of the message are padding.
+A beat that breaks the second rule ends its message there. The PRBs completed
+before it are kept, and the message counts in ``MSG_DROP_FORMAT`` (interface
+specification, section 2.1).
 
 5 Register port
 ===============

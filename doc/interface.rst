@@ -61,7 +61,9 @@ Reset             Minimum low time    Also clears
 After a reset is released, the logic behind it leaves reset within 4 cycles of
 its own clock, and a two-clock structure resumes within a further 4 cycles of
 each of its clocks. No port accepts a transfer while the logic behind it is in
-reset. The effect of each reset alone is given below.
+reset. After a reset is asserted, every output that it clears takes its reset
+value within 4 cycles of that output's own clock. The effect of each reset
+alone is given below.
 
 * ``fh_rst_n``: ``fh_tready`` falls within 3 fh_clk cycles of the assertion and
   stays low until both sides of the ingress FIFO are out of reset. The ingress
@@ -151,7 +153,8 @@ equal ``EAXC<n>`` of a channel whose enable bit is set in ``CTRL``, or the
 message is dropped and counted in ``MSG_DROP_EAXC``. The lowest such channel is
 used when several match. A message whose fields pass is counted in ``MSG_RX``
 once its first 12 bytes have been parsed, even if a reset or a framing error
-ends it later.
+ends it later. A message whose ecpriPayload is under 8 is accepted and holds
+no section.
 
 The symbol tag of the message is the linear symbol number
 
@@ -205,7 +208,12 @@ infinity) for negative k. sat16 limits a value to -32,768 to 32,767.
 
 A message that ends (``fh_tlast``) inside a section, or before byte 3 +
 ecpriPayload, ends that section at the last complete PRB. Its complete PRBs are
-kept and it is counted in ``SEC_TRUNC``.
+kept, and that section is counted once in ``SEC_TRUNC``. A message that ends
+between sections, inside a section header or at a beat that breaks the rule of
+section 2.1 adds no ``SEC_TRUNC``, nor does a section that is being skipped for
+want of a table entry. A broken beat in a message already counted in
+``MSG_DROP_FORMAT``, ``MSG_DROP_EAXC`` or ``SEC_DROP_FORMAT`` adds no further
+count.
 
 2.4 Drain rate and back-pressure
 --------------------------------
@@ -266,7 +274,8 @@ except a twiddle access, which waits for the twiddle macros (section 3.3).
 ----------------
 
 The registers below are 32 bits wide. Counters are 16 bits, wrap at 65,536,
-are cleared only by ``core_rst_n`` and read as bits 15:0.
+are cleared only by ``core_rst_n`` and read as bits 15:0. Bits outside the
+listed fields read as 0.
 
 ==============  ========================  ====  ============================================
 Address         Name                      Type  Fields
@@ -286,7 +295,7 @@ Address         Name                      Type  Fields
 0x00D           ``SEC_TRUNC``             RO    sections ended by the end of a message
 0x100 + 16n     ``AIR<n>``                RW    air symbol of channel n: 23:16 frameId,
                                                 15:12 subframeId, 11:6 slotId, 5:0 symbolId;
-                                                a write loads it
+                                                a write loads A and a read returns A
 0x101 + 16n     ``CH_STATUS<n>``          RO    0 air symbol loaded; 1 timer aligned
 0x102 + 16n     ``SEC_ADMIT<n>``          RO    sections admitted
 0x103 + 16n     ``SEC_DROP<n>``           RO    sections dropped by the admission rule
@@ -338,7 +347,8 @@ Each channel has an air symbol counter A, the symbol now on air on its lane. A
 write to ``AIR<n>`` loads A and restarts the channel: every buffer is freed,
 the lane's symbol in progress is abandoned, the symbol timer starts at position
 0 and is marked unaligned, and bit 0 of ``CH_STATUS<n>`` is set. A buffer in
-TRANSFORM at the load is freed when its transform ends, and the sample FIFO is
+TRANSFORM at the load is freed when its transform ends, and that transform
+counts in neither ``SYM_DONE<n>`` nor ``XFORM_MAX<n>``. The sample FIFO is
 flushed before the first sample of the new A+1 is written. Until the first
 load after ``core_rst_n`` the channel admits no section, runs no transform and
 holds ``dfe<n>_valid`` at 0. A is advanced by each strobe and by the symbol
@@ -444,6 +454,9 @@ is 4,448 or 4,384 samples long. Each I and Q value y is scaled as
    v = y x G,  t = 15 + SH - E,
    out = sat16((v + 2^(t-1)) >> t) for t above 0, sat16(v x 2^(-t)) otherwise.
 
+A write of ``GAIN`` changes G and SH together, and it applies to samples scaled
+after its ``cfg_ack``. Samples already in the sample FIFO keep their scaling.
+
 5.3 DFE lane
 ------------
 
@@ -464,7 +477,7 @@ those cycles, cyclic prefix first. Strobes are expected once a symbol, so that
 windows follow each other without a gap. Every strobe starts a new window 8
 edges after it, and a window that is still open at that edge ends there. A
 strobe that comes early therefore cuts the symbol on air short, and the symbol
-after it is abandoned, because its first sample cannot be in place in time.
+after it is abandoned when its first sample cannot be in place in time.
 Strobes while lane n or the core is in reset, or before the channel's air
 symbol has been loaded, are ignored.
 
@@ -472,13 +485,18 @@ A lane cycle in a window for which no sample is ready carries zeros, is counted
 in ``UNDERFLOW<n>``, and the sample that it should have carried is skipped, so
 the rest of the symbol and the next symbol stay in place. If the symbol's first
 sample is not ready at the start of its window, the whole window carries zeros,
-and the symbol is abandoned. Samples of that symbol that were already in the
-sample FIFO are discarded before the next symbol is primed, so the next window
-carries its own symbol exactly. After an early strobe within the timer window
-(section 5.4) the window that it starts carries zeros, and the window after it
-is exact again. A window whose symbol is abandoned while it runs (a load of
-``AIR<n>``, or a flush) carries zeros for the rest of its cycles, and those
-cycles are neither counted in ``UNDERFLOW<n>`` nor skipped.
+those cycles are not counted in ``UNDERFLOW<n>``, and the symbol is abandoned.
+Samples of that symbol that were already in the sample FIFO are discarded
+before the next symbol is primed, so the next window carries its own symbol
+exactly. After an early strobe within the timer window
+(section 5.4) the window that it starts carries zeros, unless the window that it
+cuts short carried no sample, in which case the new window carries its symbol
+exactly. The window after that is exact again. A misplaced strobe (section 5.4)
+also starts a window. Its length and samples are free, it can count once in
+``SYM_ABANDONED<n>``, and the next window carries its symbol exactly or zeros.
+A window whose symbol is abandoned while it runs (a load of ``AIR<n>``, or a
+flush) carries zeros for the rest of its cycles, and those cycles are neither
+counted in ``UNDERFLOW<n>`` nor skipped.
 
 ``SYM_ABANDONED<n>`` counts each abandoned symbol once. A symbol is abandoned
 when its window starts without its first sample, when A reaches it after its
@@ -486,7 +504,9 @@ cut but before its first sample is written, when A passes it while it is being
 written, when the timer replaces its strobe, and when ``smp_rst_n<n>`` or a
 load of ``AIR<n>`` comes while it is being written. A symbol that a strobe cuts
 short after its first sample was sent is not counted. Nor are the buffers that
-a load of ``AIR<n>`` frees before their output starts.
+a load of ``AIR<n>`` frees before their output starts. A symbol that A reaches
+during its transform is counted by the end of that transform, also when a load
+of ``AIR<n>`` overtakes the transform.
 
 5.4 Symbol timer
 ----------------
@@ -502,13 +522,15 @@ started is abandoned: its buffer is freed and the sample FIFO is flushed before
 the next symbol is primed. While lane n is in reset, missing strobes are not
 counted.
 
-After ``core_rst_n``, ``smp_rst_n<n>``, a load of ``AIR<n>``, or two misplaced
-strobes in a row (with no strobe in the window between them; a replacement by
-the timer does not break the run), the timer is unaligned (bit 1 of ``CH_STATUS<n>`` is 0), and
-the next strobe realigns it and advances A wherever it falls. Once lane n is
+During and after ``core_rst_n`` or ``smp_rst_n<n>``, and after a load of
+``AIR<n>`` or two misplaced strobes in a row (with no strobe in the window
+between them; a replacement by the timer does not break the run), the timer is
+unaligned (bit 1 of ``CH_STATUS<n>`` is 0), and the next strobe realigns it and
+advances A wherever it falls. Once lane n is
 out of reset, an unaligned timer never replaces a strobe. It stops at P + 64
 and waits for the strobe. While lane n is in reset, the timer goes on
-advancing A at each period. Software should
+advancing A at each period. A timer that is waiting at P + 64 when lane n
+enters reset advances A at once, and then at each period. Software should
 reload ``AIR<n>`` after a realignment, because the count of strobes lost in
 between is not known.
 
@@ -546,6 +568,9 @@ Events                                    Outcome
 ========================================  ==================================================
 load of ``AIR<n>`` and a strobe           the load is applied after the strobe, so A
                                             takes the loaded value
+load of ``AIR<n>`` and a section header   a header that reaches the channel in the cycle
+                                          the load takes effect is dropped and counted in
+                                          ``SEC_DROP<n>``
 PRB beat and the cut of its buffer        a beat that reaches the channel in the cut
                                           cycle or later is dropped
 section header and the cut of its buffer  a header that reaches the channel up to
@@ -554,6 +579,8 @@ two sections writing one PRB              the one admitted later wins
 section for A+2 and rule 1 in one cycle   rule 1 takes the FREE buffer first
 twiddle write and a running transform     the transform uses the old or new entry (free)
 table write and a section header          the header sees the old or new entry (free)
+register write and a message header       the header sees the old or new value of ``CTRL``
+                                          and ``EAXC<n>`` (free)
 counter read and its increment            the value before or after (free)
 ``cfg_rst_n`` during an access            the access completes or not (free)
 ========================================  ==================================================

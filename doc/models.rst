@@ -31,20 +31,30 @@ outside 16 bits raises ``SaturationError``, so every case built with the
 intended twiddle table is also a check that the thresholds 11,585 and 23,170
 leave no overflow.
 
-The transform is compared with a floating-point DFT on four inputs (full band
-at two levels, a sparse band and a single tone). The limits below are in
-output LSBs at a full scale of 32,768.
+The transform is compared with a floating-point IDFT (``numpy.fft.ifft`` of
+the same bins, scaled by 4,096 / 2^E) at all 4,096 time samples of the four
+inputs that ``model/test_bw_model.py`` builds. The table gives the errors
+that ``python3 model/measure_accuracy.py`` prints for them, in output LSBs at
+a full scale of 32,768. They are measured on these inputs and are not bounds.
 
-=====================  ========  ==========================================
-Measure                Limit     Note
-=====================  ========  ==========================================
-rms error              12        about 7 seen on a full band at 20,000
-worst error            64        about 42 seen, at time samples 0 and 1
-=====================  ========  ==========================================
+=========================================  =========  ===========  ==========
+Input                                      rms error  worst error  at sample
+=========================================  =========  ===========  ==========
+full band, random levels up to 20,000      2.32       42.21        0
+full band at (32,767, 32,767)              1.43       8.11         3
+every third PRB up to 300 (sparse band)    7.46       26.65        4,051
+single tone                                0.81       1.97         477
+=========================================  =========  ===========  ==========
 
-The worst error sits at the first time samples because the round-half-up
-shifts leave a small positive bias in every pass, and the sums of a DIF
-transform collect it there. This is a property of the specified arithmetic.
+The model checks (``make -f model/model.mk model_test``) hold the full band at
+20,000, the sparse band and the tone to an rms error under 12 LSBs and a worst
+error under 64 LSBs, taken at time samples 0 to 2 and every 97th sample from 5.
+These limits guard the model on those inputs only, and the specified arithmetic
+exceeds them on other legal inputs, such as random sections at random levels.
+On the full band the worst error sits at the first time samples, because the
+round-half-up shifts leave a small positive bias in every pass and the sums of
+a DIF transform collect it there. This is a property of the specified
+arithmetic.
 
 1.2 Rules the model applies where the specification is silent
 -------------------------------------------------------------

@@ -421,7 +421,7 @@ setup and helps hold. The budgets are built up as follows.
 =============================================  ======  =======  =========
 Item (ps)                                      Read    Write    Write hold
 =============================================  ======  =======  =========
-Macro clock relative to partition registers    -40     -40      -17
+Macro clock relative to partition registers    -40     +40      -17
 Macro clock to output, 218 ps with 10% derate  +240
 Macro setup or hold, 50 ps with 10% derate             +55      +55
 Top wire from macro pin to partition pin       +80     +80
