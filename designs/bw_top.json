@@ -128,7 +128,10 @@
       "+test=reload",
       "+test=timer",
       "+test=unaligned",
-      "+test=registers"
+      "+test=registers",
+      "+test=gain_update",
+      "+test=load_underflow",
+      "+test=late_symbol"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,6 +82,7 @@ module bw_tb;
   localparam int CHECK_FILE  = 1;
   localparam int CHECK_ZERO  = 2;
   localparam int CHECK_REF   = 3;
+  localparam int CHECK_GAIN  = 4;
 
   // ==========================================================================
   // Ports of the design
@@ -217,6 +218,8 @@ module bw_tb;
   int    win_seen       [4][SYM_MAX];
   int    win_errors     [4][SYM_MAX];
   int    win_nonzero    [4][SYM_MAX];
+  int    win_free_from  [4][SYM_MAX];
+  int    win_zero_from  [4][SYM_MAX];
   int    expect_offset  [SYM_MAX];
   int    last_strobe    [4];
   bit    valid_check    [4];
@@ -244,6 +247,7 @@ module bw_tb;
   real   reset_seen_ns;
   real   core_reset_ns;
   real   ack_rise_ns;
+  int    ack_rises;
 
   // Back-pressure figures
   int    stall_run;
@@ -684,6 +688,7 @@ module bw_tb;
 
   always @(posedge cfg_ack) begin
     ack_rise_ns = $realtime;
+    ack_rises++;
   end
 
   bit scan_watch;
@@ -802,8 +807,18 @@ module bw_tb;
               compare = 0;
             end
           end
+          CHECK_GAIN: begin
+            compare = 0;
+            check_gain_sample(n, win_sym, win_pos, dfe_iq[n]);
+          end
           default: compare = 0;
         endcase
+
+        // Rest of a window whose symbol a load abandoned
+        if (win_pos >= win_free_from[n][win_sym]) begin
+          compare = win_pos >= win_zero_from[n][win_sym];
+          want    = '0;
+        end
         if (dfe_iq[n] != 0) begin
           win_nonzero[n][win_sym]++;
         end
@@ -814,6 +829,7 @@ module bw_tb;
               error($sformatf("lane %0d symbol index %0d sample %0d: dfe%0d_iq 0x%08h, expected 0x%08h%s",
                               n, win_sym, win_pos, n, dfe_iq[n], want,
                               win_class[n][win_sym] == CHECK_ZERO ? " (zero symbol)" :
+                              win_pos >= win_zero_from[n][win_sym] ? " (after the load of AIR)" :
                               win_class[n][win_sym] == CHECK_REF ? " (same sections as a reference symbol)" :
                               ""));
             end
@@ -1145,6 +1161,24 @@ module bw_tb;
     return 1;
   endfunction
 
+  // Expected samples of the checked symbols, back to back from base
+  task automatic read_expect(input string path, input int base, output bit ok);
+    ok = 0;
+    if (!file_exists(path)) begin
+      error($sformatf("%s is missing", path));
+      return;
+    end
+    $readmemh(path, expect_mem, base);
+    for (int i = 0; i < expect_offset[first_checked + checked_count]; i++) begin
+      if (expect_mem[base + i][32]) begin
+        error($sformatf("%s has %0d lines, expected %0d", path, i,
+                        expect_offset[first_checked + checked_count]));
+        return;
+      end
+    end
+    ok = 1;
+  endtask
+
   task automatic load_case(input string name, output bit ok);
     string folder;
     int beats;
@@ -1247,19 +1281,10 @@ module bw_tb;
     end
     for (int n = 0; n < lanes; n++) begin
       if (mask[n]) begin
-        string path;
-        path = $sformatf("%s/expect%0d.hex", folder, n);
-        if (!file_exists(path)) begin
-          error($sformatf("%s is missing", path));
+        bit read;
+        read_expect($sformatf("%s/expect%0d.hex", folder, n), n * EXP_MAX, read);
+        if (!read) begin
           return;
-        end
-        $readmemh(path, expect_mem, n * EXP_MAX);
-        for (int i = 0; i < expect_offset[first_checked + checked_count]; i++) begin
-          if (expect_mem[n * EXP_MAX + i][32]) begin
-            error($sformatf("%s has %0d lines, expected %0d", path, i,
-                            expect_offset[first_checked + checked_count]));
-            return;
-          end
         end
         for (int j = first_checked; j < first_checked + checked_count; j++) begin
           win_class[n][j] = CHECK_FILE;
@@ -1292,6 +1317,8 @@ module bw_tb;
         win_seen[n][j]       = 0;
         win_errors[n][j]     = 0;
         win_nonzero[n][j]    = 0;
+        win_free_from[n][j]  = REF_LEN;
+        win_zero_from[n][j]  = REF_LEN;
         win_expect_len[n][j] = 0;
       end
       for (int r = 0; r < 2; r++) begin
@@ -1363,10 +1390,142 @@ module bw_tb;
   endtask
 
   // ==========================================================================
+  // GAIN writes under a running window
+  // ==========================================================================
+
+  // gain_update runs its case with GAIN written every 0.3 to 1 us while the
+  // checked windows are on air, in turn 0x061000, 0x0EF000 and 0x0C8000.
+  // gain<g>.hex of the case holds lane 0's samples under GAIN value g. A
+  // sample may carry any value that was in force within GAIN_SPAN_NS before
+  // it left, which covers the sample FIFO, the output pipeline and the
+  // crossing, and must match one of them exactly.
+  localparam int  GAIN_VALUES     = 3;
+  localparam int  GAIN_WRITES_MAX = 512;
+  localparam real GAIN_SPAN_NS    = 32 * SMP_NS;
+  localparam real GAIN_GAP_NS     = 300.0;
+  localparam int  GAIN_GAP_SPREAD = 701;
+
+  logic [31:0] gain_value [GAIN_VALUES] = '{32'h0006_1000, 32'h000E_F000, 32'h000C_8000};
+
+  int    gain_writes;
+  int    gain_index  [GAIN_WRITES_MAX];
+  real   gain_req_ns [GAIN_WRITES_MAX];
+  real   gain_ack_ns [GAIN_WRITES_MAX];
+  int    gain_samples;
+  int    gain_mixed;
+  int    gain_mismatches;
+
+  task automatic load_gain_case(input string name);
+    bit read;
+    int first;
+    first = -1;
+    for (int g = 0; g < GAIN_VALUES; g++) begin
+      read_expect($sformatf("%s/%s/gain%0d.hex", case_root, name, g), g * EXP_MAX, read);
+      if (!read) begin
+        stop_run($sformatf("case %s has no samples for GAIN value %0d", name, g));
+      end
+    end
+    for (int i = 0; i < meta_mem[4][31:0]; i++) begin
+      if (config_mem[i][59:44] == 0 && config_mem[i][43:32] == REG_GAIN) begin
+        for (int g = 0; g < GAIN_VALUES; g++) begin
+          if (config_mem[i][31:0] == gain_value[g]) begin
+            first = g;
+          end
+        end
+      end
+    end
+    if (first < 0) begin
+      stop_run($sformatf("case %s writes no GAIN value of the run before the AIR load", name));
+    end
+    gain_writes     = 1;
+    gain_index[0]   = first;
+    gain_req_ns[0]  = 0.0;
+    gain_ack_ns[0]  = 0.0;
+    gain_samples    = 0;
+    gain_mixed      = 0;
+    gain_mismatches = 0;
+    for (int j = first_checked; j < first_checked + checked_count; j++) begin
+      win_class[0][j] = CHECK_GAIN;
+    end
+  endtask
+
+  // GAIN values whose writes may have scaled a sample leaving at at_ns
+  function automatic logic [GAIN_VALUES-1:0] gain_choices(input real at_ns);
+    logic [GAIN_VALUES-1:0] choices;
+    real ends_ns;
+    choices = '0;
+    for (int k = 0; k < gain_writes; k++) begin
+      ends_ns = (k + 1 < gain_writes) ? gain_ack_ns[k + 1] : at_ns;
+      if (gain_req_ns[k] <= at_ns && ends_ns >= at_ns - GAIN_SPAN_NS) begin
+        choices[gain_index[k]] = 1'b1;
+      end
+    end
+    return choices;
+  endfunction
+
+  task automatic check_gain_sample(input int n, input int index, input int position,
+                                   input logic [31:0] value);
+    logic [GAIN_VALUES-1:0] choices;
+    logic [31:0]            want;
+    string                  options;
+    choices = gain_choices($realtime);
+    gain_samples++;
+    gain_mixed += ($countones(choices) > 1) ? 1 : 0;
+    for (int g = 0; g < GAIN_VALUES; g++) begin
+      want = expect_mem[g * EXP_MAX + expect_offset[index] + position][31:0];
+      if (choices[g] && value === want) begin
+        return;
+      end
+    end
+    gain_mismatches++;
+    win_errors[n][index]++;
+    if (win_errors[n][index] <= 3) begin
+      options = "";
+      for (int g = 0; g < GAIN_VALUES; g++) begin
+        options = {options, $sformatf("; 0x%08h at GAIN 0x%06h",
+                                      expect_mem[g * EXP_MAX + expect_offset[index] + position][31:0],
+                                      gain_value[g])};
+        if (!choices[g]) begin
+          options = {options, " (not in force)"};
+        end
+      end
+      error($sformatf("lane %0d symbol index %0d (tag %0d) sample %0d: dfe%0d_iq 0x%08h%s", n, index,
+                      tag_of(index), position, n, value, options));
+    end
+  endtask
+
+  // GAIN written every 0.3 to 1 us from strobe first to the end of window last
+  task automatic step_gain(input int first, input int last);
+    real stop_ns;
+    int  next;
+    stop_ns = strobe_ns(0, last) + (symbol_len(last) + DFE_DELAY) * SMP_NS;
+    wait_until(strobe_ns(0, first) + GAIN_GAP_NS);
+    while ($realtime < stop_ns && gain_writes < GAIN_WRITES_MAX) begin
+      next = (gain_index[gain_writes - 1] + 1) % GAIN_VALUES;
+      gain_index[gain_writes]  = next;
+      gain_req_ns[gain_writes] = $realtime;
+      gain_ack_ns[gain_writes] = 1.0e30;
+      gain_writes++;
+      reg_write(REG_GAIN, gain_value[next]);
+      gain_ack_ns[gain_writes - 1] = $realtime;
+      #(GAIN_GAP_NS + ((gain_writes * 263) % GAIN_GAP_SPREAD));
+    end
+  endtask
+
+  task automatic report_gain_steps();
+    note($sformatf("%0d GAIN writes, %0d samples checked, %0d of them near a write, %0d scaled by no GAIN value in force",
+                   gain_writes - 1, gain_samples, gain_mixed, gain_mismatches));
+    if (gain_writes < 40 || gain_mixed == 0) begin
+      error($sformatf("%0d GAIN writes under the windows and %0d samples near one, too few to test",
+                      gain_writes - 1, gain_mixed));
+    end
+  endtask
+
+  // ==========================================================================
   // Model case runs
   // ==========================================================================
 
-  task automatic run_case(input string name, input bit figure);
+  task automatic run_case(input string name, input bit figure, input bit gain_steps = 0);
     bit ok;
     int writes;
     int messages;
@@ -1381,6 +1540,9 @@ module bw_tb;
     load_case(name, ok);
     if (!ok) begin
       stop_run($sformatf("case %s could not be read", name));
+    end
+    if (gain_steps) begin
+      load_gain_case(name);
     end
     writes   = meta_mem[4][31:0];
     messages = meta_mem[5][31:0];
@@ -1402,6 +1564,11 @@ module bw_tb;
     load_air_all();
     plan_lanes_after_load(strobes_run);
     load_twiddles_behind();
+    if (gain_steps) begin
+      fork
+        step_gain(first_checked, first_checked + checked_count - 1);
+      join_none
+    end
 
     // Writes of a later symbol 1 us after its strobe on lane 0, which is
     // before its first message at 4 us
@@ -2358,7 +2525,7 @@ module bw_tb;
   // registers: the register map away from the named registers, a master that
   // lowers cfg_req late, cfg_rst_n in a twiddle write that waits for a
   // running transform, a packet shorter than the headers, a strobe across a
-  // subframe, and a scan flush
+  // subframe, a scan flush, and then the core_rst_n points of reset_port
   localparam int  HOLD_CYCLES   = 5;
   localparam int  SCAN_FLUSH    = 2600;
   localparam int  SCAN_CHAINS   = 28;
@@ -2576,6 +2743,272 @@ module bw_tb;
     reg_check(REG_CTRL, 32'hF, 0, "CTRL after the scan flush");
     reg_check(channel_reg(0, CH_STATUS), 32'h3, 0, "CH_STATUS0 after the scan flush");
     #(2000.0);
+
+    // core_rst_n around register writes
+    run_reset_port();
+  endtask
+
+  // load_underflow: AIR0 loaded with the symbol on air, once 75% and once 20%
+  // into its window, with the DFE's strobes going on. The rest of each window
+  // carries zeros that count as no underflow. After the first load the strobe
+  // finds the next symbol in FILL; after the second the next symbol's cut has
+  // passed at the strobe, so it is late. Both windows carry zeros, and the
+  // window after the first is exact again.
+  localparam real LOAD_LATE      = 0.75;
+  localparam real LOAD_EARLY     = 0.20;
+  localparam int  LOAD_SLACK     = 32;
+  localparam int  LOAD_SAMPLES   = 900;
+
+  // Window position of lane n's symbol index at a time
+  function automatic int window_position(input int n, input int index, input real at_ns);
+    return $rtoi((at_ns - lane_origin_ns[n]) / SMP_NS) - strobe_cycle[n][index] - DFE_DELAY - 1;
+  endfunction
+
+  // Load of AIR0 with the symbol on air, at a share of its window. Samples up
+  // to the write are exact, and from LOAD_SLACK lane cycles after its
+  // cfg_ack on they are zeros.
+  task automatic load_in_window(input int index, input real share);
+    wait_until(strobe_ns(0, index) + (DFE_DELAY + share * symbol_len(index)) * SMP_NS);
+    win_free_from[0][index] = window_position(0, index, $realtime);
+    reg_write(channel_reg(0, CH_AIR), tag_to_air(tag_of(index)));
+    win_zero_from[0][index] = window_position(0, index, $realtime) + LOAD_SLACK;
+    note($sformatf("AIR0 loaded at sample %0d of window %0d, zeros from sample %0d",
+                   win_free_from[0][index], index, win_zero_from[0][index]));
+  endtask
+
+  task automatic run_load_underflow();
+    ref_start[0] = 40;
+    ref_count[0] = 48;
+    clear_expectations();
+    own_setup_keep(32'h2A6042, 4);
+    win_class[0][1] = CHECK_REF;
+    win_class[0][2] = CHECK_ZERO;
+    win_class[0][3] = CHECK_REF;
+    win_class[0][4] = CHECK_ZERO;
+    send_reference_to(air_done_ns + 4000.0, 1, 4'h1);
+
+    // First load, and sections for the symbol that the strobe finds in FILL
+    load_in_window(1, LOAD_LATE);
+    send_reference_to($realtime + 1000.0, 2, 4'h1);
+    send_reference_to(strobe_ns(0, 2) + 4000.0, 3, 4'h1);
+    wait_until(strobe_ns(0, 2) + 3000.0);
+    reg_check(channel_reg(0, CH_UNDERFLOW), 32'hFFFF, 0, "UNDERFLOW0 after a load 75% into a window");
+    air_check(0, 2, "after the strobe that follows the first load");
+
+    // Second load, and sections for the late symbol
+    load_in_window(3, LOAD_EARLY);
+    send_reference_to($realtime + 2000.0, 4, 4'h1);
+    wait_windows_done(3);
+    check_windows(1, 3);
+    wait_until(strobe_ns(0, 4) + (DFE_DELAY + LOAD_SAMPLES + 4) * SMP_NS);
+    if (win_seen[0][4] < LOAD_SAMPLES) begin
+      error($sformatf("only %0d samples of symbol index 4 after the second load", win_seen[0][4]));
+    end
+    reg_check(channel_reg(0, CH_UNDERFLOW), 32'hFFFF, 0, "UNDERFLOW0 after a load 20% into a window");
+    counter_check(0, CH_SYM_ABANDONED, 4, "SYM_ABANDONED");
+    counter_check(0, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+    counter_check(0, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    reg_check(channel_reg(0, CH_STATUS), 32'h3, 32'h3, "CH_STATUS0 after the strobe that follows the second load");
+    air_check(0, 4, "after the strobe that follows the second load");
+  endtask
+
+  // late_symbol: AIR0 loaded 5 us into window 1, so that the new cut passes
+  // before strobe 2 and strobe 2 comes while the new A+1 transforms. A is
+  // loaded again 450 ns before that transform ends. The load abandons the
+  // symbol on air, and the late symbol counts once, so SYM_ABANDONED0 is 2
+  // 20 us after strobe 2.
+  localparam real LATE_LOAD_NS   = 5000.0;
+  localparam real LATE_BEFORE_NS = 450.0;
+  localparam real LATE_READ_NS   = 20000.0;
+
+  task automatic run_late_symbol();
+    logic [31:0] value;
+    int          transform;
+    real         load_ns;
+    real         cut;
+    real         transform_end;
+    real         started;
+    own_setup(32'h1B5044, 2, 0);
+    win_class[0][1] = CHECK_ZERO;
+    win_class[0][2] = CHECK_ZERO;
+
+    // Transform length from the first symbol
+    wait_until(strobe_ns(0, 1) + 1000.0);
+    reg_read(channel_reg(0, CH_XFORM_MAX), value);
+    transform = value[15:0];
+    if (transform == 0) begin
+      error("XFORM_MAX0 is 0 after the first transform");
+    end
+
+    // The timer starts at position 0 somewhere between cfg_req and cfg_ack
+    wait_until(strobe_ns(0, 1) + LATE_LOAD_NS);
+    fork
+      reg_write(channel_reg(0, CH_AIR), tag_to_air(tag_of(1)));
+      begin
+        @(posedge cfg_req);
+        started = $realtime;
+      end
+    join
+    load_ns       = (started + ack_rise_ns) / 2.0;
+    cut           = load_ns + (symbol_period(1) - CUT_LEAD) * core_ns;
+    transform_end = cut + transform * core_ns;
+    note($sformatf("AIR0 loaded %0.0f ns into window 1: cut %0.0f ns and transform end %0.0f ns after it, strobe 2 at %0.0f ns",
+                   load_ns - strobe_ns(0, 1), cut - load_ns, transform_end - load_ns,
+                   strobe_ns(0, 2) - load_ns));
+    if (strobe_ns(0, 2) <= cut || strobe_ns(0, 2) >= transform_end) begin
+      error("strobe 2 does not fall in the transform of the new A+1");
+    end
+
+    // Second load within 200 to 700 ns of the transform's end
+    wait_until(transform_end - LATE_BEFORE_NS - 10.0);
+    fork
+      reg_write(channel_reg(0, CH_AIR), tag_to_air(tag_of(2)));
+      begin
+        @(posedge cfg_req);
+        started = $realtime;
+      end
+    join
+    note($sformatf("AIR0 loaded again %0.0f to %0.0f ns before the transform ends",
+                   transform_end - ack_rise_ns, transform_end - started));
+    if (transform_end - ack_rise_ns < 200.0 || transform_end - started > 700.0) begin
+      error("the second load is not 200 to 700 ns before the transform ends");
+    end
+
+    wait_until(strobe_ns(0, 2) + LATE_READ_NS);
+    reg_check(channel_reg(0, CH_SYM_ABANDONED), 32'hFFFF, 2, "SYM_ABANDONED0 20 us after the late strobe");
+    counter_check(0, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
+    counter_check(0, CH_STROBE_MISSING, 0, "STROBE_MISSING");
+    air_check(0, 2, "after the second load");
+  endtask
+
+  // reset_port: core_rst_n just after register writes and under a pending
+  // one. A master on cfg_clk takes cfg_ack at the rising edge after the one
+  // that raised it, and the delays below count from that edge. A write taken
+  // less than 30 ns before the reset is kept, one taken 30 ns or more before
+  // it is lost with its register, and neither gets a second cfg_ack. The
+  // delays keep 0.4 ns or more from every cfg_clk edge and from 30 ns. The
+  // pending points lie before the usual cfg_ack of a GAIN write, 17.5 ns
+  // after cfg_req.
+  localparam int  KEEP_POINTS    = 8;
+  localparam int  LOSE_POINTS    = 3;
+  localparam int  PENDING_POINTS = 12;
+  localparam int  MC_SCALE_ENTRY = 22;
+
+  real keep_after     [KEEP_POINTS]    = '{0.4, 2.0, 4.6, 9.6, 14.6, 19.6, 24.6, 29.0};
+  real lose_after     [LOSE_POINTS]    = '{31.0, 35.4, 40.4};
+  real pending_before [PENDING_POINTS] = '{10.4, 11.0, 11.6, 12.1, 12.9, 13.5, 14.1, 14.6,
+                                           15.4, 16.0, 16.6, 17.1};
+
+  task automatic write_across_reset(input logic [11:0] addr, input logic [31:0] data,
+                                    input logic [31:0] mask, input logic [31:0] reset_value,
+                                    input real after_ns, input bit kept, input string name);
+    int  rises;
+    real taken_ns;
+    rises = ack_rises;
+    fork
+      reg_write(addr, data);
+      begin
+        @(posedge cfg_ack);
+        @(posedge cfg_clk);
+        taken_ns = $realtime;
+        #(after_ns);
+        pulse_core_reset(CORE_RESET_NS);
+      end
+    join
+    repeat (20) @(negedge cfg_clk);
+    if (ack_rises - rises != 1) begin
+      error($sformatf("%s write with core_rst_n %0.1f ns after its cfg_ack was taken: %0d cfg_ack rises, expected 1",
+                      name, after_ns, ack_rises - rises));
+    end
+    reg_check(addr, mask, kept ? data : reset_value,
+              $sformatf("%s written, core_rst_n %0.1f ns after its cfg_ack was taken (%s)", name,
+                        after_ns, kept ? "kept" : "lost"));
+  endtask
+
+  task automatic writes_across_reset(input real after_ns, input bit kept, input int k);
+    write_across_reset(REG_GAIN, 32'h0014_1230 + 32'(k), 32'h001F_FFFF, GAIN_RESET, after_ns, kept,
+                       "GAIN");
+    write_across_reset(REG_CTRL, 32'(5 + k % 2), 32'hF, 0, after_ns, kept, "CTRL");
+    write_across_reset(REG_EAXC + 2, 32'h0A50 + 32'(k), 32'hFFFF, 2, after_ns, kept, "EAXC2");
+    write_across_reset(REG_MC + 12'(2 * MC_SCALE_ENTRY + 1), 32'h0000_8120 + 32'(k),
+                       MC_SCALE_MASK, 0, after_ns, kept, $sformatf("MC_SCALE%0d", MC_SCALE_ENTRY));
+  endtask
+
+  task automatic run_reset_port();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          acked;
+    int          rises;
+    int          rises_from;
+    int          rises_until;
+    real         started;
+    real         reset_from;
+    real         reset_until;
+    real         low_ns;
+    int          pending;
+    clear_expectations();
+
+    // Latency of a plain GAIN write
+    fork
+      reg_write(REG_GAIN, 32'h000A_4000);
+      begin
+        @(posedge cfg_req);
+        started = $realtime;
+      end
+    join
+    note($sformatf("GAIN write: cfg_ack %0.1f ns after cfg_req", ack_rise_ns - started));
+
+    for (int k = 0; k < KEEP_POINTS; k++) begin
+      writes_across_reset(keep_after[k], 1, k);
+    end
+    for (int k = 0; k < LOSE_POINTS; k++) begin
+      writes_across_reset(lose_after[k], 0, KEEP_POINTS + k);
+    end
+
+    // core_rst_n 131 to 181 ns long under a pending GAIN write
+    pending = 0;
+    for (int k = 0; k < PENDING_POINTS; k++) begin
+      data        = 32'h0015_2200 + 32'(k);
+      low_ns      = CORE_RESET_NS + 1.0 * ((k * 37) % 51);
+      ack_rise_ns = -1.0;
+      rises       = ack_rises;
+      fork
+        reg_access(1, REG_GAIN, data, value, acked);
+        begin
+          @(posedge cfg_req);
+          #(pending_before[k]);
+          reset_from = $realtime;
+          rises_from = ack_rises;
+          pulse_core_reset(low_ns);
+          reset_until = $realtime;
+          rises_until = ack_rises;
+        end
+      join
+      repeat (20) @(negedge cfg_clk);
+      if (rises_from != rises) begin
+        note($sformatf("GAIN write %0.1f ns before core_rst_n: cfg_ack rose %0.1f ns before the reset, so the write was not pending",
+                       pending_before[k], reset_from - ack_rise_ns));
+      end else begin
+        pending++;
+        if (rises_until != rises_from) begin
+          error($sformatf("GAIN write pending %0.1f ns before core_rst_n (low %0.0f ns): cfg_ack rose %0.1f ns into the reset",
+                          pending_before[k], low_ns, ack_rise_ns - reset_from));
+        end else if (!acked || ack_rise_ns < reset_until) begin
+          error($sformatf("GAIN write pending %0.1f ns before core_rst_n (low %0.0f ns): no cfg_ack after the release",
+                          pending_before[k], low_ns));
+        end
+      end
+      if (ack_rises - rises != 1) begin
+        error($sformatf("GAIN write pending %0.1f ns before core_rst_n: %0d cfg_ack rises, expected 1",
+                        pending_before[k], ack_rises - rises));
+      end
+      reg_check(REG_GAIN, 32'h001F_FFFF, data,
+                $sformatf("GAIN written %0.1f ns before core_rst_n (low %0.0f ns)", pending_before[k], low_ns));
+    end
+    note($sformatf("%0d of %0d GAIN writes pending at core_rst_n", pending, PENDING_POINTS));
+    if (2 * pending < PENDING_POINTS) begin
+      error($sformatf("only %0d of %0d GAIN writes were pending at core_rst_n", pending, PENDING_POINTS));
+    end
   endtask
 
   // ==========================================================================
@@ -2607,6 +3040,7 @@ module bw_tb;
     stall_run     = 0;
     stall_longest = 0;
     stall_total   = 0;
+    ack_rises     = 0;
     scan_watch    = 0;
     clear_expectations();
     for (int n = 0; n < lanes; n++) begin
@@ -2634,6 +3068,10 @@ module bw_tb;
 
     case (test_name)
       "workload": run_case("workload", 1);
+      "gain_update": begin
+        run_case("gain_update", 0, 1);
+        report_gain_steps();
+      end
       "formats": begin
         note("scenario finding1 on channels 0 to 3 in symbol 1");
         note("scenarios bfp (channels 0 and 1) and modcomp (channels 2 and 3) in symbol 2");
@@ -2649,6 +3087,9 @@ module bw_tb;
       "timer":    run_timer();
       "unaligned": run_unaligned();
       "registers": run_registers();
+      "reset_port": run_reset_port();
+      "load_underflow": run_load_underflow();
+      "late_symbol": run_late_symbol();
       default:    stop_run($sformatf("unknown test %s", test_name));
     endcase
     report_backpressure();

@@ -7,9 +7,10 @@ ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/unit_lane
 RTL     := $(ROOT)/rtl
 TESTS   := normal underflow_room underflow_ready missing_strobe early_strobe \
-           early_window lane_reset core_reset reset_strobe
+           early_window lane_reset core_reset reset_strobe reset_crossing
+SKEWED  := $(BUILD)/bw_sample_fifo_skewed.sv
 SOURCES := $(RTL)/bw_pkg.sv $(RTL)/bw_sync.sv $(RTL)/bw_output.sv \
-           $(RTL)/bw_sample_fifo.sv bw_lane_tb.sv
+           $(RTL)/bw_sample_fifo.sv $(SKEWED) bw_lane_tb.sv
 WAIVERS := -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
            -Wno-INITIALDLY -Wno-ZERODLY
 
@@ -18,6 +19,11 @@ WAIVERS := -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
 all: $(TESTS)
 
 build: $(BUILD)/obj/Vbw_lane_tb
+
+# Copy of the sample FIFO whose lane reset flag crosses late, made from the RTL
+$(SKEWED): $(RTL)/bw_sample_fifo.sv skew_fifo.py
+	mkdir -p $(BUILD)
+	python3 skew_fifo.py $< $@
 
 $(BUILD)/obj/Vbw_lane_tb: $(SOURCES)
 	mkdir -p $(BUILD)/obj

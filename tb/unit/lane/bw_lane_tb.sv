@@ -140,6 +140,89 @@ module bw_lane_tb;
   );
 
   // ==========================================================================
+  // Sample FIFO copies with a slower reset flag crossing
+  // ==========================================================================
+
+  // Each copy delays lane_reset_flag into its core_clk synchronizer alone.
+  // The copies share their inputs, so their lane sides move together.
+  localparam int  SKEWS            = 5;
+  localparam real SKEW_PS [SKEWS]  = '{0.0, 200.0, 400.0, 600.0, 850.0};
+
+  logic             skew_rst_n     = 1'b0;
+  logic             skew_strobe    = 1'b0;
+  logic             skew_push      = 1'b0;
+  logic [32:0]      skew_push_data = '0;
+  logic [SKEWS-1:0] skew_room;
+  logic [SKEWS-1:0] skew_skip;
+  logic [SKEWS-1:0] skew_flush_ack;
+  logic [SKEWS-1:0] skew_core_strobe;
+  logic [SKEWS-1:0] skew_missed;
+  logic [SKEWS-1:0] skew_in_reset;
+  logic [SKEWS-1:0] skew_valid;
+  logic [31:0]      skew_iq [SKEWS];
+  int               skew_strobes [SKEWS];
+  int               skew_misses [SKEWS];
+  int               skew_skips [SKEWS];
+
+  for (genvar i = 0; i < SKEWS; i++) begin : skewed
+    bw_sample_fifo_skewed #(
+      .FLAG_DELAY (SKEW_PS[i])
+    ) u_fifo (
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
+      .smp_clk       (smp_clk),
+      .smp_rst_n     (skew_rst_n),
+      .push          (skew_push),
+      .push_data     (skew_push_data),
+      .fifo_room     (skew_room[i]),
+      .skip          (skew_skip[i]),
+      .flush_req     (1'b0),
+      .flush_ack     (skew_flush_ack[i]),
+      .next_long     (1'b0),
+      .lane_enable   (1'b1),
+      .strobe        (skew_core_strobe[i]),
+      .window_missed (skew_missed[i]),
+      .lane_in_reset (skew_in_reset[i]),
+      .dfe_strobe    (skew_strobe),
+      .dfe_valid     (skew_valid[i]),
+      .dfe_iq        (skew_iq[i])
+    );
+
+    initial begin
+      skew_strobes[i] = 0;
+      skew_misses[i]  = 0;
+      skew_skips[i]   = 0;
+    end
+
+    always @(posedge core_clk) begin
+      skew_strobes[i] += int'(skew_core_strobe[i]);
+      skew_misses[i]  += int'(skew_missed[i]);
+      skew_skips[i]   += int'(skew_skip[i]);
+    end
+  end
+
+  // Time from the first lane edge in reset to the next core_clk edge
+  real skew_reset_edge = -1.0;
+  real skew_reset_gap  = -1.0;
+  bit  skew_reset_seen = 1'b0;
+
+  always @(posedge smp_clk) begin
+    if (!skew_rst_n && !skew_reset_seen) begin
+      skew_reset_seen = 1'b1;
+      skew_reset_edge = $realtime;
+    end else if (skew_rst_n) begin
+      skew_reset_seen = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (skew_reset_edge >= 0.0 && $realtime > skew_reset_edge) begin
+      skew_reset_gap  = $realtime - skew_reset_edge;
+      skew_reset_edge = -1.0;
+    end
+  end
+
+  // ==========================================================================
   // Reference arithmetic
   // ==========================================================================
 
@@ -779,6 +862,125 @@ module bw_lane_tb;
     end
   endtask
 
+  // Lane resets of 131 ns, 40 for each lane event that the reset clears: the
+  // strobe toggle at 1, the missed toggle at 1 and the skip count at 2'b11.
+  // Every copy must count exactly the events made before each reset.
+  localparam int  CROSSING_RESETS = 40;
+  localparam real CROSSING_LOW_PS = 131000.0;
+
+  typedef enum int {
+    CLEAR_STROBE,
+    CLEAR_MISSED,
+    CLEAR_SKIP
+  } clear_kind_t;
+
+  function automatic bit clear_ready(input clear_kind_t kind);
+    case (kind)
+      CLEAR_STROBE: return skewed[0].u_fifo.strobe_toggle == 1'b1;
+      CLEAR_MISSED: return skewed[0].u_fifo.missed_toggle == 1'b1;
+      default:      return skewed[0].u_fifo.skip_gray == 2'b11;
+    endcase
+  endfunction
+
+  task automatic test_reset_crossing();
+    string       names [3] = '{"strobe toggle at 1", "missed toggle at 1", "skip count at 2'b11"};
+    int          want_strobes;
+    int          want_misses;
+    int          want_skips;
+    int          strobes_before [SKEWS];
+    int          misses_before [SKEWS];
+    int          skips_before [SKEWS];
+    int          exposed [SKEWS];
+    int          cycles;
+    clear_kind_t kind;
+
+    quiet_until = 64'h7FFF_FFFF_FFFF;
+    @(negedge smp_clk);
+    skew_rst_n = 1'b1;
+    wait_smp(20);
+
+    for (int c = 0; c < 3; c++) begin
+      kind         = clear_kind_t'(c);
+      want_strobes = 0;
+      want_misses  = 0;
+      want_skips   = 0;
+      for (int i = 0; i < SKEWS; i++) begin
+        strobes_before[i] = skew_strobes[i];
+        misses_before[i]  = skew_misses[i];
+        skips_before[i]   = skew_skips[i];
+        exposed[i]        = 0;
+      end
+
+      for (int k = 0; k < CROSSING_RESETS; k++) begin
+        // Gaps of 1 to 7 lane cycles move the reset edge against core_clk
+        wait_smp(1 + (k * 5) % 7);
+
+        // One first sample, so that the window starts and then skips
+        if (kind == CLEAR_SKIP) begin
+          @(negedge core_clk);
+          while (skew_room != '1) @(negedge core_clk);
+          skew_push      = 1'b1;
+          skew_push_data = {1'b1, 32'h5A5A_0000 | 32'(k)};
+          @(negedge core_clk);
+          skew_push = 1'b0;
+          wait_smp(8);
+        end
+
+        @(negedge smp_clk);
+        skew_strobe = 1'b1;
+        @(negedge smp_clk);
+        skew_strobe = 1'b0;
+        want_strobes++;
+
+        // Reset seen at the lane edge after the one that set the event
+        cycles = 0;
+        while (!clear_ready(kind) && cycles < 40) begin
+          @(negedge smp_clk);
+          cycles++;
+        end
+        if (!clear_ready(kind)) begin
+          error($sformatf("reset %0d with the %s: the lane never reached that state", k, names[c]));
+        end
+        want_misses += (kind == CLEAR_MISSED) ? 1 : 0;
+        want_skips  += (kind == CLEAR_SKIP) ? 2 : 0;
+        skew_rst_n = 1'b0;
+        #(CROSSING_LOW_PS);
+        skew_rst_n = 1'b1;
+        for (int i = 0; i < SKEWS; i++) begin
+          if (skew_reset_gap > 0.0 && skew_reset_gap < SKEW_PS[i]) begin
+            exposed[i]++;
+          end
+        end
+
+        // Both sides out of reset again
+        wait_smp(12);
+        if (skew_in_reset != '0) begin
+          error($sformatf("lane_in_reset still up 12 lane cycles after reset %0d", k));
+        end
+      end
+
+      for (int i = 0; i < SKEWS; i++) begin
+        int strobes;
+        int misses;
+        int skips;
+        strobes = skew_strobes[i] - strobes_before[i];
+        misses  = skew_misses[i] - misses_before[i];
+        skips   = skew_skips[i] - skips_before[i];
+        $display("reset_crossing: %s, flag %0.2f ns late: %0d strobes for %0d, %0d missing windows for %0d, %0d skips for %0d; %0d of %0d resets with a core_clk edge inside the delay",
+                 names[c], SKEW_PS[i] / 1000.0, strobes, want_strobes, misses, want_misses, skips,
+                 want_skips, exposed[i], CROSSING_RESETS);
+        if (strobes != want_strobes || misses != want_misses || skips != want_skips) begin
+          error($sformatf("flag %0.2f ns late, %s: core side counted %0d strobes, %0d missing windows and %0d skips for %0d, %0d and %0d",
+                          SKEW_PS[i] / 1000.0, names[c], strobes, misses, skips, want_strobes,
+                          want_misses, want_skips));
+        end
+        if (i > 0 && exposed[i] == 0) begin
+          error($sformatf("no reset edge fell within %0.2f ns before a core_clk edge", SKEW_PS[i] / 1000.0));
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -811,10 +1013,11 @@ module bw_lane_tb;
       "lane_reset":      test_lane_reset();
       "core_reset":      test_core_reset();
       "reset_strobe":    test_reset_strobe();
+      "reset_crossing":  test_reset_crossing();
       default:           error($sformatf("unknown test %s", test_name));
     endcase
 
-    if (window_samples == 0 && test_name != "reset_strobe") begin
+    if (window_samples == 0 && test_name != "reset_strobe" && test_name != "reset_crossing") begin
       error("no window was checked");
     end
     $display("%s: %0d strobes, %0d pulses, %0d lane samples checked, %0d bank reads, %0d starts, %0d frees, %0d abandoned, %0d skips, %0d missing, %0d flushes",

@@ -85,6 +85,15 @@ module bw_regs_tb;
     .rst_n_out (core_rst_n)
   );
 
+  logic core_rst_cfg_sync_n;
+
+  bw_reset_sync u_core_reset_cfg_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_cfg_sync_n)
+  );
+
   // ==========================================================================
   // Design under test and channel stand-ins
   // ==========================================================================
@@ -117,6 +126,8 @@ module bw_regs_tb;
     .cfg_rst_n              (cfg_rst_n),
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
+    .cfg_rst_fast_n         (cfg_rst_sync_n),
+    .core_rst_fast_n        (core_rst_cfg_sync_n),
     .cfg_req                (cfg_req),
     .cfg_write              (cfg_write),
     .cfg_addr               (cfg_addr),
@@ -595,14 +606,16 @@ module bw_regs_tb;
     return u_dut.cfg_ack ? 2 : u_dut.cfg_request ? 1 : 0;
   endfunction
 
+  // The handshake first sees cfg_rst_n at its synchronizer's output, which
+  // holds cfg_ack down before the retimed reset clears it
   always @(posedge cfg_clk) begin
-    if (cfg_rst_last && !cfg_rst_n) begin
+    if (cfg_rst_last && !u_dut.cfg_rst_fast_n) begin
       cfg_side_met[0][cfg_side_state()]++;
     end
     if (core_rst_cfg_last && !u_dut.core_rst_n_cfg) begin
       cfg_side_met[1][cfg_side_state()]++;
     end
-    cfg_rst_last      = cfg_rst_n;
+    cfg_rst_last      = u_dut.cfg_rst_fast_n;
     core_rst_cfg_last = u_dut.core_rst_n_cfg;
   end
 
