@@ -7,7 +7,7 @@ SHELL    := /bin/bash
 BUILD    ?= build
 SIGNOFF  ?= signoff
 
-.PHONY: all lint bench bench-mutants coverage ci signoff signoff-channel signoff-top signoff-scripts bumps
+.PHONY: all lint unit bench bench-mutants coverage ci signoff signoff-channel signoff-top signoff-scripts bumps
 
 all: bench
 
@@ -31,8 +31,13 @@ bench-mutants:
 coverage:
 	$(SIGNOFF) run signoff/bw_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
 
+# Unit benches of the DFE lane and the register block
+unit:
+	$(MAKE) -C tb/unit/lane all
+	$(MAKE) -C tb/unit/regs run
+
 # Everything that CI runs
-ci: bench-mutants ci-flow ci-early
+ci: unit bench-mutants ci-flow ci-early
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels, from RTL to GDS

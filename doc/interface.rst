@@ -79,7 +79,8 @@ alone is given below.
   after the reset. A write acknowledged 30 ns or more before the reset is lost
   with the register that it wrote, except a twiddle entry. A write acknowledged
   later than that is performed again after the reset, without a second
-  acknowledge, so it is kept. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
+  acknowledge, so it is kept. A write counts as acknowledged at the first
+  rising edge of cfg_clk that samples ``cfg_ack`` at 1. Every lane outputs ``dfe<n>_valid`` at 0 and ignores its
   strobes until the channel's air symbol has been loaded again. The twiddle
   tables are kept, because they are held in macros that no reset writes.
 * ``cfg_rst_n``: ``cfg_ack`` falls and stays low until both sides of the
