@@ -33,6 +33,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
+  # scan_en at every scan flop's SE pin, none at the clock gate
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 }
 

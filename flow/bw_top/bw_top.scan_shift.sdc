@@ -31,8 +31,10 @@ set_case_analysis 1 [get_ports test_mode]
 set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {
   set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+  # scan_en at every scan flop's SE pin, none at the clock gates
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 } else {
+  # scan_en at its port, with no clock gate behind it
   set_case_analysis 1 [get_ports scan_en]
 }
 
