@@ -130,17 +130,6 @@ dict for {port clock} $reset_ports {
   set_false_path -hold -from [get_ports $port]
 }
 
-# core_rst_n also enters a reset synchronizer on cfg_clk, whose output the
-# register handshake reads directly so that cfg_ack never rises after the
-# reset is asserted. That assertion is asynchronous to cfg_clk, so the path
-# from the port through the synchronizer's output is not timed. Its release
-# is timed from the synchronizer's clock.
-set core_cfg_stage [get_cells u_core_rst_cfg_sync.stage2*]
-if {[llength $core_cfg_stage] != 1} {
-  error "bw_top.func.sdc: [llength $core_cfg_stage] cells match the cfg_clk stage of core_rst_n"
-}
-set_false_path -from [get_ports core_rst_n] -through [get_pins -of_objects $core_cfg_stage -filter "direction == output"]
-
 # ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
