@@ -265,6 +265,7 @@ module bw_tb;
   bit    cfg_busy;
   bit    cfg_abort;
   int    last_access_cycles;
+  real   last_access_ns;
 
   // ==========================================================================
   // Reporting
@@ -379,6 +380,35 @@ module bw_tb;
     forever #(CFG_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
+  // Last edges, for planning crossings into core_clk. The core_clk period is
+  // measured, because its half periods are rounded to the time precision.
+  real core_rise_ns;
+  real core_period_ns;
+  real fh_rise_ns;
+  real cfg_fall_ns;
+
+  always @(posedge core_clk) begin
+    core_period_ns = $realtime - core_rise_ns;
+    core_rise_ns   = $realtime;
+  end
+
+  always @(posedge fh_clk) begin
+    fh_rise_ns = $realtime;
+  end
+
+  always @(negedge cfg_clk) begin
+    cfg_fall_ns = $realtime;
+  end
+
+  // First edge after a time, of a clock with a known edge and period
+  function automatic real edge_after(input real edge_ns, input real period_ns, input real when_ns);
+    return edge_ns + ($floor((when_ns - edge_ns) / period_ns) + 1.0) * period_ns;
+  endfunction
+
+  function automatic real core_rise_after(input real when_ns);
+    return edge_after(core_rise_ns, core_period_ns, when_ns);
+  endfunction
+
   // Keep scan_clk running with test_mode at 0, as it may on a board, so that
   // a clock multiplexer that lets it through disturbs the functional clocks.
   initial begin
@@ -484,6 +514,7 @@ module bw_tb;
       end
     end
     last_access_cycles = cycles;
+    last_access_ns     = started;
     if (acked && cycles >= limit && reset_seen_ns < started) begin
       error($sformatf("access to 0x%03h took %0d cfg_clk cycles, limit %0d", addr, cycles, limit));
     end
@@ -2164,10 +2195,19 @@ module bw_tb;
   localparam int  RELOAD_SLACK   = 24;
   localparam int  RELOAD_SAMPLES = 600;
   localparam real RELOAD_LATE_NS = 100.0;
-  localparam real RELOAD_LAST_NS = 150.0;
-  localparam real PROBE_NS       = 160.14;
 
   localparam int  RELOAD_EXPONENT = 6;
+
+  // A probe header meets the load when the core_clk edge that first follows
+  // the probe's first beat comes PROBE_LOAD_CYCLES cycles before the one that
+  // first follows the write's request edge. The dropped probes of channels 0
+  // to 2 check this latency in every run.
+  localparam int  PROBE_LOAD_CYCLES = 19;
+  localparam real PROBE_LEAD_MIN_NS = 0.05;
+  localparam real PROBE_LEAD_MAX_NS = 0.5;
+  localparam real REQUEST_MARGIN_NS = 0.05;
+  localparam real PORT_QUIET_NS     = 40.0;
+  localparam int  PLAN_EDGES        = 64;
 
   real reload_ns   [4];
   bit  reload_done [4];
@@ -2179,6 +2219,73 @@ module bw_tb;
       build_packet(n, tag_of(index), 16'h100 + n, ref_start[n], ref_count[n], 9, 1, exponent, n,
                    -1, 0, n);
       queue_packet(start_ns + 300.0 * n);
+    end
+  endtask
+
+  // Times equal within 1 ps
+  function automatic bit same_ns(input real a, input real b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
+
+  // Writes AIR<n> again with the same A, with a probe header for A+2 on
+  // channel n that reaches the channel the given number of cycles after the
+  // cycle in which the load takes effect.
+  //
+  // The beats' phase to core_clk drifts by about 0.1 ns a beat, so the first
+  // is taken 0.05 to 0.5 ns before a core_clk edge: every beat then stays
+  // clear of an edge and crosses in the same cycle counted from the first.
+  // The block takes a request at the first cfg_clk edge only once the replay
+  // window of the last write has closed, 35 ns after its cfg_ack rose, hence
+  // the quiet time before the write.
+  task automatic reload_probed(input int n, input real earliest_ns, input int after_load);
+    real write_ns;
+    real request_ns;
+    real request_lead;
+    real target_ns;
+    real beat_ns;
+    bit  found;
+    int  probe;
+    if (earliest_ns < $realtime) begin
+      earliest_ns = $realtime;
+    end
+    if (earliest_ns < ack_rise_ns + PORT_QUIET_NS) begin
+      earliest_ns = ack_rise_ns + PORT_QUIET_NS;
+    end
+    found    = 0;
+    write_ns = edge_after(cfg_fall_ns, CFG_NS, earliest_ns);
+    for (int k = 0; k < PLAN_EDGES && !found; k++) begin
+      request_ns   = write_ns + CFG_NS / 2.0;
+      request_lead = core_rise_after(request_ns) - request_ns;
+      target_ns    = core_rise_after(request_ns) - (PROBE_LOAD_CYCLES - after_load) * core_period_ns;
+      beat_ns      = edge_after(fh_rise_ns, FH_NS, target_ns - PROBE_LEAD_MAX_NS);
+      found        = request_lead >= REQUEST_MARGIN_NS
+                     && request_lead <= core_period_ns - REQUEST_MARGIN_NS
+                     && target_ns - beat_ns >= PROBE_LEAD_MIN_NS && beat_ns - FH_NS > $realtime;
+      if (!found) begin
+        write_ns += CFG_NS;
+      end
+    end
+
+    if (!found) begin
+      error($sformatf("AIR%0d: no cfg_clk edge in %0d from %0.1f ns lets the probe reach the channel %0d cycles after the load",
+                      n, PLAN_EDGES, earliest_ns, after_load));
+      wait_until(earliest_ns);
+      reg_write(channel_reg(n, CH_AIR), tag_to_air(tag_of(2)));
+      return;
+    end
+    build_packet(n, tag_of(4), 'h3E0, 250, 1, 9, 1, 0, -1, -1, 0);
+    probe = msg_total;
+    queue_packet(beat_ns - FH_NS);
+    wait_until(write_ns - 1.0);
+    reg_write(channel_reg(n, CH_AIR), tag_to_air(tag_of(2)));
+
+    if (!same_ns(last_access_ns, write_ns)) begin
+      error($sformatf("AIR%0d: cfg_req rose at %0.3f ns, planned at %0.3f ns", n, last_access_ns, write_ns));
+    end
+    if (sender_msg <= probe || !same_ns(sender_begin_ns[probe], beat_ns - FH_NS / 2.0)
+        || !same_ns(sender_done_ns[probe] - sender_begin_ns[probe], msg_count[probe] * FH_NS)) begin
+      error($sformatf("AIR%0d: probe not sent in the %0d fh_clk cycles from %0.3f ns", n,
+                      msg_count[probe], beat_ns - FH_NS / 2.0));
     end
   endtask
 
@@ -2208,19 +2315,14 @@ module bw_tb;
     set_class(3, CHECK_REF);
     send_scaled_reference(air_done_ns + 4000.0, 1, RELOAD_EXPONENT);
 
-    // Probe for A+2 on channel 3. Its header is timed to reach the channel in
-    // the first cycle after the reload of AIR3, when rule 1 also acts, so
-    // rule 2 must give it the second FREE buffer. The delay holds for this
-    // bench's clock phases and register timing only; one cycle earlier the
-    // header meets the load itself.
-    build_packet(3, tag_of(4), 'h3E0, 250, 1, 9, 1, 0, -1, -1, 0);
-    queue_packet(strobe_ns(3, 2) + PROBE_NS);
-
     // Lanes in strobe order, because one register write takes about 50 ns.
     // Lane 1 is loaded about 12 samples into window 2, so that its sample
     // FIFO is flushed empty at another pointer than on the other lanes.
-    // Lane 3, the last, is loaded 150 ns later still, so that its write no
-    // longer waits on lane 1's and the probe keeps its cycle.
+    //
+    // Each reload carries a probe for A+2. On channels 0 to 2 its header
+    // meets the load and is dropped, which shows that the planned timing
+    // holds. On channel 3 it comes one cycle later, when rule 1 also acts,
+    // so rule 2 must give it the second FREE buffer.
     wait_until(strobe_ns(0, 2) - 2000.0);
     for (int k = 0; k < lanes; k++) begin
       lane = -1;
@@ -2229,9 +2331,8 @@ module bw_tb;
           lane = n;
         end
       end
-      wait_until(strobe_ns(lane, 2) + 20.0 + (lane == 1 ? RELOAD_LATE_NS : 0.0)
-                 + (lane == 3 ? RELOAD_LAST_NS : 0.0));
-      reg_write(channel_reg(lane, CH_AIR), tag_to_air(tag_of(2)));
+      reload_probed(lane, strobe_ns(lane, 2) + 20.0 + (lane == 1 ? RELOAD_LATE_NS : 0.0),
+                    lane == 3 ? 1 : 0);
       reload_ns[lane]   = $realtime;
       reload_done[lane] = 1;
     end
@@ -2262,7 +2363,7 @@ module bw_tb;
       end
       counter_check(n, CH_SYM_ABANDONED, 1, "SYM_ABANDONED");
       counter_check(n, CH_STROBE_MISPLACED, 0, "STROBE_MISPLACED");
-      counter_check(n, CH_SEC_DROP, 0, "SEC_DROP");
+      counter_check(n, CH_SEC_DROP, n == 3 ? 0 : 1, "SEC_DROP");
     end
   endtask
 
