@@ -70,3 +70,7 @@ top_strip,bw_top,global_route,,,,0,,,,"placement I4 rerun from its database befo
 top_strip,bw_top,global_route,-21.1,,-14.2,0,,,,"placement I5 (I4 floorplan placement and tree; global-route steps of commit d4182b9: scan-shift chains of port paths at the ports' input buffers): 1193 bulk hold buffers as I4; 330 endpoints and 651 scan-shift chain buffers (186 at port input buffers); 100 chain buffers round the ingress FIFO macros (I4 466); scan-shift hold -30.1 ps at global route (gray-code synchronizers, estimate); 8 threads"
 top_strip,bw_top,detailed_route,-43.4,-89.7,-15.1,0,238,,,placement I5 (flow of d4182b9): 20000 / 4433 / 3263 / 902 / 477 / 420 / 315 / 245 / 239 / 238 violations in ten passes (2 h 22 min on 12 threads; 25.1 GB); 236 round the ingress FIFO macros; vt ECO 790 cells to SLVT (setup -65.2 to -43.4 ps on the flow's extracted parasitics; 352 pins over the 300 ps slew target); GDS written
 top_strip,bw_top,signoff,-43.4,,-36.2,0,238,,,placement I5: sign-off --only timing (6 jobs) and --only routing;ir;lvs (3 jobs) on the tree of 5b2296e: setup -43.4 ps SS; func hold -15.1 FF; scan-shift hold -36.2 FF; 85 slew pins SS; one register clock pin 65.9 ps TT; routing 238 markers and 48 shorts; lvs 26 shorts; ir 3.048% VDD / 2.233% VSS; flat timing the same misses; scan shift simulation 28 chains 38722 flops
+relayout,bw_channel,global_route,40.3,,10.0,0,,9001,,"sixth pass (RTL and flow of 35cf8a7, empty build folder, 11 threads): tree repair +43.4 ps setup and 2335 hold buffers; repair after global route 95 resized, 124 hold buffers; usage 41.2% (M2 66.5%)"
+relayout,bw_channel,detailed_route,16.8,,3.4,0,200,8957,65249,"sixth pass: 44071 / 17211 / 16109 / 5411 / 3445 / 2493 / 1799 / 1558 / 1145 / 992 / 604 / 385 / 306 / 268 / 249 / 203 / 200 violations in seventeen passes (2 h 27 min on 11 threads; 23.6 GB), all at x 75 to 106 um, y 21 to 34 um; vt ECO 36 cells to SLVT (-9.5 to +16.8 ps); 230 pins over the 300 ps slew target"
+relayout,bw_channel,signoff,16.8,,3.4,0,200,8957,65249,"sixth pass, whole signoff run --record (tree of 5163429, 43 min): SIGNOFF FAIL; slack met in both modes (gated registers timed in scan shift); failed routing (200 markers), drc (6 markers), lvs (31 shorts), rtl (56 merged registers; passes alone with them listed under [[retimed]]); electrical open (114 slew pins SS, worst 0.383 ns); ir 0.270% VDD"
+relayout,bw_top,global_route,-18.2,,-5.6,0,,135703,,"top against the sixth pass's views (flow of 5163429, 12 threads): 2414 bulk hold buffers; 412 scan-shift endpoints chained with 854 buffers; scan-shift hold -322.7 ps (estimate), lane 3 reset pipeline clocked through a clone of its test clock multiplexer made by repair after the tree"

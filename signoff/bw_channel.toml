@@ -34,6 +34,42 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis merged
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["adm_accept", "count_prb_written", "engine_bank_we[1]",
+             "engine_bank_we[2]", "engine_bank_we[3]", "output_bank_addr[0]",
+             "output_bank_addr[10]", "output_bank_addr[11]",
+             "output_bank_addr[12]", "output_bank_addr[13]",
+             "output_bank_addr[14]", "output_bank_addr[15]",
+             "output_bank_addr[16]", "output_bank_addr[17]",
+             "output_bank_addr[18]", "output_bank_addr[19]",
+             "output_bank_addr[1]", "output_bank_addr[20]",
+             "output_bank_addr[21]", "output_bank_addr[22]",
+             "output_bank_addr[23]", "output_bank_addr[2]",
+             "output_bank_addr[3]", "output_bank_addr[4]",
+             "output_bank_addr[5]", "output_bank_addr[6]",
+             "output_bank_addr[7]", "output_bank_addr[8]",
+             "output_bank_addr[9]", "prb_buf[0]", "prb_buf[1]", "prb_valid",
+             "u_buffer_ctrl.load_frame_part[3]",
+             "u_buffer_ctrl.load_slot_part[0]",
+             "u_fft_engine.entry_odd_history[1]",
+             "u_fft_engine.entry_odd_history[3]",
+             "u_fft_engine.fold_odd_history[14]",
+             "u_fft_engine.fold_odd_history[2]",
+             "u_fft_engine.read_history[10]", "u_fill_port.bank0[0]",
+             "u_fill_port.bank3[0]", "u_fill_port.defer_stage[0]",
+             "u_fill_port.defer_stage[1]", "u_fill_port.edge_next[19]",
+             "u_fill_port.edge_next[30]", "u_fill_port.edge_next[31]",
+             "u_fill_port.edge_next[37]", "u_fill_port.edge_next[48]",
+             "u_fill_port.edge_next[49]", "u_fill_port.edge_pipe[37]",
+             "u_fill_port.edge_pipe[48]", "u_fill_port.edge_pipe[49]",
+             "u_fill_port.have0", "u_fill_port.whole_write",
+             "u_output.prod_hl[0][15]", "u_sample_fifo.read_ptr[4]"]
+reason = "the sixth pass's synthesis merged each of these registers with one of equal value (the output's bank address copies, the engine's write enables, the fill port's PRB flags and edge stages), so none has a partner of its own in the netlist; the testbench passes on the final netlist (gatesim)"
+
+# ----------------------------------------------------------------------------
 # Port budgets, from the top's budgets and clock windows
 # ----------------------------------------------------------------------------
 
