@@ -74,3 +74,22 @@ Top synthesis and floorplan            4        6 min
 Top placement                          4        34 min
 Top clock tree with the trunk script   4        17 min 30 s
 =====================================  =======  ====================
+
+Third full pass
+---------------
+
+Run ``relayout`` built the partition from synthesis to its views on 11
+threads, on a machine of the same kind with faster cores, and the top
+through its global-route steps on 12. Times are ORFS's own.
+
+=====================================  ====================  ==============
+Stage                                  bw_channel (11)       bw_top (12)
+=====================================  ====================  ==============
+Synthesis (``1_2_yosys``)              1 min 43 s            47 s
+Global placement (``3_3``)             4 min 52 s            4 min 45 s
+Clock tree with repair (``4_1_cts``)   3 min 49 s            6 min 38 s
+Global route with repair               8 min 22 s
+Detailed route                         2 h 27 min (17        stopped after
+                                       passes)               17 min
+Whole ``make channel-abstract``        about 3 h
+=====================================  ====================  ==============

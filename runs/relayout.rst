@@ -138,14 +138,45 @@ stage saw scan_clk at 471.7 ps and the second at 1,226.5 ps::
 
 The eight-buffer chain on the path could not cover it. I5's clocks miss
 (65.9 ps of slew at ``u_smp_rst_pipe3.stage1``) fits the same cause, but
-I5's database is gone and this was not confirmed. The flow now holds the
-seven test clock multiplexers dont_touch through timing repair after the
-tree and after the global route (commit 5685474). That flow has not been
-run: the top database of this run was built before it.
+I5's database is gone and this was not confirmed.
 
-TOP_DRT
+Two mends were tried on the tree stage alone, each rerun from
+``3_place.odb``, and neither removed the copy:
+
+* the seven test clock multiplexers held dont_touch around timing repair
+  (commit 5685474): repair made the same moves as before (8 gates cloned);
+* ``SKIP_GATE_CLONING = 1``: repair cloned no gate (``-skip_gate_cloning``
+  in the log), and ``clone_1_u_smp_clk_mux3.u_mux`` still stood in
+  ``4_1_cts.odb``.
+
+So the copy is made elsewhere in the tree stage (the trunk script, the
+tree builder or the later repairs), and was not found. It is not in
+``3_place.odb``. Both trials were taken out of the flow again, and the
+databases of the first attempt were put back in the build folder.
+
+Detailed routing stopped in its first pass, 17 minutes in (24.2 GB
+peak), at 90% with 16,792 violations::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net scan_clk in worker of routeBox ( 434910 315210 ) ( 438900 319140 ).
+
+The scan_clk port is one M7 track wide at the north edge, 0.640 um right
+of the die's middle (``flow/bw_top/pins.tcl``), at x 438.780 to 438.812 um.
+On this die (876.3 um wide) that column lies over the grid's VSS strap on
+M5 (x 438.720 to 438.840 um, up to y 318.083 um), with a VDD strap on M5
+0.07 um beside it and the M6 and M8 straps below, and the router found no
+way down from the pin to its input buffer (``input352`` at y 312.4 um).
+The die width follows the cell area, so the pin's column moves against
+the strap pitch from one synthesis to the next. That is the likeliest
+cause; the pin was not moved and the route was not tried again.
+
 
 What was not run
 ----------------
 
-WHAT_NOT
+* No rerouting ECO on the partition's marker window.
+* No top detailed route, ECO stage, GDS or sign-off from this RTL; the
+  scan_clk pin was not moved and the multiplexer's copy was not traced to
+  its step.
+* Flat timing, clock skew and the top's scan shift simulation, which need
+  a routed top.
+* A second partition run to see whether ``make`` repeats it exactly.

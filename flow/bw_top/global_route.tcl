@@ -65,15 +65,11 @@ if {![info exists ::env(BW_GRT_REPAIR)] || $::env(BW_GRT_REPAIR)} {
   # With BW_HOLD_BULK = 1, hold is mended by delay chains sized in bulk
   # (hold_bulk.tcl, run by hold_route.tcl) after the setup repair
   set bulk [expr {[info exists ::env(BW_HOLD_BULK)] && $::env(BW_HOLD_BULK)}]
-  # The test clock multiplexers are not cloned (flow/common/post_cts.tcl)
-  set clock_muxes [get_cells {u_*_clk_mux*.u_mux}]
-  set_dont_touch $clock_muxes
   if {$bulk} {
     repair_timing_helper -setup
   } else {
     repair_timing_helper
   }
-  unset_dont_touch $clock_muxes
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$incremental_args \

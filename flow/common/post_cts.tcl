@@ -28,24 +28,11 @@ if {[info exists ::env(BW_CTS_PORT_BUFFERS)] && $::env(BW_CTS_PORT_BUFFERS)} {
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design_helper
-
-# The test clock multiplexers stay whole through timing repair. On the top
-# of run relayout repair cloned smp_clk3's multiplexer, and the clone's
-# scan_clk input bypassed the scan leg padded later at the original, so the
-# lane reset pipeline's first stage saw scan_clk 755 ps before its second
-# (scan-shift hold -280 ps at placement).
-set clock_muxes [get_cells -quiet {u_*_clk_mux*.u_mux}]
-if {[llength $clock_muxes]} {
-  set_dont_touch $clock_muxes
-}
 if {[info exists ::env(BW_SETUP_ONLY)] && $::env(BW_SETUP_ONLY)} {
   # Hold is left to sign-off's report and the ECO stage (run top_cts)
   repair_timing_helper -setup
 } else {
   repair_timing_helper
-}
-if {[llength $clock_muxes]} {
-  unset_dont_touch $clock_muxes
 }
 detailed_placement
 check_placement -verbose
