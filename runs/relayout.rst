@@ -149,9 +149,17 @@ Two mends were tried on the tree stage alone, each rerun from
   in the log), and ``clone_1_u_smp_clk_mux3.u_mux`` still stood in
   ``4_1_cts.odb``.
 
-So the copy is made elsewhere in the tree stage (the trunk script, the
-tree builder or the later repairs), and was not found. It is not in
-``3_place.odb``. Both trials were taken out of the flow again, and the
+So the copy is made elsewhere in the tree stage. It is not in
+``3_place.odb``, and it stands before the tree is built: the builder's
+log gives smp_clock3 one register sink, against four on each other lane
+(the two flops of the lane's reset synchronizer and the two of its
+pipeline)::
+
+   [INFO CTS-0011]  Clock net "smp_clock2_regs" for registers has 4 sinks.
+   [INFO CTS-0011]  Clock net "smp_clock3_regs" for registers has 1 sinks.
+
+The steps ahead of the builder (the trunk script, with its
+``repair_clock_inverters``) were not examined further. Both trials were taken out of the flow again, and the
 databases of the first attempt were put back in the build folder.
 
 Detailed routing stopped in its first pass, 17 minutes in (24.2 GB
