@@ -158,8 +158,12 @@ pipeline)::
    [INFO CTS-0011]  Clock net "smp_clock2_regs" for registers has 4 sinks.
    [INFO CTS-0011]  Clock net "smp_clock3_regs" for registers has 1 sinks.
 
-The steps ahead of the builder (the trunk script, with its
-``repair_clock_inverters``) were not examined further. Both trials were taken out of the flow again, and the
+A scratch session on ``3_place.odb`` (the tree stage's own steps, one at
+a time) showed no copy after the trunk script and after
+``repair_clock_inverters``, and the copy right after
+``clock_tree_synthesis``. The tree builder makes it, and puts three of
+lane 3's four reset flops on it. The scan legs are padded after the tree,
+at the original multiplexers only. No mend was made. Both trials were taken out of the flow again, and the
 databases of the first attempt were put back in the build folder.
 
 Detailed routing stopped in its first pass, 17 minutes in (24.2 GB
