@@ -73,4 +73,4 @@ top_strip,bw_top,signoff,-43.4,,-36.2,0,238,,,placement I5: sign-off --only timi
 relayout,bw_channel,global_route,40.3,,10.0,0,,9001,,"sixth pass (RTL and flow of 35cf8a7, empty build folder, 11 threads): tree repair +43.4 ps setup and 2335 hold buffers; repair after global route 95 resized, 124 hold buffers; usage 41.2% (M2 66.5%)"
 relayout,bw_channel,detailed_route,16.8,,3.4,0,200,8957,65249,"sixth pass: 44071 / 17211 / 16109 / 5411 / 3445 / 2493 / 1799 / 1558 / 1145 / 992 / 604 / 385 / 306 / 268 / 249 / 203 / 200 violations in seventeen passes (2 h 27 min on 11 threads; 23.6 GB), all at x 75 to 106 um, y 21 to 34 um; vt ECO 36 cells to SLVT (-9.5 to +16.8 ps); 230 pins over the 300 ps slew target"
 relayout,bw_channel,signoff,16.8,,3.4,0,200,8957,65249,"sixth pass, whole signoff run --record (tree of 5163429, 43 min): SIGNOFF FAIL; slack met in both modes (gated registers timed in scan shift); failed routing (200 markers), drc (6 markers), lvs (31 shorts), rtl (56 merged registers; passes alone with them listed under [[retimed]]); electrical open (114 slew pins SS, worst 0.383 ns); ir 0.270% VDD"
-relayout,bw_top,global_route,-18.2,,-5.6,0,,135703,,"top against the sixth pass's views (flow of 5163429, 12 threads): 2414 bulk hold buffers; 412 scan-shift endpoints chained with 854 buffers; scan-shift hold -322.7 ps (estimate), lane 3 reset pipeline clocked through a clone of its test clock multiplexer made by repair after the tree"
+relayout,bw_top,global_route,-18.2,,-5.6,0,,135703,,"top against the sixth pass's views (flow of 5163429, 12 threads): 2414 bulk hold buffers; 412 scan-shift endpoints chained with 854 buffers; scan-shift hold -322.7 ps (estimate), lane 3 reset pipeline clocked through a copy of its test clock multiplexer that the tree builder made (the scan legs pad only the original); detailed route stopped in its first pass with DRT-0255 on the scan_clk port over an M5 strap"
