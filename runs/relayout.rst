@@ -127,8 +127,8 @@ The scan-shift miss was traced on the global-route database with a
 placement estimate (-280.1 ps): lane 3's reset pipeline, from
 ``u_smp_rst_pipe3.stage1`` into ``u_smp_rst_pipe3.rst_n_out``. The first
 stage's clock came through ``clone_1_u_smp_clk_mux3.u_mux``, a copy of the
-lane's test clock multiplexer that timing repair after the tree had made
-(it is in ``4_1_cts.odb``). The copy's scan_clk input stood before the
+lane's test clock multiplexer that the tree stage had made (it is in
+``4_1_cts.odb``; its maker is traced below). The copy's scan_clk input stood before the
 scan leg that the flow pads at the original multiplexer, so the first
 stage saw scan_clk at 471.7 ps and the second at 1,226.5 ps::
 
