@@ -60,15 +60,51 @@ proc shift_mean {pins} {
   return [expr {$sum / $count * 1e12}]
 }
 
-# A chain of buffers ahead of a pin, placed at the pin
-proc add_leg_buffers {pin count} {
+# The tree builder copies a test clock multiplexer where its sinks lie apart
+# (clone_1_u_smp_clk_mux3.u_mux carried three of lane 3's four reset flops,
+# run relayout), and the copy took scan_clk ahead of the scan leg, so those
+# flops saw scan_clk 322.7 ps early in shift mode. A copy is a cell of the
+# same master whose A1 input is on the multiplexer's functional clock net.
+# Each copy's B1 is put on the multiplexer's own scan input net, and the leg
+# buffers then drive both, so the copy's sinks see scan_clk as late as the
+# multiplexer's.
+proc mux_copies {mux} {
   set block [ord::get_db_block]
-  set iterm [$block findITerm $pin]
+  set orig [$block findInst $mux.u_mux]
+  if {$orig eq "NULL"} {
+    error "scan_legs: no multiplexer $mux.u_mux"
+  }
+  set a1 [[$orig findITerm A1] getNet]
+  set b1 [[$orig findITerm B1] getNet]
+  set copies {}
+  foreach iterm [$a1 getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $orig || [[$iterm getMTerm] getName] ne "A1"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [[$orig getMaster] getName]} {
+      continue
+    }
+    set pin [$inst findITerm B1]
+    if {[$pin getNet] ne $b1} {
+      $pin disconnect
+      $pin connect $b1
+    }
+    lappend copies [$inst getName]
+  }
+  return $copies
+}
+
+# A chain of buffers ahead of a multiplexer's scan input and its copies',
+# placed at the multiplexer's pin
+proc add_leg_buffers {pins count} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [lindex $pins 0]]
   lassign [$iterm getAvgXY] ok x y
   set dbu [$block getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
     set index [incr ::scan_leg_count]
-    insert_buffer -buffer_cell $::scan_leg_cell -load_pins [list $pin] \
+    insert_buffer -buffer_cell $::scan_leg_cell -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name scan_leg_$index -net_name scan_leg_net_$index
   }
@@ -76,7 +112,14 @@ proc add_leg_buffers {pin count} {
 
 set ::scan_leg_count 0
 set domains [dict create]
+set leg_pins [dict create]
 foreach {mux clock} $scan_legs {
+  set pins [list $mux.u_mux/B1]
+  foreach copy [mux_copies $mux] {
+    puts "scan_legs: $copy is a copy of $mux.u_mux, and shares its scan leg"
+    lappend pins $copy/B1
+  }
+  dict set leg_pins $clock $pins
   dict set domains $clock [list $mux [domain_pins $clock]]
 }
 
@@ -95,7 +138,7 @@ dict for {clock mean} $means {
 
 dict for {clock entry} $domains {
   lassign $entry mux pins
-  set pin    $mux.u_mux/B1
+  set pin    [dict get $leg_pins $clock]
   set before [dict get $means $clock]
   set need   [expr {$target - $before}]
   if {$need < 10.0} {

@@ -77,6 +77,32 @@ proc scan_legs_route::means {domains} {
   return $means
 }
 
+# A multiplexer's scan input and those of its copies from the tree builder
+# (a cell of the same master on the same functional clock net, which the
+# tree stage put on the multiplexer's scan leg, flow/bw_top/scan_legs.tcl)
+proc scan_legs_route::leg_pins {mux} {
+  set block [ord::get_db_block]
+  set orig [$block findInst $mux.u_mux]
+  if {$orig eq "NULL"} {
+    error "scan_legs_route: no multiplexer $mux.u_mux"
+  }
+  set b1 [[$orig findITerm B1] getNet]
+  set pins [list $mux.u_mux/B1]
+  foreach iterm [[[$orig findITerm A1] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $orig || [[$iterm getMTerm] getName] ne "A1" ||
+        [[$inst getMaster] getName] ne [[$orig getMaster] getName]} {
+      continue
+    }
+    if {[[$inst findITerm B1] getNet] ne $b1} {
+      puts "scan_legs_route: warning: [$inst getName], a copy of $mux.u_mux, is not on its scan input net and gets no pad"
+      continue
+    }
+    lappend pins [$inst getName]/B1
+  }
+  return $pins
+}
+
 # Pads the legs; returns the number of buffers added
 proc scan_legs_route::trim {cell step} {
   variable legs
@@ -106,15 +132,12 @@ proc scan_legs_route::trim {cell step} {
     if {$n <= 0} {
       continue
     }
-    set pin [lindex $entry 0].u_mux/B1
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "scan_legs_route: no pin $pin"
-    }
+    set pins [leg_pins [lindex $entry 0]]
+    set iterm [$block findITerm [lindex $pins 0]]
     lassign [$iterm getAvgXY] ok x y
     for {set i 0} {$i < $n} {incr i} {
       set index [incr count]
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      insert_buffer -buffer_cell $cell -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name scan_leg_route_$index -net_name scan_leg_route_net_$index
       incr added
