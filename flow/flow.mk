@@ -58,6 +58,7 @@ TOP_GRT_ITERATIONS          ?= 25
 TOP_GRT_ALLOW_CONGESTION    ?= 1
 TOP_ROUTE_END_ITERATION     ?= 9
 BW_RUN_ECO                  ?= 0
+BW_RUN_WINDOW               ?= 0
 
 channel-route: channel-cts
 	$(CHANNEL_ORFS) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) route
@@ -76,6 +77,13 @@ ifeq ($(BW_RUN_ECO),1)
 	$(CHANNEL_ORFS) BW_ECO_RIPUP_DRC=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
 	@echo "channel-eco: rerouting ECO left out (BW_RUN_ECO = $(BW_RUN_ECO))"
+endif
+# BW_RUN_WINDOW = 1 routes again the nets in the detailed route's marker
+# windows (flow/common/drc_window.tcl); its one trial did not converge
+ifeq ($(BW_RUN_WINDOW),1)
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/drc_window.tcl RUN_LOG_NAME_STEM=5_6_drc_window
+else
+	@echo "channel-eco: marker-window reroute left out (BW_RUN_WINDOW = $(BW_RUN_WINDOW))"
 endif
 
 channel-final: channel-eco
