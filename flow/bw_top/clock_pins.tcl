@@ -4,14 +4,17 @@
 # ============================================================================
 
 # The clock ports stand one M7 track wide at the north edge (pins.tcl),
-# placed before the grid exists. On the 876.3 um die of run relayout the
-# scan_clk port's column (x 438.780 to 438.812 um) lay over an M5 VSS strap
-# (x 438.720 to 438.840 um), and the detailed route stopped in its first pass
-# with DRT-0255: it found no way from the port down to the logic. Sourced
-# after the grid is built (POST_PDN_TCL): each clock port whose column comes
-# within BW_CLOCK_PIN_CLEARANCE (1 um) of an M5 or M7 strap that reaches the
-# top rows, or of another port's pin, is moved along the edge to the nearest
-# M7 track that is clear, and the move is printed.
+# placed from the die's middle before the grid exists. On the 876.3 um die
+# of run relayout the detailed route stopped in its first pass with DRT-0255
+# on scan_clk, whose column lay over an M5 VSS strap; with both ports moved
+# clear of the straps by whole track pitches, it stopped the same way on
+# core_clk. Both columns were 4 nm off the M7 track grid (origin 16 nm,
+# pitch 64 nm), and the kit's M7 rule LEF58_RIGHTWAYONGRIDONLY lets an
+# upright M7 wire stand only on a track, so no wire could reach either port.
+# Sourced after the grid is built (POST_PDN_TCL): each clock port is centred
+# on the nearest M7 track whose column keeps BW_CLOCK_PIN_CLEARANCE (1 um)
+# from the M5 and M7 straps that reach the top rows and from other ports'
+# pins, and each move is printed.
 
 set clearance [expr {[info exists ::env(BW_CLOCK_PIN_CLEARANCE)] ? $::env(BW_CLOCK_PIN_CLEARANCE) : 1.0}]
 
@@ -70,8 +73,20 @@ proc column_clear {lo hi taken margin} {
   return 1
 }
 
-set m7 [[ord::get_db_tech] findLayer M7]
-set pitch [$m7 getPitchX]
+# The M7 track grid, on which the ports are centred
+set grid "NULL"
+foreach tg [$block getTrackGrids] {
+  if {[[$tg getTechLayer] getName] eq "M7"} {
+    set grid $tg
+  }
+}
+if {$grid eq "NULL"} {
+  error "clock_pins: no M7 track grid"
+}
+lassign [$grid getGridPatternX 0] origin count pitch
+if {$pitch <= 0} {
+  error "clock_pins: the M7 track grid has no x pattern"
+}
 set margin [expr {round($clearance * $dbu)}]
 
 foreach name {core_clk scan_clk} {
@@ -87,7 +102,9 @@ foreach name {core_clk scan_clk} {
   set lo [$box xMin]
   set hi [$box xMax]
   set width [expr {$hi - $lo}]
+  set half [expr {$width / 2}]
   set height [expr {[$box yMax] - [$box yMin]}]
+  set centre [expr {($lo + $hi) / 2}]
   set others $taken
   foreach other {core_clk scan_clk} {
     if {$other ne $name} {
@@ -95,16 +112,14 @@ foreach name {core_clk scan_clk} {
       lappend others [list [$obox xMin] [$obox xMax]]
     }
   }
-  if {[column_clear $lo $hi $others $margin]} {
-    puts [format "clock_pins: %s at x %.3f um is clear of the straps and pins" $name [expr {($lo + $hi) / 2.0 / $dbu}]]
-    continue
-  }
+  # The nearest track, then the nearest clear one
+  set track [expr {round(double($centre - $origin) / $pitch)}]
   set found ""
-  for {set step 1} {$step < 200} {incr step} {
+  for {set step 0} {$step < 200} {incr step} {
     foreach sign {1 -1} {
-      set shift [expr {$sign * $step * $pitch}]
-      if {[column_clear [expr {$lo + $shift}] [expr {$hi + $shift}] $others $margin]} {
-        set found $shift
+      set x [expr {$origin + ($track + $sign * $step) * $pitch}]
+      if {[column_clear [expr {$x - $half}] [expr {$x + $half}] $others $margin]} {
+        set found $x
         break
       }
     }
@@ -113,16 +128,23 @@ foreach name {core_clk scan_clk} {
     }
   }
   if {$found eq ""} {
-    error "clock_pins: no clear M7 column within 200 tracks of $name"
+    error "clock_pins: no clear M7 track within 200 tracks of $name"
   }
-  set x [expr {($lo + $hi) / 2.0 + $found}]
+  if {$found == $centre} {
+    puts [format "clock_pins: %s at x %.3f um is on its track and clear of the straps and pins" $name [expr {$centre / double($dbu)}]]
+    continue
+  }
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   place_pin -pin_name $name -layer M7 \
-    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -location [list [expr {double($found) / $dbu}] [expr {$y / $dbu}]] \
     -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
   set moved [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  puts [format "clock_pins: %s moved from x %.3f to %.3f um, clear of the straps and pins by %.1f um" \
-    $name [expr {($lo + $hi) / 2.0 / $dbu}] [expr {([$moved xMin] + [$moved xMax]) / 2.0 / $dbu}] $clearance]
+  set placed [expr {([$moved xMin] + [$moved xMax]) / 2}]
+  puts [format "clock_pins: %s moved from x %.3f to %.3f um, on an M7 track, clear of the straps and pins by %.1f um" \
+    $name [expr {$centre / double($dbu)}] [expr {$placed / double($dbu)}] $clearance]
+  if {$placed != $found} {
+    error "clock_pins: $name was placed at $placed, not on the track at $found"
+  }
   if {![column_clear [$moved xMin] [$moved xMax] $others $margin]} {
     error "clock_pins: $name still lies within $clearance um of a strap after the move"
   }
