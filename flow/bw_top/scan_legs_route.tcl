@@ -79,7 +79,10 @@ proc scan_legs_route::means {domains} {
 
 # A multiplexer's scan input and those of its copies from the tree builder
 # (a cell of the same master on the same functional clock net, which the
-# tree stage put on the multiplexer's scan leg, flow/bw_top/scan_legs.tcl)
+# tree stage put on the multiplexer's scan leg, flow/bw_top/scan_legs.tcl).
+# Repair after the global route can leave a copy's scan input on a net of
+# its own: in run relayout2 the copy of smp_clk3's multiplexer shared the
+# leg at the tree stage and no longer at the global route.
 proc scan_legs_route::leg_pins {mux} {
   set block [ord::get_db_block]
   set orig [$block findInst $mux.u_mux]
@@ -95,8 +98,7 @@ proc scan_legs_route::leg_pins {mux} {
       continue
     }
     if {[[$inst findITerm B1] getNet] ne $b1} {
-      puts "scan_legs_route: warning: [$inst getName], a copy of $mux.u_mux, is not on its scan input net and gets no pad"
-      continue
+      puts "scan_legs_route: [$inst getName], a copy of $mux.u_mux, is on a scan input net of its own and is padded apart"
     }
     lappend pins [$inst getName]/B1
   }
@@ -132,15 +134,22 @@ proc scan_legs_route::trim {cell step} {
     if {$n <= 0} {
       continue
     }
-    set pins [leg_pins [lindex $entry 0]]
-    set iterm [$block findITerm [lindex $pins 0]]
-    lassign [$iterm getAvgXY] ok x y
-    for {set i 0} {$i < $n} {incr i} {
-      set index [incr count]
-      insert_buffer -buffer_cell $cell -load_pins $pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name scan_leg_route_$index -net_name scan_leg_route_net_$index
-      incr added
+    # The pins on one net are padded together, those on another apart,
+    # each by the same count
+    set groups [dict create]
+    foreach pin [leg_pins [lindex $entry 0]] {
+      dict lappend groups [[[$block findITerm $pin] getNet] getName] $pin
+    }
+    dict for {net pins} $groups {
+      set iterm [$block findITerm [lindex $pins 0]]
+      lassign [$iterm getAvgXY] ok x y
+      for {set i 0} {$i < $n} {incr i} {
+        set index [incr count]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name scan_leg_route_$index -net_name scan_leg_route_net_$index
+        incr added
+      }
     }
   }
   return $added
