@@ -189,9 +189,23 @@ for {set round 1} {$round <= 4} {incr round} {
 vt_eco::report after
 set left [vt_eco::slew_violators]
 puts "vt_eco: [dict size $vt_eco::swapped] cells swapped to SLVT, [llength $left] pins still over $slew_target ps"
+# A pin over the target can be a port of the level (an output's load), and
+# a net can be driven by a port
 foreach pin [lrange $left 0 19] {
-  set net [get_nets -of_objects [get_pins $pin]]
-  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set object [get_pins -quiet $pin]
+  if {![llength $object]} {
+    if {[llength [get_ports -quiet $pin]]} {
+      puts "vt_eco: left $pin, a port of the level"
+      continue
+    }
+    error "vt_eco: no pin or port $pin"
+  }
+  set net [get_nets -of_objects $object]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    puts "vt_eco: left $pin, driven by a port"
+    continue
+  }
   puts "vt_eco: left $pin, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
 }
 
