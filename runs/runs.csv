@@ -74,3 +74,7 @@ relayout,bw_channel,global_route,40.3,,10.0,0,,9001,,"sixth pass (RTL and flow o
 relayout,bw_channel,detailed_route,16.8,,3.4,0,200,8957,65249,"sixth pass: 44071 / 17211 / 16109 / 5411 / 3445 / 2493 / 1799 / 1558 / 1145 / 992 / 604 / 385 / 306 / 268 / 249 / 203 / 200 violations in seventeen passes (2 h 27 min on 11 threads; 23.6 GB), all at x 75 to 106 um, y 21 to 34 um; vt ECO 36 cells to SLVT (-9.5 to +16.8 ps); 230 pins over the 300 ps slew target"
 relayout,bw_channel,signoff,16.8,,3.4,0,200,8957,65249,"sixth pass, whole signoff run --record (tree of 5163429, 43 min): SIGNOFF FAIL; slack met in both modes (gated registers timed in scan shift); failed routing (200 markers), drc (6 markers), lvs (31 shorts), rtl (56 merged registers; passes alone with them listed under [[retimed]]); electrical open (114 slew pins SS, worst 0.383 ns); ir 0.270% VDD"
 relayout,bw_top,global_route,-18.2,,-5.6,0,,135703,,"top against the sixth pass's views (flow of 5163429, 12 threads): 2414 bulk hold buffers; 412 scan-shift endpoints chained with 854 buffers; scan-shift hold -322.7 ps (estimate), lane 3 reset pipeline clocked through a copy of its test clock multiplexer that the tree builder made (the scan legs pad only the original); detailed route stopped in its first pass with DRT-0255 on the scan_clk port over an M5 strap"
+relayout2,bw_channel,detailed_route,,,,,,,,"marker-window reroute trial (drc_window.tcl, 4 threads) on a copy of the sixth pass: 3745 nets lost their wires; 22960 violations after pass 0 (about 15 min, 20 GB), 19216 halfway through pass 1; stopped; not in the database"
+relayout2,bw_channel,signoff,16.8,,3.4,0,200,8957,65249,"sixth pass, whole signoff run --record repeated (tree of 00978e8, 48 min): SIGNOFF OPEN; rtl passes with the 56 merged registers listed; open routing (200 markers), drc (6), lvs (31 shorts), electrical (114 slew pins SS; scan_en port unbuffered)"
+relayout2,bw_top,global_route,-50.6,-540.5,-7.8,0,,,,"third top run against the sixth pass's views (clock ports on M7 tracks, flow of 017c5fe, 11 threads): 2757 bulk hold buffers; 250 scan-shift endpoints chained with 485 buffers; scan-shift hold -11.1 ps after the chains (estimates); second run stopped in its detailed route with DRT-0255 on core_clk, 4 nm off its M7 track"
+relayout2,bw_top,detailed_route,-7.2,-43.9,-7.0,0,8,,,"23937 / 3771 / 2499 / 230 / 81 / 34 / 20 / 12 / 8 / 8 violations in ten passes (48 min on 11 threads, 25.1 GB); 8 markers at the partitions' north-edge write-data pins on M3; vt ECO 740 cells to SLVT (flow extraction -63.0 to -7.2 ps setup)"
