@@ -93,3 +93,26 @@ Detailed route                         2 h 27 min (17        stopped after
                                        passes)               17 min
 Whole ``make channel-abstract``        about 3 h
 =====================================  ====================  ==============
+
+Fourth pass of the top
+----------------------
+
+Run ``relayout2`` built the top again from its grid stage to GDS on 11
+threads, on the same machine. Times are ORFS's own where it gives them,
+and otherwise the logs' time stamps.
+
+=======================================  ====================
+Stage (bw_top, 11 threads)               Time
+=======================================  ====================
+Grid (``2_4``)                           18 s
+Global placement (``3_3``)               3 min 57 s
+Clock tree with repair (``4_1_cts``)     6 min 3 s
+Global route and its three steps         about 19 min
+Detailed route, ten passes               48 min 13 s (25.1 GB)
+ECO stage, finish and GDS                about 12 min
+=======================================  ====================
+
+The whole ``signoff run`` of the top took 57 minutes on 8 jobs (31.4 GB in use on the machine at its peak); a first
+try on 10 jobs, beside the flat timing scripts and a CI trial, was ended
+by the kernel's out-of-memory killer after 40 minutes (the sign-off
+process had 24.8 GB resident).

@@ -106,3 +106,158 @@ route's trim (``flow/bw_top/scan_legs_route.tcl``) padded the multiplexer
 alone by one buffer and warned for the copy. Commit b4b0f19 pads such a
 copy apart by the same count; that commit came after this run's global
 route, which was not run again.
+
+Top: placement to the detailed route
+------------------------------------
+
+The third run (flow of commit 017c5fe, 11 threads) placed and built the
+tree as before. At the global route, with no overflow (usage 10.3%, M5
+14.7%), the steps left (estimates)::
+
+   global_route: before repair        worst slack max -78.63, min -45.14
+   hold_route: 2146 hold buffers in bulk, after round 2 2757
+   hold_route: after round 2          worst slack max -50.63, min -7.76, tns max -540.51
+   shift_hold: 250 endpoints chained with 485 buffers (142 at port input buffers)
+   shift_hold: after, scan shift mode worst slack min -11.12
+
+A probe on the global-route database (``estimate_parasitics
+-global_routing`` after a new global route, one thread) put the setup
+misses on ``u_regs.access_addr`` into ``u_regs.mc_section`` (-38.1 ps),
+with the capture registers clocked 76 ps before the launch register; the
+placement estimate read -4.8 ps. The second run's global route, from a
+placement with the ports 4 nm off their tracks, had read -52.7 ps of
+setup with -8.7 ns in all; the two placements differ only by that move.
+
+The detailed route (ten passes, 48 min, 25.1 GB) converged::
+
+   23937 3771 2499 230 81 34 20 12 8 8
+
+Its 8 markers are metal spacing and end-of-line spacing on M3, one of
+each on four write-data nets of the buffer macros (``ch0_buf0_0_wd[31]``,
+``ch3_buf0_0_wd[119]``, ``ch3_buf1_1_wd[126]``, ``ch3_buf2_0_wd[94]``)
+where they meet the partitions' north-edge pins at y 171.43 um
+(``runs/bw_top_6_final.png``). No ECO rerouted them.
+
+The ECO stage stopped twice in its closing list of pins over the slew
+target, on the top's scan_out ports (STA-2204, then STA-0100), before it
+wrote its swaps; commit 6b22279 names a port as such, and the stage was
+run again from the routed database::
+
+   vt_eco: setup round 1, 118 paths under 10.0 ps, 495 cells swapped
+   vt_eco: slew round 1, 327 pins over 300.0 ps, 261 drivers swapped
+   vt_eco: hold round 1, 27 paths under 0.0 ps, 16 swaps undone
+   vt_eco: after  worst slack max -7.20, min -7.03, tns max -43.90
+   vt_eco: 740 cells swapped to SLVT, 210 pins still over 300.0 ps
+
+``report_targets.tcl`` on the top's ``6_final``::
+
+   channel u_channel0 to u_channel1   6.01 um                  0 to 8 um              pass
+   SLVT cells, count                  10.11 % (4671)           at most 32 %           pass
+   hold buffers, all                  291.45 um2, 4.78 % (3998) at most 10 %           pass
+
+``scan_shift_sim.py`` on the top's final netlist with the partition's::
+
+   scan_shift_sim: PASS 28 chains, 38795 flops
+
+Top sign-off
+------------
+
+A first whole run (10 jobs), started beside the flat timing scripts and a
+CI trial, was ended by the kernel's out-of-memory killer 40 minutes in
+(the sign-off process had 24.8 GB resident). The whole ``signoff run
+signoff/bw_top.toml -j 8 --record`` then ran alone (tree of commit
+8854436, 57 minutes, 31.4 GB in use on the machine at its peak)::
+
+   PASS  electrical   13 of 13 items passed, 386 s
+   OPEN  slack        41 of 45 items passed, 386 s
+   PASS  clocks       13 of 13 items passed, 591 s
+   PASS  lvs          7 of 7 items passed, 956 s
+   OPEN  ir           0 of 2 items passed, 1241 s
+   PASS  mutants      2 of 2 items passed, 2370 s
+   OPEN  routing      4 of 6 items passed, 2402 s
+   FAIL  drc          3 of 7 items passed, 3239 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bw_top (not signed off): 24 passed; failed: drc; open: routing, ir, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==========  ==========  ==========
+Worst slack (ps)       SS          TT          FF
+=====================  ==========  ==========  ==========
+func setup             -7.2        met         met
+func hold              met         met         -7.0
+scan_shift hold        -31.8       met         -16.7
+=====================  ==========  ==========  ==========
+
+* func setup: 11 of 25,462 endpoints, ``u_parser.state[4]`` into
+  ``u_parser.slot_data[501]``;
+* func hold at FF: 23 endpoints, ``u_unpacker.u1_left[124]`` into the scan
+  input of ``u_parser.tok_data[62]``;
+* scan-shift hold: 53 endpoints at SS (``fh_tdata[116]`` into
+  ``u_ingress_fifo.ram_wd[116]``) and 55 at FF (``u_regs.hold_addr[8]``
+  into ``u_regs.access_addr[8]``).
+
+Against placement I5 (run ``top_strip``) func setup went from -43.4 to
+-7.2 ps and func hold at FF from -15.1 to -7.0 ps, the slew pins from 85
+to none and the register clock slew passes; scan-shift hold at SS went
+from -8.4 to -31.8 ps on port paths. Routing reads the router's 8
+markers; lvs passes. The static drop is 2.727% on VDD (19.1 mV at
+``clkbuf_1_0__f_clock_south_3_net``) and 2.439% on VSS (17.1 mV), against
+2.0%.
+
+Drc failed on 11 markers, all inside two partition copies::
+
+   fail rule/M4.S.1: 2 at (97.69, 130.12) in bw_top, (97.69, 130.13)
+   fail rule/M4.S.2: 6 at (548.67, 130.57), (548.70, 130.57), (93.30, 133.31) and 3 more
+   fail rule/M5.S.2: 2 at (91.84, 133.29), (91.84, 133.33)
+   fail rule/V4.S.1-2-3: 1 at (93.30, 133.31)
+
+``u_channel0`` stands at (15.12, 101.76) um and ``u_channel2`` at
+(445.248, 101.76) um, in R0, so the markers lie at x 76 to 104 um, y 28 to
+32 um of the partition: inside its detailed route's marker window, where
+the partition's own run finds drc markers of the same rules. The deck ran
+on 564 of the die's 2,816 windows. No pending row named them, so the run
+failed; ``signoff/pending`` has a row for them now, and the run was not
+repeated.
+
+``scripts/check_ir.py`` on both levels' runs::
+
+   VDD   sum              20.99                        18.90  FAIL
+   VSS   sum              18.91                        18.90  FAIL
+
+Flat timing and clock skew
+--------------------------
+
+``scripts/flat_timing.tcl`` and ``scripts/clock_skew.tcl`` in OpenSTA on
+both levels' final netlists with sign-off's extracted SPEF (the first
+sign-off attempt's, from the same databases), 4 threads each::
+
+   flat func slow setup WNS -25.3 TNS -97.1 hold WNS 13.0 TNS 0.0
+   flat func slow boundary setup WNS -25.3 (3 of 14572 timed pins negative) hold WNS 92.4 (0 of 14572)
+   flat func fast setup WNS 265.7 TNS 0.0 hold WNS -7.0 TNS -60.3
+   flat scan_shift slow setup WNS 4963.0 TNS 0.0 hold WNS -13.9 TNS -249.4
+   flat scan_shift fast setup WNS 5202.6 TNS 0.0 hold WNS -16.7 TNS -251.3
+
+   core_clk   u_channel1 registers     8219    597.3    617.9    634.7     37.5    595.0  FAIL (insertion)
+   core_clk   level top                4819    495.5    577.7    637.6    142.1     80.0  FAIL (skew)
+   core_clk   across levels           37695    495.5    600.7    637.6    142.1    100.0  FAIL (skew)
+   smp_clk3   across levels             109    247.9    401.0    412.1    164.2    100.0  FAIL (skew)
+   clock_skew flat func slow FAIL (11 failures)
+
+The func setup miss at SS is at a partition boundary pin in the flat
+session (-25.3 ps) and -7.2 ps in sign-off's top-level run, which times
+the partitions by their views; the path was not traced. Against I5 the
+partitions' core_clk means moved from 613.6 to 672.7 ps to 591.0 to
+617.9 ps, and core_clk's skew across levels from 167.7 to 142.1 ps.
+
+What was not run
+----------------
+
+* No ECO that adds cells or reroutes on the top, and no reroute of its 8
+  markers.
+* No partition pass with its read multiplexers spread; the partition's
+  database is the sixth pass's.
+* The top's drc was not run again with its new pending row.
+* Commit b4b0f19 (the global route's scan legs pad a copy of a
+  multiplexer that stands on a net of its own) came after this run's
+  global route and is untried.
+* ``make signoff`` as one target, and a second ``make`` to see whether it
+  repeats a layout exactly.

@@ -14,16 +14,16 @@ bw_channel,synth_cells,62762
 bw_channel,timed_endpoints,36916
 bw_channel,wire_length_um,523382
 bw_top,bench_symbol_cycles,12449
-bw_top,cell_area_um2,5905.85
-bw_top,core_area_um2,274634
-bw_top,die_area_um2,277197
-bw_top,excepted_endpoints,264
-bw_top,exceptions,15
-bw_top,hold_slack_ns,-0.128115
-bw_top,max_delays_ns,44.2019
+bw_top,cell_area_um2,6095.71
+bw_top,core_area_um2,277089
+bw_top,die_area_um2,279666
+bw_top,excepted_endpoints,292
+bw_top,exceptions,16
+bw_top,hold_slack_ns,-0.03182
+bw_top,max_delays_ns,44.04
 bw_top,period_ns,0.8889
-bw_top,power_mw,450.109
-bw_top,setup_slack_ns,0.012362
-bw_top,synth_cells,37301
-bw_top,timed_endpoints,51327
-bw_top,wire_length_um,1.4862e+06
+bw_top,power_mw,450.678
+bw_top,setup_slack_ns,-0.007201
+bw_top,synth_cells,37233
+bw_top,timed_endpoints,51337
+bw_top,wire_length_um,1.49359e+06

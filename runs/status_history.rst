@@ -1,7 +1,8 @@
 ..
    ===========================================================================
    status_history.rst
-   The README's status and targets table as they stood at commit b3ca15c
+   The README's status and targets table as they stood at commit b3ca15c,
+   and the top's figures of placement I5 as they stood at commit 8854436
    ===========================================================================
 
 Status and targets before the README was cut to current figures
@@ -420,3 +421,196 @@ for the partition, by its whole run after the threshold-voltage ECO, tree of
 commit bd624a9, and for the top by placement I2's whole run, tree of commit
 b20f7d9).
 
+
+
+Top figures of placement I5 at commit 8854436
+---------------------------------------------
+
+The top's figures below were the README's until the top was routed from
+the RTL of commit 35cf8a7 (run ``relayout2``). They are kept as they were
+written; they describe placement I5 of run ``top_strip`` (RTL before
+commit 35cf8a7, flow of commit d4182b9), whose build folder no longer
+exists.
+
+* **Top (bw_top): not signed off.** Its layout from the RTL of commit
+  35cf8a7 (run ``relayout``, flow of commit 5163429) reached the global
+  route with no overflow. Its scan-shift hold step left -322.7 ps
+  (estimate) on lane 3's reset pipeline, whose first stage the tree
+  builder had put on a copy of the lane's test clock multiplexer (a
+  scratch session showed the copy right after ``clock_tree_synthesis``);
+  the scan legs, padded after the tree, reach only the original
+  multiplexers. Its detailed route stopped in the first pass with DRT-0255
+  on the scan_clk port, whose M7 column lies over a grid strap on M5 on
+  this die. Neither was mended, and no top from the current RTL is routed.
+  The last top layout with figures is placement I5 (run ``top_strip``),
+  built from the RTL before
+  commit 35cf8a7 on a build folder that no longer exists. Its figures,
+  below and in ``signoff/pending``, are those of that layout: its detailed
+  route left 238 markers at the ingress FIFO macros' pins, and sign-off's
+  timing checks on it left func setup -43.4 ps at SS, func hold -15.1 ps
+  at FF, scan-shift hold -36.2 ps at FF and 85 slew pins at SS; lvs failed
+  on 26 shorts and the static drop was 3.05% on VDD against 2.0%. The
+  top's last whole ``signoff run`` is placement I2's (flow of commit
+  16a2ee2, tree of commit b20f7d9): SIGNOFF FAIL.
+
+=====================================  ===============  ==================  ===========================  =======
+Target                                 Limit            Measured            Run                          Commit
+=====================================  ===============  ==================  ===========================  =======
+channels between partitions            at most 8 um     5.99 to 6.14 um     ``report_targets.tcl`` (top  d4182b9
+                                                                            I5, 6_final)
+top global-route overflow              0                0                   ``top_strip`` (I5)           d4182b9
+top setup and hold at global route     0 ps             setup -21.1 ps,     ``top_strip`` (I5)           d4182b9
+                                                        func hold -14.2
+                                                        ps, scan-shift
+                                                        hold -30.1 ps
+                                                        (estimates)
+top detailed-route violations          0                238 after ten       ``top_strip`` (I5)           d4182b9
+                                                        passes (236 at the
+                                                        ingress FIFO
+                                                        macros)
+top setup, routed (func)               0 ps             -43.4 ps at SS (8   sign-off timing checks       5b2296e
+                                                        endpoints); +161.3  alone (top, I5)
+                                                        ps at TT, +262.6
+                                                        ps at FF
+top hold, routed                       0 ps             func met at SS,     sign-off timing checks       5b2296e
+                                                        -4.4 ps at TT,      alone (top, I5)
+                                                        -15.1 ps at FF
+                                                        (43); scan shift
+                                                        -8.4 ps at SS,
+                                                        -6.8 ps at TT,
+                                                        -36.2 ps at FF
+                                                        (54)
+top slew, routed (SS)                  at most 0.32 ns  85 pins over,       sign-off timing checks       5b2296e
+                                                        worst 0.395 ns      alone (top, I5)
+top register clock slew                at most 60 ps    65.9 ps at TT on    sign-off timing checks       5b2296e
+                                                        one pin             alone (top, I5)
+top hold buffers                       at most 10%      2.94% (macro pin    ``report_targets.tcl`` (top  d4182b9
+                                                        1.77, crossing      I5, 6_final)
+                                                        0.34, scan shift
+                                                        0.31, other 0.50,
+                                                        cross-level 0.02)
+top SLVT share                         at most 32%      11.34%              ``report_targets.tcl`` (top  d4182b9
+                                                                            I5, 6_final)
+top routing markers (sign-off)         0                238 rule markers    sign-off routing check       5b2296e
+                                                        and 48 shorts, all  alone (top, I5)
+                                                        but one at x 418
+                                                        to 421 um, y 289
+                                                        to 296 um
+top lvs                                pass             fail: 26 shorts,    sign-off lvs check alone     5b2296e
+                                                        at the detailed     (top, I5)
+                                                        route's unrepaired
+                                                        shorts
+top IR drop                            at most 2.0%     3.05% VDD (21.3     sign-off ir check alone      5b2296e
+                                                        mV), 2.23% VSS      (top, I5)
+                                                        (15.6 mV)
+IR drop summed over the levels         at most 3%       VDD 24.07 mV, VSS   ``check_ir.py`` (partition   5b2296e
+                                                        19.26 mV against    bd624a9, top I5)
+                                                        18.9 mV (3% of
+                                                        0.63 V)
+flat timing, func (SS / FF)            0 ps             setup -43.4 /       ``flat_timing.tcl`` (I5)     5b2296e
+                                                        +262.6 ps; hold
+                                                        +15.1 / -15.1 ps
+flat timing, scan shift (SS / FF)      0 ps             setup met; hold     ``flat_timing.tcl`` (I5)     5b2296e
+                                                        +0.1 / -36.2 ps
+core_clk partition register means      at most 595 ps   613.6 to 672.7 ps   ``clock_skew.tcl`` (I5,      5b2296e
+(SS)                                                                        flat, func)
+core_clk skew across levels (SS)       at most 100 ps   167.7 ps            ``clock_skew.tcl`` (I5,      5b2296e
+                                                                            flat, func)
+top scan shift, final netlist          every chain      28 chains, 38,722   ``scan_shift_sim.py`` (I5)   d4182b9
+                                                        flops flushed
+top whole sign-off                     SIGNOFF PASS     SIGNOFF FAIL        ``signoff run --record``     b20f7d9
+                                                        (failed: drc, on a  (top, I2)
+                                                        stale open row
+                                                        only; open:
+                                                        routing, slack,
+                                                        clocks,
+                                                        electrical, ir,
+                                                        levels)
+=====================================  ===============  ==================  ===========================  =======
+
+* **Top routing.** Placement I5's detailed route leaves 238 markers after
+  ten passes, 236 of them at the west pins of the ingress FIFO macros
+  (x 400 to 440 um, y 280 to 300 um), on the FIFO's write data and the
+  logic beside it. That window holds 154 more cells than on placement I2,
+  whose route was clean there: 100 scan-shift chain buffers, most of them
+  on the Gray-code synchronizers whose D hold check the scan-shift
+  constraints now drop (commit 79d5793, after I5's chains were built), 69
+  repair buffers for slew, and 30 more bulk hold buffers. No ECO has
+  rerouted that window, and the flow with the new constraints has not been
+  run. sign-off's routing check alone on I5 reads the same 238 markers
+  in 24 rule items, and 48 shorts, all but one
+  within 3 x 7 um at the FIFO macros' west pins (x 418 to 421 um, y 289 to
+  296 um); its lvs check finds 26 of those shorts.
+* **Top timing** (sign-off's timing checks alone on I5, tree of commit
+  5b2296e):
+
+  - func setup -43.4 ps at SS on 8 endpoints, ``u_parser.slot`` into
+    ``u_parser.slot_data`` beside the FIFO macros;
+  - func hold -15.1 ps at FF on 43 endpoints and -4.4 ps at TT on one,
+    scan links within ``u_parser`` (``u_parser.h3_tag[3]`` into
+    ``u_parser.prb[3]``). Those links join top register groups whose
+    routed clock arrivals at SS spread by 55 ps on I5 (81 ps on I4), where
+    the tree's estimate had them within 21 ps (``runs/top_strip.rst``);
+  - scan-shift hold -36.2 ps at FF on 54 endpoints (``u_regs.hold_addr``
+    into ``u_regs.access_addr``, across cfg_clk and core_clk), -8.4 ps at
+    SS on 18 (``fh_tdata`` into ``u_ingress_fifo.ram_wd``) and -6.8 ps at
+    TT on 2. The scan legs are padded to equal means at SS; at FF, on the
+    global route, the fh_clk registers saw scan_clk about 150 ps before
+    the core_clk registers beside them (the cfg_clk ones were not
+    measured so), and a scan-shift chain stops at eight buffers;
+  - slew over 0.32 ns on 85 pins at SS (worst ``_64293_/A2``, 0.395 ns),
+    84 at TT and 93 at FF, in both modes.
+
+  No hold or slew ECO has been run on the routed top.
+* **Top clocks.** One register clock pin, ``u_smp_rst_pipe3.stage1``,
+  reaches 65.9 ps of slew at TT against 60 on I5 (I4 passed); the flow
+  buffers a register clock pin only above 75 ps on the global route.
+* **Top static drop.** Fed at the plan's bump sites (four points on the M9
+  strap under each 16 um pad, at half the pitch over the tiers and the
+  row; ``scripts/bump_sources.tcl`` writes ``signoff/bw_top.bumps.toml``):
+  sign-off's ir check alone on I5 reads 3.05% on VDD (21.3 mV at
+  ``clkbuf_1_0__f_clock_south_1_net``, in the first row above the south
+  tier) and 2.23% on VSS (15.6 mV at ``u_ingress_ram0``) against 2.0%, and
+  summed with the partition's (0.40% on VDD, 0.52% on VSS) the drop is
+  24.07 mV on VDD and 19.26 mV on VSS (``scripts/check_ir.py``) against
+  18.9 mV, 3% of the 0.63 V supply at SS.
+  The cells over 2% sit in the first rows beyond the SRAM grid's
+  1 um halo, whose rails the grid's M5 stubs miss; a halo of 0.8 um above
+  and below the macros reaches them in a floorplan that was not placed or
+  routed, and the flow still has the 1 um halo. The levels check reads the
+  partition's own run, which is SIGNOFF FAIL on its sixth pass, so it
+  leaves the top open.
+* **Clock insertion and skew** (``scripts/clock_skew.tcl``, flat, I5
+  routed, func at SS): the partitions' core_clk register means are
+  613.6 to 672.7 ps against 595 (``u_channel1`` the latest; the others 613.6
+  to 620.7 ps), the top's registers 570.5 to 638.3 ps and the macro clock
+  pins 521.7 to 638.1 ps, and core_clk's skew is 116.6 ps within the top
+  level and 167.7 ps across levels against 80 and 100; the smp_clk lanes
+  reach 115.0 to 120.8 ps of skew across levels, and smp_clk3's top
+  registers 378.6 ps against 350. At FF, core_clk's skew is 94.0 ps within
+  the top and 115.9 ps across levels. In scan shift every register now sees
+  scan_clk (8,306 per partition; the 8,024 behind the engine's clock gates
+  had seen none on I2), and scan_clk's insertion at the top's registers,
+  704.8 ps at SS, exceeds the 350 ps that the plan allows.
+* **Flat timing** (``scripts/flat_timing.tcl`` in OpenSTA, both levels'
+  final netlists from sign-off and their extracted SPEF, ``read_spef
+  -path`` for each partition copy, with the partitions' own crossing
+  exceptions): on I5 func setup is -43.4 ps at SS (TNS -92.7 ps; one
+  partition boundary pin at -3.1 ps) and +262.6 ps at FF, func hold
+  +15.1 ps at SS and -15.1 ps at FF (TNS -223.2 ps), scan-shift setup met,
+  and scan-shift hold +0.1 ps at SS and -36.2 ps at FF (TNS -419.8 ps).
+  The func setup and the FF hold misses equal sign-off's top-level
+  figures; at SS in shift mode the flat session reads +0.1 ps where
+  sign-off's top-level run reads -8.4 ps (``fh_tdata[54]`` into
+  ``u_ingress_fifo.ram_wd[54]``), which was not traced. The boundary
+  measure reads each partition pin's slack at the leaf pins behind it and
+  was not shown failing on a bad input.
+* **Not run:** the whole ``signoff run`` on I5, so its drc, RTL and
+  netlist checks and levels stand at I2's whole run; any routing ECO on
+  either level's current database; a routed top from the RTL of commit
+  35cf8a7. ``make signoff`` as one target from a clean checkout has not
+  been run. The sixth partition pass is the first layout built by
+  ``make`` on an empty build folder (``make channel-abstract
+  NUM_CORES=11``), and whether a second run repeats it exactly was not
+  tried. ``flow/flow.mk`` leaves the rerouting ECO
+  (``flow/common/eco.tcl``) out unless ``BW_RUN_ECO = 1``.
