@@ -215,8 +215,13 @@ Drc failed on 11 markers, all inside two partition copies::
 32 um of the partition: inside its detailed route's marker window, where
 the partition's own run finds drc markers of the same rules. The deck ran
 on 564 of the die's 2,816 windows. No pending row named them, so the run
-failed; ``signoff/pending`` has a row for them now, and the run was not
-repeated.
+failed; ``signoff/pending`` has a row for them now. ``signoff run
+signoff/bw_top.toml --only drc -j 6`` (tree of commit 18fc687, 48 minutes,
+beside a CI trial) then read the same four rules on the same 564 windows::
+
+   OPEN  drc          3 of 7 items passed, 2884 s
+
+The whole run was not repeated.
 
 ``scripts/check_ir.py`` on both levels' runs::
 
@@ -252,10 +257,9 @@ What was not run
 ----------------
 
 * No ECO that adds cells or reroutes on the top, and no reroute of its 8
-  markers.
+  markers; no whole top run with the drc row.
 * No partition pass with its read multiplexers spread; the partition's
   database is the sixth pass's.
-* The top's drc was not run again with its new pending row.
 * Commit b4b0f19 (the global route's scan legs pad a copy of a
   multiplexer that stands on a net of its own) came after this run's
   global route and is untried.

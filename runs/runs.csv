@@ -79,3 +79,4 @@ relayout2,bw_channel,signoff,16.8,,3.4,0,200,8957,65249,"sixth pass, whole signo
 relayout2,bw_top,global_route,-50.6,-540.5,-7.8,0,,,,"third top run against the sixth pass's views (clock ports on M7 tracks, flow of 017c5fe, 11 threads): 2757 bulk hold buffers; 250 scan-shift endpoints chained with 485 buffers; scan-shift hold -11.1 ps after the chains (estimates); second run stopped in its detailed route with DRT-0255 on core_clk, 4 nm off its M7 track"
 relayout2,bw_top,detailed_route,-7.2,-43.9,-7.0,0,8,,,"23937 / 3771 / 2499 / 230 / 81 / 34 / 20 / 12 / 8 / 8 violations in ten passes (48 min on 11 threads, 25.1 GB); 8 markers at the partitions' north-edge write-data pins on M3; vt ECO 740 cells to SLVT (flow extraction -63.0 to -7.2 ps setup)"
 relayout2,bw_top,signoff,-7.2,,-7.0,0,8,,,"third top run, whole signoff run --record (tree of 8854436, 57 min, 8 jobs): SIGNOFF FAIL; 24 passed (lvs, electrical, clocks among them); drc failed on 11 markers inside u_channel0 and u_channel2 in the partition's marker window (no row then); open routing (8), ir (2.727% VDD, 2.439% VSS), slack (scan-shift hold -31.8 ps SS, -16.7 ps FF), levels; flat func setup -25.3 ps SS; IR sum 20.99 / 18.91 mV against 18.9"
+relayout2,bw_top,signoff,,,,,,,,"signoff run --only drc -j 6 with the bw_top:drc row (tree of 18fc687, 48 min): drc OPEN, the same four rules on 564 windows; SIGNOFF PARTIAL"
