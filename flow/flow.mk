@@ -48,12 +48,14 @@ channel-cts: channel-place
 # Settings of the last routed pass of each level (run records channel_route,
 # top_route and top_strip). The partition's detailed route had 919 markers
 # left after seven passes (iterations 0 to 6), falling by about a third a
-# pass at 7 minutes a pass, so it is given seventeen (0 to 16). The
+# pass at 7 minutes a pass, so it was given seventeen (0 to 16); on the
+# sixth pass the count stood at 203 and 200 in the last two, and the
+# router now has up to twenty-five (0 to 24), since it stops once clean. The
 # rerouting ECO is left out until its reroute works (BW_RUN_ECO = 1 runs
 # it). The top's global route ends with congestion allowed; its first
 # detailed route left 15 markers after six passes, so it is given ten, with
 # no antenna repair after it.
-CHANNEL_ROUTE_END_ITERATION ?= 16
+CHANNEL_ROUTE_END_ITERATION ?= 24
 TOP_GRT_ITERATIONS          ?= 25
 TOP_GRT_ALLOW_CONGESTION    ?= 1
 TOP_ROUTE_END_ITERATION     ?= 9

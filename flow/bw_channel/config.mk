@@ -78,6 +78,9 @@ export PLACE_DENSITY_LB_ADDON = 0.08
 # the clock pins, as in the floorplan's pin script (die 207.414 um wide)
 export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -exclude top:102.207-105.207
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+# The read multiplexers' window is held to a lower density in global
+# placement (run relayout3)
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_window.tcl
 
 # Scan chains in index order: four on core_clk, then one on smp_clk
 export SCAN_CHAIN_CLOCKS      = core_clk core_clk core_clk core_clk smp_clk

@@ -125,7 +125,12 @@ export CLOCK_PAD_BUFFER       = BUFx2_ASAP7_75t_SL
 export CLOCK_PAD_STEP         = 12
 export CLOCK_REGISTER_CLUSTER = 500
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Routed, the top missed func hold at FF by 7.0 ps (u_unpacker.u1_left into
+# the scan inputs of u_parser.tok_data) and func setup at SS by 7.2 ps
+# (u_parser.state into u_parser.slot_data) with margins of 10 and 0 ps
+# (run relayout2)
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 20
 # repair_design aims 25% under the slew limit. With the flow's default, 102
 # pins at SS (worst 421 ps) ended over the 320 ps limit on placement I2's
 # extracted parasitics, on nets that the global route's estimate had put
@@ -179,6 +184,7 @@ export BW_SINK_CELL             ?= BUFx4_ASAP7_75t_SL
 export BW_SHIFT_SDC_FILE        = $(FLOW_DIR)/bw_top.scan_shift.sdc
 export BW_SETUP_TABLE_PS        ?= 250
 export BW_SHIFT_HOLD_MARGIN     ?= 30
+export BW_SHIFT_PORT_HOLD_MARGIN ?= 40
 
 # Overflow stops the flow unless a run is given BW_GRT_ALLOW_CONGESTION = 1
 export BW_GRT_ITERATIONS       ?= 30

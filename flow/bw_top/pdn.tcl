@@ -33,14 +33,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: their M4 supply pins are reached from M5 straps of their own grid,
+# SRAMs: the core grid's straps stop at this grid's halo. At a halo of 1 um,
+# the same as the rows' (MACRO_ROWS_HALO_Y), the first rail beyond each macro
+# tier lay at the ends of the cut M5 straps with no via to them, and the
+# cells on it read the worst static drop of the die: 19.1 mV on VDD above
+# the south tier (y 96.39 um, in all four channels) and 17.1 mV on VSS
+# above the north tier (y 265.14 um), against 14 mV, 2.0% (run relayout2).
+# The straps now stop 0.5 um from a macro, short of the rows.
+#
+# Their M4 supply pins are reached from M5 straps of their own grid,
 # which join the core grid's M6 straps. They are not joined to M7 directly:
 # where an M5 strap ran under an M7 strap, pdngen filled the whole overlap
 # with vias and an M6 landing 84 um long, and 36 such upright M6 walls cut
 # every east-west M6 track over their macros (capacity 0 in global route,
 # run top_route)
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.500
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -179,6 +179,15 @@ proc port_anchor {name} {
 
 set margin_within $::env(HOLD_SLACK_MARGIN)
 set margin        $::env(BW_SHIFT_HOLD_MARGIN)
+# Paths from ports have a margin of their own (BW_SHIFT_PORT_HOLD_MARGIN,
+# HOLD_SLACK_MARGIN unless given): fh_tdata into the ingress FIFO's write
+# data, chained to 10 ps here, missed shift-mode hold by 31.8 ps at SS on
+# the routed top (run relayout2)
+set margin_port $margin_within
+if {[info exists ::env(BW_SHIFT_PORT_HOLD_MARGIN)] && $::env(BW_SHIFT_PORT_HOLD_MARGIN) ne ""} {
+  set margin_port $::env(BW_SHIFT_PORT_HOLD_MARGIN)
+}
+set margin_most [expr {max($margin, $margin_within, $margin_port)}]
 set step_fast  $::env(BW_HOLD_BULK_STEP)
 set step_slow  [expr {2.0 * $step_fast}]
 set keep       $::env(BW_HOLD_BULK_SETUP_KEEP)
@@ -189,7 +198,7 @@ set skipped 0
 set worst_skipped 1e9
 set within 0
 set across 0
-foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin] {
+foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin_most] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} {
     continue
@@ -198,7 +207,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoin
   set launch [mux_of_pin [get_property $path startpoint]]
   set capture_pin [get_property $path endpoint_clock_pin]
   set capture [expr {$capture_pin eq "" ? "none" : [mux_of_pin $capture_pin]}]
-  if {$launch eq "port" || ($launch eq $capture && $launch ne "none")} {
+  if {$launch eq "port"} {
+    set path_margin $margin_port
+    incr within
+  } elseif {$launch eq $capture && $launch ne "none"} {
     set path_margin $margin_within
     incr within
   } else {
@@ -241,7 +253,7 @@ foreach entry $done {
     incr anchored $count
   }
 }
-puts "shift_hold: $across endpoints short of $margin ps across domains, $within within one domain or from ports short of $margin ps"
+puts "shift_hold: $across endpoints short of $margin ps across domains, $within within one domain (margin $margin_within ps) or from ports (margin $margin_port ps)"
 puts "shift_hold: [llength $done] endpoints chained with $buffers buffers, $skipped left for want of functional setup slack (worst $worst_skipped ps)"
 puts "shift_hold: $anchored of those buffers at the input buffers of ports"
 
