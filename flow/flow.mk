@@ -53,12 +53,13 @@ channel-cts: channel-place
 # router now has up to twenty-five (0 to 24), since it stops once clean. The
 # rerouting ECO is left out until its reroute works (BW_RUN_ECO = 1 runs
 # it). The top's global route ends with congestion allowed; its first
-# detailed route left 15 markers after six passes, so it is given ten, with
-# no antenna repair after it.
+# detailed route left 15 markers after six passes, so it was given ten, with
+# no antenna repair after it; run relayout2's ten left 8, the last three
+# passes at 12, 8 and 8, and it now has fifteen.
 CHANNEL_ROUTE_END_ITERATION ?= 24
 TOP_GRT_ITERATIONS          ?= 25
 TOP_GRT_ALLOW_CONGESTION    ?= 1
-TOP_ROUTE_END_ITERATION     ?= 9
+TOP_ROUTE_END_ITERATION     ?= 14
 BW_RUN_ECO                  ?= 0
 BW_RUN_WINDOW               ?= 0
 
