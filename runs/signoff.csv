@@ -1,18 +1,18 @@
 name,figure,value
 bw_channel,bench_symbol_cycles,12449
-bw_channel,cell_area_um2,8956.79
+bw_channel,cell_area_um2,8974.79
 bw_channel,core_area_um2,13960.4
 bw_channel,die_area_um2,14557.5
 bw_channel,excepted_endpoints,150
 bw_channel,exceptions,9
-bw_channel,hold_slack_ns,0.003371
+bw_channel,hold_slack_ns,0.005491
 bw_channel,max_delays_ns,0.8889
 bw_channel,period_ns,0.8889
-bw_channel,power_mw,22.1099
-bw_channel,setup_slack_ns,0.016769
+bw_channel,power_mw,22.0866
+bw_channel,setup_slack_ns,0.021836
 bw_channel,synth_cells,62762
 bw_channel,timed_endpoints,36916
-bw_channel,wire_length_um,523382
+bw_channel,wire_length_um,534739
 bw_top,bench_symbol_cycles,12449
 bw_top,cell_area_um2,6095.71
 bw_top,core_area_um2,277089
