@@ -62,6 +62,7 @@ TOP_GRT_ALLOW_CONGESTION    ?= 1
 TOP_ROUTE_END_ITERATION     ?= 14
 BW_RUN_ECO                  ?= 0
 BW_RUN_WINDOW               ?= 0
+TOP_RUN_WINDOW              ?= 1
 
 channel-route: channel-cts
 	$(CHANNEL_ORFS) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) route
@@ -144,6 +145,14 @@ ifeq ($(BW_RUN_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
 	@echo "top-eco: ECO stage left out (BW_RUN_ECO = $(BW_RUN_ECO))"
+endif
+# The top's markers stand at a few partition pins; the nets within 2 um of
+# them are routed again with every other wire in place (drc_window.tcl,
+# which keeps the database as it is when the route left no marker)
+ifeq ($(TOP_RUN_WINDOW),1)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/drc_window.tcl RUN_LOG_NAME_STEM=5_6_drc_window
+else
+	@echo "top-eco: marker-window reroute left out (TOP_RUN_WINDOW = $(TOP_RUN_WINDOW))"
 endif
 
 # The top's final stage leaves out the flow's metrics report to save time;

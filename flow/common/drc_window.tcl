@@ -142,7 +142,13 @@ foreach net [$block getNets] {
   }
   set hit 0
   foreach iterm [$net getITerms] {
-    set b [[$iterm getInst] getBBox]
+    # A hardened block's outline covers the windows at its edge: its pins
+    # are taken by their own shapes
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set b [$iterm getBBox]
+    } else {
+      set b [[$iterm getInst] getBBox]
+    }
     if {[in_windows [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
       set hit 1
       break
