@@ -62,7 +62,7 @@ TOP_GRT_ALLOW_CONGESTION    ?= 1
 TOP_ROUTE_END_ITERATION     ?= 14
 BW_RUN_ECO                  ?= 0
 BW_RUN_WINDOW               ?= 0
-TOP_RUN_WINDOW              ?= 1
+TOP_RUN_WINDOW              ?= 0
 
 channel-route: channel-cts
 	$(CHANNEL_ORFS) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) route
@@ -146,9 +146,13 @@ ifeq ($(BW_RUN_ECO),1)
 else
 	@echo "top-eco: ECO stage left out (BW_RUN_ECO = $(BW_RUN_ECO))"
 endif
-# The top's markers stand at a few partition pins; the nets within 2 um of
-# them are routed again with every other wire in place (drc_window.tcl,
-# which keeps the database as it is when the route left no marker)
+# The top's markers stand at a few partition pins. TOP_RUN_WINDOW = 1
+# routes the nets within 2 um of them again with every other wire in place
+# (drc_window.tcl, which keeps the database as it is when the route left no
+# marker). Tried on run relayout3's 3 markers: 250 nets lost their wires,
+# and each pass of the router still swept the whole die (about 20 minutes
+# for the first, 262 violations after it; the second was about 17 minutes),
+# so it was stopped, and the flow leaves it out.
 ifeq ($(TOP_RUN_WINDOW),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/drc_window.tcl RUN_LOG_NAME_STEM=5_6_drc_window
 else
