@@ -116,3 +116,27 @@ The whole ``signoff run`` of the top took 57 minutes on 8 jobs (31.4 GB in use o
 try on 10 jobs, beside the flat timing scripts and a CI trial, was ended
 by the kernel's out-of-memory killer after 40 minutes (the sign-off
 process had 24.8 GB resident).
+
+Run ``relayout3`` (``runs/relayout3.rst``): the partition from global
+placement on 10 threads (detailed route on 11), the top from its floorplan
+on 4 threads beside it (detailed route on 11).
+
+=======================================  ====================
+Stage (bw_channel, seventh pass)         Time
+=======================================  ====================
+Global placement (``3_3``)               3 min 28 s
+Resizing and detailed placement          3 min 14 s
+Clock tree with repair (``4_1_cts``)     3 min 37 s
+Global route with repair                 7 min 32 s
+Detailed route, 22 passes                1 h 18 min (23.5 GB)
+Whole ``signoff run`` (4 jobs)           45 and 47 min
+=======================================  ====================
+
+=======================================  ====================
+Stage (bw_top, fourth run)               Time
+=======================================  ====================
+Global placement (``3_3``, 4 threads)    4 min 20 s
+Clock tree with repair (4 threads)       7 min 27 s
+Detailed route, fifteen passes           58 min 43 s (26.5 GB)
+Whole ``signoff run`` (8 jobs)           68 min
+=======================================  ====================

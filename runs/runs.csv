@@ -80,3 +80,9 @@ relayout2,bw_top,global_route,-50.6,-540.5,-7.8,0,,,,"third top run against the 
 relayout2,bw_top,detailed_route,-7.2,-43.9,-7.0,0,8,,,"23937 / 3771 / 2499 / 230 / 81 / 34 / 20 / 12 / 8 / 8 violations in ten passes (48 min on 11 threads, 25.1 GB); 8 markers at the partitions' north-edge write-data pins on M3; vt ECO 740 cells to SLVT (flow extraction -63.0 to -7.2 ps setup)"
 relayout2,bw_top,signoff,-7.2,,-7.0,0,8,,,"third top run, whole signoff run --record (tree of 8854436, 57 min, 8 jobs): SIGNOFF FAIL; 24 passed (lvs, electrical, clocks among them); drc failed on 11 markers inside u_channel0 and u_channel2 in the partition's marker window (no row then); open routing (8), ir (2.727% VDD, 2.439% VSS), slack (scan-shift hold -31.8 ps SS, -16.7 ps FF), levels; flat func setup -25.3 ps SS; IR sum 20.99 / 18.91 mV against 18.9"
 relayout2,bw_top,signoff,,,,,,,,"signoff run --only drc -j 6 with the bw_top:drc row (tree of 18fc687, 48 min): drc OPEN, the same four rules on 564 windows; SIGNOFF PARTIAL"
+relayout3,bw_channel,global_route,39.8,0,10.0,0,,,66963,"seventh pass from global placement on the sixth pass's pins, read multiplexers' window (x 70-115, y 15-40 um) held to 50% in global placement; window guides 0.85 / 0.81 / 0.76 nets a track on M2 / M3 / M4 against 1.08 / 1.04 / 0.87 on the sixth pass; repair slew target 0.24 ns, scan_en port buffered"
+relayout3,bw_channel,detailed_route,21.8,0,6.2,0,0,8974.8,65455,"39900 / 12782 / 11892 / 2365 / 737 / 433 / 319 / 210 / 145 / 121 / 70 / 48 / 47 / 47 / 8 / 8 / 3 / 3 / 2 / 2 / 2 / 0 violations in 22 passes (1 h 18 min on 11 threads, 23.5 GB); vt ECO 114 cells to SLVT (flow extraction -19.4 to +21.8 ps setup); abstract unchanged"
+relayout3,bw_channel,signoff,21.8,,5.5,0,0,8974.8,,"second whole signoff run --record (tree of 852502c, 47 min, 4 jobs): SIGNOFF OPEN; 25 passed (routing, drc, lvs, rtl, slack among them); open electrical (16 pins over the slew limit at SS on two nets, worst 0.368 ns); the first whole run failed routing, drc and lvs only on their stale pending rows"
+relayout3,bw_top,global_route,-17.5,-272.7,-1.6,0,,,,"fourth top run from floorplan: SRAM grid halo 0.5 um, hold and setup margins 20 ps, port shift-hold margin 40 ps; 5,167 bulk hold buffers, 609 shift-hold buffers; grt_repair.tcl 52 buffers (setup -105.6 ps before, on a 360 um partition input net)"
+relayout3,bw_top,detailed_route,2.2,0,0.4,0,3,,,"25310 / 4881 / 3214 / 609 / 253 / 151 / 76 / 51 / 49 / 49 / 10 / 10 / 5 / 3 / 3 violations in fifteen passes (58 min on 11 threads, 26.5 GB); 3 M3 markers at two partition pins; marker-window reroute of 250 nets stopped in its second pass; vt ECO 729 cells to SLVT (flow extraction -40.6 to +2.2 ps setup)"
+relayout3,bw_top,signoff,0,,-15.8,0,3,,,"whole signoff run --record (tree of 1f4a607, 68 min, 8 jobs): SIGNOFF FAIL; 24 passed (drc, lvs, clocks among them; func setup and hold met); electrical failed on 5 slew pins with no row then (--only electrical with the row: OPEN); open routing (3), ir (2.114% VDD, 2.268% VSS), slack (scan-shift hold -3.1 ps SS, -15.8 ps FF), levels; IR sum 16.64 / 17.75 mV against 18.9; flat func setup -12.9 ps SS"
