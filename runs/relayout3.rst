@@ -279,3 +279,30 @@ each; ``scripts/check_ir.py`` on both sign-off folders::
 The flat func setup miss at SS (one partition boundary pin) and the flat
 FF hold miss (-0.4 ps) stand where sign-off's top-level run, which times
 the partitions by their views, meets both; they were not traced.
+
+What was not run
+----------------
+
+* No resizing or rerouting ECO on the partition's two slew nets, and no
+  hold ECO on the top's scan-shift misses.
+* No reroute of the top's 3 markers that completed (the window reroute
+  was stopped).
+* The levels were built by ORFS's step targets from the stages that
+  changed, not by ``make`` from synthesis on an empty build folder. The
+  top's stages through its global route read the sixth pass's timing
+  views (the abstract is the same file); its finish and sign-off read the
+  seventh pass's.
+* The whole top sign-off was not repeated with the electrical row; only
+  ``--only electrical`` was.
+
+``scan_shift_sim.py`` on the top's final netlist with the partitions'
+(512 s)::
+
+   scan_shift_sim: PASS 28 chains, 38795 flops
+
+``report_targets.tcl`` on the top's ``6_final``::
+
+   channel u_channel0 to u_channel1   6.01 um                  0 to 8 um              pass
+   SLVT cells, count                  9.29 % (4760)            at most 32 %           pass
+   hold buffers, macro pin            402.20 um2, 6.22 % (5516) reported               -
+   hold buffers, all                  650.87 um2, 10.06 % (8927) at most 10 %           FAIL
