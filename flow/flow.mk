@@ -73,10 +73,26 @@ channel-route: channel-cts
 # target (flow/common/vt_eco.tcl chooses them, flow/common/vt_apply.tcl
 # makes them in a session that does not extract), which moves no cell and
 # reroutes no net; it swaps nothing on a database that it has already
-# mended. BW_RUN_ECO = 1 runs the rerouting ECO (flow/common/eco.tcl) after it.
+# mended. The nets still over the slew target then get a buffer each
+# (flow/common/slew_split.tcl plans them against extracted parasitics,
+# flow/common/slew_split_apply.tcl inserts and routes them with the other
+# wires in place; run relayout3 left 16 pins over the limit at SS on two
+# nets after the swaps). BW_RUN_ECO = 1 runs the rerouting ECO
+# (flow/common/eco.tcl) after it.
+# The slew ECO's router stopped twice with DRT-1231 on a scan-enable pin of
+# a net that no change touched (net10045 on run relayout4's database, a name
+# that the resizer gave); its wires are destroyed and routed again too
+CHANNEL_SPLIT_EXTRA_NETS ?= net10045
+# The partial reroute stopped again with DRT-1231 on another untouched pin
+# in the router's second pass, so the slew ECO routes the whole level again
+# from its guides
+CHANNEL_SPLIT_WHOLE_REROUTE ?= 1
 channel-eco: channel-route
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_split.tcl RUN_LOG_NAME_STEM=5_6_slew_split
+	$(CHANNEL_ORFS) BW_SPLIT_EXTRA_NETS='$(CHANNEL_SPLIT_EXTRA_NETS)' BW_SPLIT_WHOLE_REROUTE=$(CHANNEL_SPLIT_WHOLE_REROUTE) \
+	  DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_split_apply.tcl RUN_LOG_NAME_STEM=5_7_slew_split_apply
 ifeq ($(BW_RUN_ECO),1)
 	$(CHANNEL_ORFS) BW_ECO_RIPUP_DRC=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
@@ -137,10 +153,29 @@ top-route: top-cts
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The top's ECO stage swaps to SLVT as the partition's does
+# The top's ECO stage swaps to SLVT as the partition's does. It then plans
+# hold chains and the hold buffers to take out in both modes
+# (flow/bw_top/route_hold.tcl), a buffer on each net over the slew target,
+# partition outputs and scan legs included (flow/common/slew_split.tcl),
+# and makes them with the markers' nets routed again
+# (flow/bw_top/route_eco_apply.tcl), with at most TOP_ECO_ROUTE_END_ITERATION
+# + 1 router passes.
+# TOP_RUN_ROUTE_ECO = 1 runs them; the plans were made on run relayout4
+# and the routing step has not been run to its end yet, so the stage is
+# left out by default.
+TOP_ECO_ROUTE_END_ITERATION ?= 9
+TOP_RUN_ROUTE_ECO           ?= 0
 top-eco: top-route
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
+ifeq ($(TOP_RUN_ROUTE_ECO),1)
+	$(TOP_ORFS) BW_ECO_MODE=func run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/route_hold.tcl RUN_LOG_NAME_STEM=5_6_route_hold_func
+	$(TOP_ORFS) BW_ECO_MODE=scan_shift run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/route_hold.tcl RUN_LOG_NAME_STEM=5_6_route_hold_shift
+	$(TOP_ORFS) BW_SPLIT_BLOCK_DRIVERS=1 BW_SPLIT_CLOCK_NETS=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_split.tcl RUN_LOG_NAME_STEM=5_7_slew_split
+	$(TOP_ORFS) BW_ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_8_route_eco_apply
+else
+	@echo "top-eco: hold and slew ECO left out (TOP_RUN_ROUTE_ECO = $(TOP_RUN_ROUTE_ECO))"
+endif
 ifeq ($(BW_RUN_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
