@@ -79,8 +79,11 @@ proc touch_inst {inst} {
 # Hold buffers taken out
 # ----------------------------------------------------------------------------
 
-set removals {}
-set kept_nets {}
+# Each buffer's output net is joined to its input net by hand. The
+# resizer's remove_buffers, given a list of its cells, took it as one
+# unmatched name, went on to strip every buffer and stopped with GRT-0703
+# (a scratch copy of run relayout4's top).
+set removed 0
 foreach line $hold_plan {
   if {[lindex $line 0] ne "remove"} {
     continue
@@ -90,40 +93,40 @@ foreach line $hold_plan {
   if {$inst eq "NULL"} {
     error "route_eco_apply: no hold buffer $name"
   }
+  set in_net "NULL"
+  set out_net "NULL"
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend kept_nets [$net getName]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set in_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
     }
   }
-  set cell [get_cells -quiet $name]
-  if {[llength $cell] != 1} {
-    error "route_eco_apply: the timer has no cell $name"
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+    puts "route_eco_apply: hold buffer $name left in place (a pin on no net, or a port on its output)"
+    continue
   }
-  lappend removals $cell
-}
-if {[llength $removals]} {
-  # remove_buffers with an empty list strips every buffer: never called so
-  remove_buffers $removals
-}
-set removed 0
-foreach line $hold_plan {
-  if {[lindex $line 0] eq "remove"} {
-    if {[$block findInst [lindex $line 1]] eq "NULL"} {
-      incr removed
-    } else {
-      puts "route_eco_apply: hold buffer [lindex $line 1] was left in place by remove_buffers"
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
     }
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  touch_net $in_net
+  incr removed
 }
-# The net that remains of each pair is routed again
-foreach name $kept_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    touch_net $net
-  }
-}
-puts "route_eco_apply: $removed of [llength $removals] hold buffers taken out"
+puts "route_eco_apply: $removed hold buffers taken out"
 
 # ----------------------------------------------------------------------------
 # Hold chains
@@ -270,9 +273,11 @@ while {[gets $stream line] >= 0} {
     if {![regexp {^net:(.+)$} $source -> name]} {
       continue
     }
+    # The report's list drops the backslashes that the database keeps
+    # before a bus bit's brackets
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
     }
     if {$net eq "NULL"} {
       error "route_eco_apply: net $name of the report not found"
