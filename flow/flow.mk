@@ -73,26 +73,34 @@ channel-route: channel-cts
 # target (flow/common/vt_eco.tcl chooses them, flow/common/vt_apply.tcl
 # makes them in a session that does not extract), which moves no cell and
 # reroutes no net; it swaps nothing on a database that it has already
-# mended. The nets still over the slew target then get a buffer each
-# (flow/common/slew_split.tcl plans them against extracted parasitics,
-# flow/common/slew_split_apply.tcl inserts and routes them with the other
-# wires in place; run relayout3 left 16 pins over the limit at SS on two
-# nets after the swaps). BW_RUN_ECO = 1 runs the rerouting ECO
-# (flow/common/eco.tcl) after it.
-# The slew ECO's router stopped twice with DRT-1231 on a scan-enable pin of
-# a net that no change touched (net10045 on run relayout4's database, a name
-# that the resizer gave); its wires are destroyed and routed again too
-CHANNEL_SPLIT_EXTRA_NETS ?= net10045
-# The partial reroute stopped again with DRT-1231 on another untouched pin
-# in the router's second pass, so the slew ECO routes the whole level again
-# from its guides
+# mended. CHANNEL_RUN_SLEW_SPLIT = 1 then gives the nets still over the slew
+# target a buffer each (flow/common/slew_split.tcl plans them against
+# extracted parasitics, flow/common/slew_split_apply.tcl inserts them and
+# routes). It is left out by default: on run relayout4 (seventh pass, 16
+# pins over the limit at SS on two nets) its reroute of the changed nets
+# alone stopped with DRT-1231 on pins of untouched nets, and a whole reroute
+# from the guides (22 passes, 78 min, clean) mended the 8 planned nets but
+# left 17 other pins over 0.32 ns in the flow's extraction (worst 0.444 ns),
+# where its second round stopped with DRT-1231 again. BW_RUN_ECO = 1 runs
+# the rerouting ECO (flow/common/eco.tcl) after it.
+#
+# The slew ECO's router stopped with DRT-1231 on a scan-enable pin of a net
+# that no change touched (net10045 on run relayout3's database, a name that
+# the resizer gave); its wires are destroyed and routed again too. With
+# CHANNEL_SPLIT_WHOLE_REROUTE = 1 every wire is routed again from the guides.
+CHANNEL_RUN_SLEW_SPLIT      ?= 0
+CHANNEL_SPLIT_EXTRA_NETS    ?= net10045
 CHANNEL_SPLIT_WHOLE_REROUTE ?= 1
 channel-eco: channel-route
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
+ifeq ($(CHANNEL_RUN_SLEW_SPLIT),1)
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_split.tcl RUN_LOG_NAME_STEM=5_6_slew_split
 	$(CHANNEL_ORFS) BW_SPLIT_EXTRA_NETS='$(CHANNEL_SPLIT_EXTRA_NETS)' BW_SPLIT_WHOLE_REROUTE=$(CHANNEL_SPLIT_WHOLE_REROUTE) \
 	  DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_END_ITERATION) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_split_apply.tcl RUN_LOG_NAME_STEM=5_7_slew_split_apply
+else
+	@echo "channel-eco: slew ECO left out (CHANNEL_RUN_SLEW_SPLIT = $(CHANNEL_RUN_SLEW_SPLIT))"
+endif
 ifeq ($(BW_RUN_ECO),1)
 	$(CHANNEL_ORFS) BW_ECO_RIPUP_DRC=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else

@@ -71,7 +71,12 @@ namespace eval slew_split {}
 # The database pin of a pin that the timer names
 proc slew_split::iterm {pin} {
   set object [get_pins $pin]
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $object]]]
+  set name [get_full_name [get_cells -of_objects $object]]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    # The database escapes the brackets of a generate block's index
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "slew_split: no instance for pin $pin"
   }
@@ -105,7 +110,7 @@ foreach pin [dict keys $over] {
   set iterm [slew_split::iterm $pin]
   # A hardened block's input pin is left alone: sign-off reads the layout
   # flat and judges the block's own cells behind it, while here the pin has
-  # only its abstract (run relayout4: 181 top nets read 0.32 to 3.05 ns at
+  # only its abstract (run relayout4: 213 top pins read 0.30 to 3.05 ns at
   # partition inputs, where sign-off found none over the limit)
   if {[[[$iterm getInst] getMaster] isBlock]} {
     incr block_inputs

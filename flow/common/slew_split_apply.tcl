@@ -197,8 +197,13 @@ puts "slew_split_apply: [expr {[dict size $touched] + [dict size $nearby]}] nets
 # reroute stopped three times with DRT-1231, each time on a pin of a net
 # that no change had touched and far from any new buffer (a scan-enable
 # pin, then an XNOR's input in the router's second pass), while the
-# level's own detailed route had found access to every pin; the router's
-# pin access on a routed database is not that of an empty one.
+# level's own detailed route had found access to every pin. The whole
+# reroute came clean in 22 passes (78 min on 14 threads) and mended the 8
+# planned nets, but other nets took new routes: 17 pins over 0.32 ns in the
+# flow's extraction (worst 0.444 ns, u_fft_engine/place8237/A), and a
+# partial second round on that database stopped with DRT-1231 again
+# (fill_read_data[48] SI, u_fft_engine/held_table[3][10] SE). The stage is
+# left out of the flow by default (flow/flow.mk).
 if {[info exists ::env(BW_SPLIT_WHOLE_REROUTE)] && $::env(BW_SPLIT_WHOLE_REROUTE)} {
   set all 0
   foreach net [$block getNets] {
