@@ -64,7 +64,18 @@ None of the pins of trials 1, 4 and 6 is near a new buffer (``xform_cycles[13]``
 stands at 163 / 63 um, the buffers at x 83 to 128 um), and none of their
 neighbours was swapped by the threshold-voltage ECO. A check that the fill
 step's decap cells were the cause found none left after ``remove_fillers``.
-The cause was not found.
+A probe then read run ``relayout3``'s routed partition in a fresh session
+(8 threads), removed the fill, destroyed the wire of ``net9345`` alone and
+ran the detailed router: it stopped with DRT-1231 on the same
+``xform_cycles[13]`` SE pin, with no cell added or moved and no global
+route. The router in a fresh session on this routed database routes that
+pin's net again and finds no access point to the pin, which the level's
+own detailed route had reached. Why it routes that net again, and why the
+access differs, was not found. The probe's script was not kept in the
+project.
+
+With the seventh pass put back, ``signoff run --only electrical`` (tree of
+commit 1cf4d39) read electrical OPEN, as before.
 
 Trial 7's passes: 40,046 / 12,751 / 12,121 / 2,324 / 1,282 / 857 / 523 /
 382 / 316 / 286 / 110 / 77 / 55 / 17 / 12 / 12 / 4 / 4 / 1 / 1 / 1 / 0
