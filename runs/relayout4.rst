@@ -71,8 +71,11 @@ ran the detailed router: it stopped with DRT-1231 on the same
 route. The router in a fresh session on this routed database routes that
 pin's net again and finds no access point to the pin, which the level's
 own detailed route had reached. Why it routes that net again, and why the
-access differs, was not found. The probe's script was not kept in the
-project.
+access differs, was not found. A second probe did the same on the
+detailed router's own output (``5_2_route.odb``, before the fill and the
+threshold-voltage swaps) and stopped on the same pin; the original route
+had run ``detailed_route`` with the same arguments on the global route.
+The probes' scripts were not kept in the project.
 
 With the seventh pass put back, ``signoff run --only electrical`` (tree of
 commit 1cf4d39) read electrical OPEN, as before.
