@@ -168,9 +168,10 @@ top-route: top-cts
 # and makes them with the markers' nets routed again
 # (flow/bw_top/route_eco_apply.tcl), with at most TOP_ECO_ROUTE_END_ITERATION
 # + 1 router passes.
-# TOP_RUN_ROUTE_ECO = 1 runs them; the plans were made on run relayout4
-# and the routing step has not been run to its end yet, so the stage is
-# left out by default.
+# TOP_RUN_ROUTE_ECO = 1 runs them. On a scratch copy of run relayout3's top
+# (run relayout4) the stage routed in 32 min with the same 3 markers, and
+# sign-off's slack and electrical checks alone found nothing failing; no
+# whole sign-off has run on its result, so the stage is left out by default.
 TOP_ECO_ROUTE_END_ITERATION ?= 9
 TOP_RUN_ROUTE_ECO           ?= 0
 top-eco: top-route

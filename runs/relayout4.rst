@@ -141,9 +141,34 @@ given a list of cells took it as one unmatched name and went on to strip
 every buffer (GRT-0703); the script now joins each buffer's nets by hand.
 The flow leaves the stage out (``TOP_RUN_ROUTE_ECO = 0``).
 
+Later in the run the stage ran again on the scratch copy to its end (12
+threads, 32 min, 26 GB): the detailed route went 3,553 / 185 / 112 / 43 /
+5 / 5 / 3 / 3 / 3 violations in its passes, with no DRT-1231 stop, and left
+the same 3 M3 markers at the partitions' north-edge pins
+(``ch1_buf1_0_addr[0]`` now at 335.88 / 171.42 um, ``ch2_buf1_1_wd[111]``
+at 542.38 / 171.42 um). ``do-finish do-gds`` (``SKIP_REPORT_METRICS = 1``)
+wrote its ``6_final``. On it:
+
+* ``scripts/report_targets.tcl``: hold buffers 9.70% of the standard-cell
+  area (8,574 cells; macro pin 5.72%, scan shift 2.78%, other 0.80%,
+  crossing 0.38%, cross level 0.02%), SLVT 9.36%.
+* ``signoff run --only slack,electrical,routing`` (-j 8, from a worktree of
+  commit 52a2416 whose build folder pointed at the scratch copy and at the
+  partition's seventh pass): slack and electrical each failed only on
+  their pending rows, because nothing failed under them any more (``remove
+  the row``). Every slack item passed: worst register paths in its tables
+  func setup +1.4 ps at SS, func hold +0.2 ps at FF, scan-shift hold
+  +7.4 ps at SS and +0.2 ps at FF. Electrical passed every item, worst
+  slew at SS 0.298 ns (``place11882/A``). The routing check of that run had
+  not ended after 25 minutes when this record was written.
+
+This database is not the top of record: no whole sign-off ran on it, and
+its scratch copy was kept outside the build folder for the next run.
+
 Other
 -----
 
-A CI trial of commit 7bf41f4 (``.ci/run`` in a fresh clone, empty HOME,
-3 threads) finished with no error in 22.5 minutes; the bench check passed
-in 48 s, coverage and mutants passed.
+CI trials (``.ci/run`` in a fresh clone, empty HOME, 3 threads): commit
+7bf41f4 ran to its end in 22.5 minutes with the bench check (48 s),
+coverage and mutants passing, its exit code not captured; commit 1cf4d39
+exited 0 in 20.0 minutes (bench 46 s, coverage and mutants passing).
