@@ -159,8 +159,11 @@ wrote its ``6_final``. On it:
   the row``). Every slack item passed: worst register paths in its tables
   func setup +1.4 ps at SS, func hold +0.2 ps at FF, scan-shift hold
   +7.4 ps at SS and +0.2 ps at FF. Electrical passed every item, worst
-  slew at SS 0.298 ns (``place11882/A``). The routing check of that run had
-  not ended after 25 minutes when this record was written.
+  slew at SS 0.298 ns (``place11882/A``). Routing read OPEN: the same 3 M3
+  markers (``ch1_buf1_0_addr[0]`` at 335.889 / 171.428 um,
+  ``ch2_buf1_1_wd[111]`` at 542.385 / 171.428 um), under their pending
+  row. The run took 26.2 minutes and printed SIGNOFF FAIL (slack and
+  electrical on their rows alone, routing open).
 
 This database is not the top of record: no whole sign-off ran on it, and
 its scratch copy was kept outside the build folder for the next run.
