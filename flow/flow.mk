@@ -5,7 +5,12 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-NUM_CORES   ?= 6
+# The flow's results depend on the thread count (the placer, the tree
+# builder, the resizer and the detailed router split their work by it), so
+# the count is fixed here and not taken from the environment: every build of
+# a commit then gives the same databases. Giving NUM_CORES on the command
+# line changes the results.
+NUM_CORES   := 12
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH
 # after floorplan. The platform sets DONT_USE_CELLS with '=', so the list
