@@ -179,6 +179,12 @@ top-route: top-cts
 # whole sign-off has run on its result, so the stage is left out by default.
 TOP_ECO_ROUTE_END_ITERATION ?= 9
 TOP_RUN_ROUTE_ECO           ?= 0
+# Without the hold and slew ECO, TOP_RUN_MARKER_ECO = 1 runs
+# route_eco_apply.tcl with no plan (BW_ECO_MARKERS_ONLY = 1): the nets of the
+# detailed route's markers lose their wires and are routed again with every
+# other wire in place; a route that left no marker is kept as it is. It has
+# not run on any database yet, so it is left out by default.
+TOP_RUN_MARKER_ECO          ?= 0
 top-eco: top-route
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
@@ -187,8 +193,11 @@ ifeq ($(TOP_RUN_ROUTE_ECO),1)
 	$(TOP_ORFS) BW_ECO_MODE=scan_shift run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/route_hold.tcl RUN_LOG_NAME_STEM=5_6_route_hold_shift
 	$(TOP_ORFS) BW_SPLIT_BLOCK_DRIVERS=1 BW_SPLIT_CLOCK_NETS=1 run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_split.tcl RUN_LOG_NAME_STEM=5_7_slew_split
 	$(TOP_ORFS) BW_ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_8_route_eco_apply
+else ifeq ($(TOP_RUN_MARKER_ECO),1)
+	$(TOP_ORFS) BW_ECO_MARKERS_ONLY=1 BW_ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/bw_top/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_8_route_eco_markers
 else
-	@echo "top-eco: hold and slew ECO left out (TOP_RUN_ROUTE_ECO = $(TOP_RUN_ROUTE_ECO))"
+	@echo "top-eco: hold and slew ECO and marker reroute left out (TOP_RUN_ROUTE_ECO = $(TOP_RUN_ROUTE_ECO), TOP_RUN_MARKER_ECO = $(TOP_RUN_MARKER_ECO))"
 endif
 ifeq ($(BW_RUN_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -88,3 +88,5 @@ relayout3,bw_top,detailed_route,2.2,0,0.4,0,3,,,"25310 / 4881 / 3214 / 609 / 253
 relayout3,bw_top,signoff,0,,-15.8,0,3,,,"whole signoff run --record (tree of 1f4a607, 68 min, 8 jobs): SIGNOFF FAIL; 24 passed (drc, lvs, clocks among them; func setup and hold met); electrical failed on 5 slew pins with no row then (--only electrical with the row: OPEN); open routing (3), ir (2.114% VDD, 2.268% VSS), slack (scan-shift hold -3.1 ps SS, -15.8 ps FF), levels; IR sum 16.64 / 17.75 mV against 18.9; flat func setup -12.9 ps SS"
 relayout4,bw_channel,detailed_route,25.8,,6.0,,0,,,"slew ECO trial on relayout3's seventh pass (slew_split.tcl, 8 nets, BUFx6f): partial reroutes stopped with DRT-1231 on untouched pins; whole reroute from the guides clean after 22 passes (77.6 min on 14 threads): 40046 / 12751 / 12121 / 2324 / 1282 / 857 / 523 / 382 / 316 / 286 / 110 / 77 / 55 / 17 / 12 / 12 / 4 / 4 / 1 / 1 / 1 / 0; flow extraction after finish: 17 other pins over 0.32 ns (worst 0.444 ns), setup and hold as in the wns columns; not kept"
 relayout4,bw_top,eco_plan,,,-15.8,,,,,"route_hold.tcl on relayout3's routed top (flow extraction): 122 chain buffers at 81 endpoints, 475 hold buffers to take out (10.18% to 9.70%); slew_split.tcl: the 5 nets of sign-off's electrical check; route_eco_apply.tcl on a scratch copy stopped at its detailed route (690 nets); not routed"
+rebuild,bw_channel,signoff,21.8,,5.5,,0,8974.79,,"make from a clean checkout, 12 threads: detailed route clean after 22 passes with run relayout3's counts; whole signoff run --record SIGNOFF OPEN (electrical), runs/signoff.csv unchanged"
+rebuild,bw_top,detailed_route,,,,,211,,,"make from a clean checkout against the seventh pass's views, 12 threads: 25497 / 5202 / 3952 / 1291 / 896 / 563 / 397 / 360 / 355 / 347 / 229 / 225 / 211 after 13 of 15 passes; stopped, no sign-off"

@@ -44,8 +44,17 @@ proc read_plan {file fields} {
   close $stream
   return $lines
 }
-set hold_plan  [read_plan $::env(RESULTS_DIR)/route_hold_plan.txt {3 5}]
-set split_plan [read_plan $::env(RESULTS_DIR)/slew_split_plan.txt 5]
+# With BW_ECO_MARKERS_ONLY = 1 no plan is read: the session only routes the
+# nets of the detailed route's markers again, and keeps the database as it
+# is when the route left none
+set markers_only [expr {[info exists ::env(BW_ECO_MARKERS_ONLY)] && $::env(BW_ECO_MARKERS_ONLY)}]
+if {$markers_only} {
+  set hold_plan  {}
+  set split_plan {}
+} else {
+  set hold_plan  [read_plan $::env(RESULTS_DIR)/route_hold_plan.txt {3 5}]
+  set split_plan [read_plan $::env(RESULTS_DIR)/slew_split_plan.txt 5]
+}
 
 load_design 5_route.odb 5_route.sdc
 set db    [ord::get_db]
@@ -362,6 +371,13 @@ dict for {name net} $later {
   }
 }
 puts "route_eco_apply: $routed nets to route, wires of $destroyed destroyed"
+if {$routed == 0} {
+  if {!$markers_only} {
+    error "route_eco_apply: a plan was read, yet no net is to be routed"
+  }
+  puts "route_eco_apply: the detailed route left no marker; the database is kept as it is"
+  exit
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(BW_ECO_ROUTE_END_ITERATION)]} {
