@@ -98,6 +98,13 @@ export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_fence.tcl
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The cells that the fenced placement leaves over the ingress FIFO macros
+# are spread into the 2 um bins around them up to this share of each bin's
+# free area (flow/bw_top/fence_spread.tcl), in place of the legaliser's
+# wall along the pin edges (at most 95% in 4 um bins, run rebuild)
+export BW_FENCE_SPREAD_DENSITY ?= 0.50
+# Kept clear round each macro, as the rows are (MACRO_ROWS_HALO_X and _Y)
+export BW_FENCE_SPREAD_HALO    ?= 1
 
 # The top's own scan chains in index order; the partitions' chains pass
 # through the top from their own pins
@@ -168,14 +175,17 @@ export BW_HOLD_BULK_ROUNDS      ?= 2
 export BW_SCAN_LEG_CELL         ?= BUFx2_ASAP7_75t_R
 export BW_SCAN_LEG_STEP         ?= 24
 
-# A register clock pin of the top over 75 ps of slew at SS on the global
+# A register clock pin of the top over 50 ps of slew at SS on the global
 # route gets a clock buffer of its own (flow/bw_top/clock_sinks.tcl);
-# sign-off allows 60 ps. The estimate reads high: on placement I3's global
-# route 37 pins read 55 to 62 ps and one 98.2 ps, while sign-off on the
-# routed I2 found one pin over 60 ps at TT. Buffered at 55 ps, those 37
-# registers came about 38 ps late at FF and their scan inputs missed hold
-# by up to 8.6 ps (run top_strip).
-export BW_SINK_SLEW_PS          ?= 75
+# sign-off allows 60 ps at TT. The estimate reads low on a leaf whose wire
+# dominates: u_smp_rst_pipe2.rst_n_out, on a three-sink leaf stretched 83 um
+# down a macro channel, read 54.4 ps here (run rebuild's global route) and
+# 60.249 ps at TT in sign-off of a build of commit 50615a4. Buffered at
+# 55 ps on placement I3, 37 registers came about 38 ps late at FF and their
+# scan inputs missed hold by up to 8.6 ps (run top_strip); the hold chains
+# (hold_bulk.tcl) and the scan-shift hold repair (shift_hold.tcl) follow the
+# sink buffers.
+export BW_SINK_SLEW_PS          ?= 50
 export BW_SINK_CELL             ?= BUFx4_ASAP7_75t_SL
 
 # Scan-shift hold is mended in a session with the scan-shift constraints

@@ -27,6 +27,11 @@ foreach group [$fence getGroups] {
 odb::dbRegion_destroy $fence
 puts "post_global_place: fence removed, $inside fenced cells inside it, $outside outside"
 
+# Cells left over the macros inside the fence are spread around them
+# (flow/bw_top/fence_spread.tcl)
+source [file join $::env(BW_PROJECT_DIR) flow bw_top fence_spread.tcl]
+fence_spread::spread $fence_bottom $::env(BW_FENCE_SPREAD_HALO) 2.0 $::env(BW_FENCE_SPREAD_DENSITY) 40.0
+
 if {[info commands ::bw_fence_remove_buffers] ne ""} {
   rename ::remove_buffers {}
   rename ::bw_fence_remove_buffers ::remove_buffers
