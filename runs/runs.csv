@@ -90,3 +90,6 @@ relayout4,bw_channel,detailed_route,25.8,,6.0,,0,,,"slew ECO trial on relayout3'
 relayout4,bw_top,eco_plan,,,-15.8,,,,,"route_hold.tcl on relayout3's routed top (flow extraction): 122 chain buffers at 81 endpoints, 475 hold buffers to take out (10.18% to 9.70%); slew_split.tcl: the 5 nets of sign-off's electrical check; route_eco_apply.tcl on a scratch copy stopped at its detailed route (690 nets); not routed"
 rebuild,bw_channel,signoff,21.8,,5.5,,0,8974.79,,"make from a clean checkout, 12 threads: detailed route clean after 22 passes with run relayout3's counts; whole signoff run --record SIGNOFF OPEN (electrical), runs/signoff.csv unchanged"
 rebuild,bw_top,detailed_route,,,,,211,,,"make from a clean checkout against the seventh pass's views, 12 threads: 25497 / 5202 / 3952 / 1291 / 896 / 563 / 397 / 360 / 355 / 347 / 229 / 225 / 211 after 13 of 15 passes; stopped, no sign-off"
+spread,bw_top,global_route,-123.0,-168.3,2.1,0,,,,"make from synthesis (flow d48704d, 12 threads): fence_spread.tcl moved 1635 cells off the ingress FIFO macros into bins under 50%; 36 register clock pins buffered over 50 ps at SS; 5755 bulk hold buffers; estimates after grt_repair.tcl"
+spread,bw_top,detailed_route,,,,,5,,,"23863 / 3749 / 2417 / 104 / 25 / 8 / 8 / 5 / 5 / 5 / 5 / 5 after 12 of 15 passes; all 5 on M3 at partition north-edge pins; none at the ingress FIFO"
+spread,bw_top,signoff,0.08,,-10.0,,5,6583.1,52489,"whole signoff run --record (tree of d48704d, 75 min, 8 jobs): SIGNOFF FAIL; 21 passed; drc, lvs, clocks (41.1 ps at TT) and record failed only on their pending rows' removal; open routing (5), electrical (2 pins, worst 0.493 ns SS), slack (scan-shift hold -10.0 ps SS, 6 endpoints), ir (2.134% VDD, 2.290% VSS), levels; power 451.18 mW; hold buffers 10.99%"
